@@ -151,3 +151,21 @@ proc summarize_paths {file count} {
   }
   close $out
 }
+
+# hold repair
+# the kit's delay cells are barred with the other fractional drives; freed for
+# hold repair alone, one of them does the work of several buffers
+proc repair_hold {} {
+  if {[info exists ::env(HOLD_CELLS)]} {
+    foreach pattern $::env(HOLD_CELLS) {
+      unset_dont_use [get_lib_cells */$pattern]
+    }
+  }
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
+    -max_utilization $::env(REPAIR_MAX_UTILIZATION) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
+  if {[info exists ::env(HOLD_CELLS)]} {
+    foreach pattern $::env(HOLD_CELLS) {
+      set_dont_use [get_lib_cells */$pattern]
+    }
+  }
+}

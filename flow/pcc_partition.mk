@@ -64,6 +64,9 @@ PARTITION_SCAN_ENV := \
   SCAN_BUFFER_CELL=BUFx4_ASAP7_75t_$(PRIMARY_TAG)
 
 # floorplan
+# the pins keep off the west 66.4 um of the spine edge, which lies over the
+# top's halo SRAM column (network column, two SRAMs and their channel) in the
+# west partitions; at two M5 tracks a pin the rest of the edge holds them
 PARTITION_SRAM_HALO_UM := 2.16
 PARTITION_FLOORPLAN_ENV := \
   CORE_UTILIZATION=0.53 \
@@ -77,7 +80,8 @@ PARTITION_FLOORPLAN_ENV := \
   SRAM_CHANNEL_UM=20.0 \
   SRAM_HALO_UM=$(PARTITION_SRAM_HALO_UM) \
   PIN_LAYER=M5 \
-  PIN_PITCH_TRACKS=3 \
+  PIN_PITCH_TRACKS=2 \
+  PIN_FIELD_WEST_UM=66.4 \
   TAP_CELL=TAPCELL_ASAP7_75t_$(PRIMARY_TAG) \
   TAP_DISTANCE_UM=25 \
   MIN_ROUTING_LAYER=M2 \

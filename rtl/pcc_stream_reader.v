@@ -192,9 +192,12 @@ module pcc_stream_reader (
         wire [31:0] kept = (pending_q & ~(vacate_bit & {32{vacate_here}}) & ~(source_bit & {32{refill_here}})) |
                            (target_bit & {32{refill_here}});
 
+        // the head register is clocked whenever it is valid, so that the
+        // bank grant and the mask search stay out of the gate's enable; its
+        // next value is its own when nothing is issued
         pcc_clock_gate u_gate (
           .clk       (clk),
-          .enable    (setup || (valid_q && (vacate_here || refill_here || issuing))),
+          .enable    (setup || (valid_q && (vacate_here || refill_here || is_head))),
           .test_mode (test_mode),
           .gated_clk (register_clk)
         );

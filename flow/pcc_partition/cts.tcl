@@ -235,8 +235,7 @@ report_stage 6_cts_tree
 repair_design -max_utilization $::env(REPAIR_MAX_UTILIZATION)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization $::env(REPAIR_MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
-  -max_utilization $::env(REPAIR_MAX_UTILIZATION) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
+repair_hold
 
 detailed_placement
 optimize_mirroring

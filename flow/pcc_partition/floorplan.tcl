@@ -88,8 +88,11 @@ foreach inst $srams {
 }
 
 # pins
-# every port on the spine edge, grouped by interface, with clk at the middle;
-# west of clk from the middle outwards, then east of clk the same way
+# every port on the spine edge in one field, grouped by interface: the west
+# groups from the field's west end towards clk, clk, then the east groups.
+# The field keeps clear of the west part of the edge, which lies over the
+# top's halo SRAM column in the west partitions, so that no bus has to cross
+# that column to reach its pin
 set west_groups {writeback_ import_ command_ stream0_}
 set east_groups {rst_n scan_ test_mode partition_id status_idle export_ config_ stream1_}
 set pin_layer [[ord::get_db_tech] findLayer $::env(PIN_LAYER)]
@@ -97,11 +100,9 @@ set track_pitch [um [$pin_layer getPitch]]
 set pin_pitch [expr {$::env(PIN_PITCH_TRACKS) * $track_pitch}]
 set pin_width [um [$pin_layer getWidth]]
 set pin_length [expr {4 * $track_pitch}]
-set middle 0.0
+set tracks {}
 foreach track [[$block findTrackGrid $pin_layer] getGridX] {
-  if {abs([um $track] - $die_width / 2) < abs($middle - $die_width / 2)} {
-    set middle [um $track]
-  }
+  lappend tracks [um $track]
 }
 
 proc ports_with_prefix {prefix} {
@@ -114,31 +115,43 @@ proc ports_with_prefix {prefix} {
   return [lsort -dictionary $names]
 }
 
-proc place_side {groups direction} {
-  set offset 1
-  set placed {}
-  foreach prefix $groups {
-    set names [ports_with_prefix $prefix]
-    if {$direction < 0} {
-      set names [lreverse $names]
-    }
-    foreach name $names {
-      set x [expr {$::middle + $direction * $offset * $::pin_pitch}]
-      if {$x < $::core_lx || $x > $::core_ux} {
-        error "pin $name at x $x does not fit on the spine edge"
-      }
-      place_pin -pin_name $name -layer $::env(PIN_LAYER) -location [list $x [expr {$::pin_length / 2}]] \
-        -pin_size [list $::pin_width $::pin_length] -force_to_die_boundary -placed_status
-      lappend placed $name
-      incr offset
-    }
-  }
-  return $placed
+set order {}
+foreach prefix [lreverse $west_groups] {
+  lappend order {*}[lreverse [ports_with_prefix $prefix]]
+}
+lappend order clk
+foreach prefix $east_groups {
+  lappend order {*}[ports_with_prefix $prefix]
 }
 
-place_pin -pin_name clk -layer $::env(PIN_LAYER) -location [list $middle [expr {$pin_length / 2}]] \
-  -pin_size [list $pin_width $pin_length] -force_to_die_boundary -placed_status
-set placed [concat clk [place_side $west_groups -1] [place_side $east_groups 1]]
+# the field is centred in the free part of the edge, on the layer's tracks
+set free_west [expr {$core_lx + $::env(PIN_FIELD_WEST_UM)}]
+set field [expr {([llength $order] - 1) * $pin_pitch}]
+if {$free_west + $field > $core_ux} {
+  error [format "%d pins need %.3f um, the edge has %.3f um east of %.3f" \
+    [llength $order] $field [expr {$core_ux - $free_west}] $free_west]
+}
+set first [expr {$free_west + ($core_ux - $free_west - $field) / 2}]
+set first_track [lindex $tracks 0]
+foreach track $tracks {
+  if {$track >= $first} {
+    set first_track $track
+    break
+  }
+}
+set placed {}
+set x $first_track
+foreach name $order {
+  place_pin -pin_name $name -layer $::env(PIN_LAYER) -location [list $x [expr {$pin_length / 2}]] \
+    -pin_size [list $pin_width $pin_length] -force_to_die_boundary -placed_status
+  lappend placed $name
+  if {$name eq "clk"} {
+    set clock_x $x
+  }
+  set x [expr {$x + $pin_pitch}]
+}
+puts [format "pins: %d from %.3f to %.3f um, clk at %.3f, free west of %.3f" \
+  [llength $placed] $first_track [expr {$x - $pin_pitch}] $clock_x $free_west]
 set unplaced {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] eq "SIGNAL" && [lsearch -exact $placed [$bterm getName]] < 0} {

@@ -29,8 +29,7 @@ reroute_changed
 # works on the worst endpoints only
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization $::env(REPAIR_MAX_UTILIZATION) \
   -repair_tns $::env(ROUTE_REPAIR_TNS_PCT)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
-  -max_utilization $::env(REPAIR_MAX_UTILIZATION) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
+repair_hold
 reroute_changed
 
 check_placement -verbose
