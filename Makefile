@@ -50,6 +50,8 @@ include flow/pcc_partition.mk
 -include flow/pcc_partition/back.mk
 -include model/model.mk
 -include flow/pcc_top/top.mk
+-include flow/pcc_top/back.mk
+-include flow/signoff.mk
 
 all: $(ALL_TARGETS)
 

@@ -32,7 +32,7 @@ proc check {condition message} {
 }
 
 foreach name {CHECK_DB CHECK_LEGAL SDC_FILE SHIFT_SDC_FILE CORE_UTILIZATION SRAM_MASTER SRAM_ORIENTATIONS
-    SRAM_CHANNEL_UM SRAM_HALO_UM PIN_LAYER MAX_ROUTING_LAYER SUPPLY_PIN_LAYER SCAN_CHAINS} {
+    SRAM_CHANNEL_UM SRAM_HALO_UM PIN_LAYER PIN_FIELD_WEST_UM CORE_MARGIN_UM MAX_ROUTING_LAYER SUPPLY_PIN_LAYER SCAN_CHAINS} {
   if {![info exists ::env($name)]} {
     error "setting $name is missing"
   }
@@ -241,8 +241,15 @@ foreach pin [lsort -integer -index 1 $pins] {
   }
 }
 check {[llength $runs] == [llength [lsort -unique $runs]] && "none" ni $runs} "pins grouped by interface: $runs"
-set middle [expr {([$die xMin] + [$die xMax]) / 2}]
-check {[info exists clk_x] && abs($clk_x - $middle) <= 0.5 * $dbu} "clk at the middle of the spine edge"
+# the west part of the edge lies over the top's halo SRAM column
+set free_west [expr {[$die xMin] + round(($::env(CORE_MARGIN_UM) + $::env(PIN_FIELD_WEST_UM)) * $dbu)}]
+set west_pins {}
+foreach pin $pins {
+  if {[lindex $pin 1] < $free_west} {
+    lappend west_pins [lindex $pin 0]
+  }
+}
+check {[llength $west_pins] == 0} "no signal pin within $::env(PIN_FIELD_WEST_UM) um of the west end ([llength $west_pins]: [lrange $west_pins 0 4])"
 
 # supply connections
 puts "supply"

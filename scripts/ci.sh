@@ -52,7 +52,7 @@ step partition_flow make ci-flow
 step partition_slvt python3 scripts/slvt_share.py build/pcc_partition/synth/pcc_partition.v
 
 # top synthesis and its constraints against the specification's limits
-step top_views make top-views
+step top_views make top-views TOP_VIEWS_FROM=placed
 step top_synth make top-synth
 step top_early signoff_partial "$out/top_early.out" signoff/pcc_top.toml --early build/pcc_top/synth/pcc_top.v --out "$out/top_early"
 

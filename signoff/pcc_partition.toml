@@ -34,3 +34,12 @@ sdc = ["constraints/pcc_partition_shift.sdc"]
 synth = "build/pcc_partition/synth/pcc_partition.v"
 odb = "build/pcc_partition/final/pcc_partition.odb"
 gds = "build/pcc_partition/final/pcc_partition.gds"
+
+# the flow swaps the flops for scan flops after synthesis and stitches the
+# chains by place after global placement; the RTL declares the scan ports
+# and ties scan_out low, and functional mode holds scan_en at 0
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in layout; functional mode holds scan_en at 0"

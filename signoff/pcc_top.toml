@@ -20,4 +20,14 @@ gds = "build/pcc_top/final/pcc_top.gds"
 [[macro]]
 name = "pcc_partition"
 lef = "build/pcc_top/partition/pcc_partition.lef"
+gds = "build/pcc_partition/final/pcc_partition.gds"
 lib = { slow = "build/pcc_top/partition/pcc_partition_SS.lib", typical = "build/pcc_top/partition/pcc_partition_TT.lib", fast = "build/pcc_top/partition/pcc_partition_FF.lib" }
+
+# the flow swaps the flops for scan flops after synthesis and stitches the
+# chains by place after global placement; the RTL declares the scan ports
+# and ties scan_out low, and functional mode holds scan_en at 0
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in layout; functional mode holds scan_en at 0"

@@ -2,12 +2,16 @@
 # both corners loaded from here on, so that repair sees setup and hold
 PARTITION_CTS_ENV := \
   TIMING_CORNERS="ss ff" \
+  CLOCK_PORT=clk \
   SRAM_CLOCK_PIN=clk \
   CLOCK_WIRE_LAYER=M5 \
   CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_$(PRIMARY_TAG) \
   CTS_BUFFERS=BUFx12_ASAP7_75t_$(PRIMARY_TAG) \
   CTS_CLUSTER_SIZE=20 \
   CTS_CLUSTER_DIAMETER_UM=50 \
+  CTS_OPTIONS= \
+  CLOCK_GROUP_TOLERANCE_PS=10 \
+  CLOCK_GROUP_PASSES=4 \
   HOLD_MARGIN_PS=5 \
   HOLD_CELLS="HB*xp67_ASAP7_75t_R" \
   HOLD_MAX_BUFFER_PCT=40
@@ -39,6 +43,9 @@ PARTITION_FINAL_SETTINGS := $(PARTITION_ROUTE_SETTINGS) PARTITION_FINAL_ENV
 
 $(eval $(call openroad_stage,$(PARTITION_DIR),final/pcc_partition,flow/pcc_partition/final.tcl,$(PARTITION_DIR)/7_route.odb,$(PARTITION_FINAL_SETTINGS),flow/common.tcl $(PARTITION_SDC)))
 
+# the partition's insertion delay, for the top's clock tree
+$(PARTITION_DIR)/reports/8_final_clock.txt: $(PARTITION_FINAL)/pcc_partition.odb ;
+
 # stream
 # the kit's layer table finds its LEF relative to the DEF, so a run-time copy
 # names it by its full path; the banks have no layout and stay black boxes
@@ -55,13 +62,13 @@ $(PARTITION_FINAL)/pcc_partition.gds: $(PARTITION_FINAL)/pcc_partition.odb $(PAR
 
 # views for the top, one corner a session
 PARTITION_VIEWS := $(PARTITION_DIR)/views
-PARTITION_VIEWS_ENV = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(PARTITION_VIEWS) \
+PARTITION_VIEWS_ENV = DESIGN=pcc_partition THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(PARTITION_VIEWS) \
   FINAL_DB=$(PARTITION_FINAL)/pcc_partition.odb FINAL_SPEF=$(PARTITION_FINAL)/pcc_partition.spef \
   VIEWS_SDC=constraints/pcc_partition_func.sdc MACRO_LIBS=$(LIB_DIR)/fakeram_256x128.lib
-$(PARTITION_DIR)/stamps/views.hash: FORCE flow/pcc_partition/views.tcl $(PARTITION_FINAL)/pcc_partition.odb constraints/pcc_partition_func.sdc
+$(PARTITION_DIR)/stamps/views.hash: FORCE flow/views.tcl $(PARTITION_FINAL)/pcc_partition.odb constraints/pcc_partition_func.sdc
 	$(call update_stamp,$(PARTITION_VIEWS_ENV))
 $(PARTITION_VIEWS)/pcc_partition_%.lib: $(PARTITION_DIR)/stamps/views.hash
-	$(call run_logged,env $(PARTITION_VIEWS_ENV) CORNER=$* LIBS="$(call corner_libs,$*)" $(OPENROAD) flow/pcc_partition/views.tcl,$(PARTITION_DIR)/logs/views_$*.log)
+	$(call run_logged,env $(PARTITION_VIEWS_ENV) CORNER=$* LIBS="$(call corner_libs,$*)" $(OPENROAD) flow/views.tcl,$(PARTITION_DIR)/logs/views_$*.log)
 $(PARTITION_VIEWS)/pcc_partition.lef: $(PARTITION_VIEWS)/pcc_partition_SS.lib
 
 # layout picture

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/clock_feed.tcl
 open_design $results/5_3_place.odb
 set block [ord::get_db_block]
 
@@ -22,157 +23,27 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM) \
-  -apply_ndr none -repair_clock_nets
+  -apply_ndr none -repair_clock_nets {*}$::env(CTS_OPTIONS)
+
+# flops' arrivals together
+# the ungated flops back towards the gated ones, then each gate's flops and
+# each leaf buffer's towards the mean
+set ::clock_tree_built 1
+read_timing_setup
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+balance_ungated_flops
+balance_clock_groups [mean_flop_arrival] $::env(CLOCK_GROUP_TOLERANCE_PS) $::env(CLOCK_GROUP_PASSES) \
+  [[ord::get_db] findMaster $::env(CTS_BUFFERS)]
 
 # srams onto the register tree
-# each bank gets a buffer of its own beside its clock pin, fed from the net
-# that feeds the nearest leaf buffer of flops on the ungated tree, so that
-# it sits at the flops' depth
-proc flop_leaves {net} {
-  set found {}
-  foreach load [$net getITerms] {
-    if {![$load isInputSignal]} {
-      continue
-    }
-    set inst [$load getInst]
-    if {![string match {BUF*} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [[$inst getFirstOutput] getNet]
-    if {$output eq "NULL"} {
-      continue
-    }
-    set flops 0
-    set others 0
-    foreach sink [$output getITerms] {
-      if {![$sink isInputSignal]} {
-        continue
-      }
-      if {[string match {SDF*} [[[$sink getInst] getMaster] getName]]} {
-        incr flops
-      } else {
-        incr others
-      }
-    }
-    if {$flops > 0 && $others == 0} {
-      lappend found [list $inst $net]
-    } else {
-      lappend found {*}[flop_leaves $output]
-    }
-  }
-  return $found
-}
-
-# the buffer's feed is the leaf's parent net or one above it, whichever
-# brings the bank nearest the flops' mean arrival at the slow corner; a
-# bank's walk up stops once a feed arrives early
-proc tree_ancestors {net} {
-  set nets {}
-  while {$net ne "NULL"} {
-    lappend nets $net
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match {BUF*} [[$driver getMaster] getName]]} {
-      break
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return $nets
-}
-
-proc mean_flop_arrival {} {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock_pins] {
-    if {[string match {SDF*} [get_property [get_cells -of_objects $pin] ref_name]]} {
-      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-      incr count
-    }
-  }
-  return [expr {$sum / $count}]
-}
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# each bank gets a buffer of its own beside its clock pin, at the depth of
+# the ungated flops' leaves or a little above, whichever brings it nearest
+# the flops' mean arrival
 set target [mean_flop_arrival]
 puts [format "sram clock: flops' mean arrival %.1f ps" $target]
-
-set buffer_master [[ord::get_db] findMaster $::env(CTS_BUFFERS)]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set index 0
-set banks {}
-set leaves [flop_leaves [lindex $srams 0 1]]
-foreach sram $srams {
-  lassign $sram iterm root
-  lassign [$iterm getAvgXY] ok x y
-  set best ""
-  set best_distance 1e30
-  foreach leaf $leaves {
-    lassign $leaf inst parent
-    lassign [$inst getLocation] lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no leaf buffer for [[$iterm getInst] getName]"
-  }
-  lassign $best leaf parent
-  set sram_inst [$iterm getInst]
-  set box [$sram_inst getBBox]
-  set side [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
-  set bx [expr {$x + $side * int(($::env(SRAM_HALO_UM) + 1.0) * $dbu) - ($side < 0 ? [$buffer_master getWidth] : 0)}]
-  set by [expr {min($y, [[$block getCoreArea] yMax] - [$buffer_master getHeight])}]
-  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
-  set net [odb::dbNet_create $block clknet_sram_$index]
-  $net setSigType CLOCK
-  $buffer setLocation $bx $by
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  lappend banks [dict create buffer $buffer pin [get_pins [$sram_inst getName]/$::env(SRAM_CLOCK_PIN)] \
-    feeds [tree_ancestors $parent] best "" gap 1e30 walking 1]
-  puts [format "sram clock: %s beside leaf %s, %.1f um away" [$sram_inst getName] [$leaf getName] \
-    [expr {double($best_distance) / $dbu}]]
-  incr index
-}
-
-# all banks step up together, one estimate a step
-for {set level 0} {[llength [lsearch -all -exact [lmap bank $banks {dict get $bank walking}] 1]]} {incr level} {
-  foreach bank $banks {
-    if {[dict get $bank walking]} {
-      [[dict get $bank buffer] findITerm A] connect [lindex [dict get $bank feeds] $level]
-    }
-  }
-  estimate_parasitics -placement
-  set stepped {}
-  foreach bank $banks {
-    if {[dict get $bank walking]} {
-      set feed [lindex [dict get $bank feeds] $level]
-      set arrival [get_property [dict get $bank pin] arrival_max_rise]
-      puts [format "sram clock: %s from %s arrives at %.1f ps" [get_full_name [dict get $bank pin]] [$feed getName] $arrival]
-      if {abs($arrival - $target) < [dict get $bank gap]} {
-        dict set bank best $feed
-        dict set bank gap [expr {abs($arrival - $target)}]
-      }
-      [[dict get $bank buffer] findITerm A] disconnect
-      if {$arrival <= $target || $level + 1 >= [llength [dict get $bank feeds]]} {
-        dict set bank walking 0
-      }
-    }
-    lappend stepped $bank
-  }
-  set banks $stepped
-}
-foreach bank $banks {
-  [[dict get $bank buffer] findITerm A] connect [dict get $bank best]
-}
+set clock_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
+feed_macro_clocks [lmap sram $srams {lindex $sram 0}] $clock_net $target \
+  [[ord::get_db] findMaster $::env(CTS_BUFFERS)] [expr {$::env(SRAM_HALO_UM) + 1.0}] clkbuf_sram
 
 # clock arrival at every register and bank clock pin, late at the slow
 # corner and early at the fast one, with the spread of each kind
@@ -222,9 +93,7 @@ proc report_clock_arrivals {name} {
   report_clock_latency -include_internal_latency -digits 1 >> $::env(RESULTS)/reports/${name}_clock.txt
 }
 
-# constraints with the built tree
 # port budgets now count from the mean arrival at the registers
-set ::clock_tree_built 1
 read_timing_setup
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement

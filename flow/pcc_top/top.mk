@@ -17,12 +17,22 @@ $(TOP_NETLIST): $(TOP_DIR)/stamps/1_synth.hash
 	$(call run_logged,env $(TOP_SYNTH_ENV) $(YOSYS) -c flow/pcc_top/synth.tcl,$(TOP_DIR)/logs/1_synth.log)
 
 # partition views
-# the LEF comes with the slow corner's session; each corner has its own
+# the top is built on the routed partition's views; CI, which routes no
+# partition, sets TOP_VIEWS_FROM=placed and gets views written from the
+# placed partition, one corner a session, the LEF with the slow corner
+ifeq ($(TOP_VIEWS_FROM),placed)
 $(TOP_DIR)/stamps/views.hash: FORCE flow/pcc_top/partition_views.tcl $(PARTITION_PLACED) constraints/pcc_partition_func.sdc
 	$(call update_stamp,$(TOP_VIEWS_ENV))
 $(TOP_VIEWS)/pcc_partition_%.lib: $(TOP_DIR)/stamps/views.hash
 	$(call run_logged,env $(TOP_VIEWS_ENV) CORNER=$* LIBS="$(call corner_libs,$*)" $(TOP_OPENROAD) flow/pcc_top/partition_views.tcl,$(TOP_DIR)/logs/views_$*.log)
 $(TOP_VIEWS)/pcc_partition.lef: $(TOP_VIEWS)/pcc_partition_SS.lib
+else
+$(TOP_DIR)/stamps/views.hash: FORCE $(PARTITION_VIEWS)/pcc_partition.lef $(foreach corner,SS TT FF,$(PARTITION_VIEWS)/pcc_partition_$(corner).lib)
+	$(call update_stamp,routed)
+$(TOP_VIEW_FILES): $(TOP_DIR)/stamps/views.hash
+	@mkdir -p $(@D)
+	cp $(PARTITION_VIEWS)/$(@F) $@
+endif
 
 # stages
 $(eval $(call openroad_stage,$(TOP_DIR),2_scan,flow/scan_swap.tcl,$(TOP_NETLIST),$(TOP_SCAN_SETTINGS),flow/common.tcl $(TOP_SDC) $(TOP_VIEW_FILES)))

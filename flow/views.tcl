@@ -21,7 +21,7 @@ close $source
 regsub -all {\\\n} $text { } text
 regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
 regsub -all -line {^\s*set_case_analysis\s.*$} $text {} text
-set sdc $views/pcc_partition_views_$corner.sdc
+set sdc $views/$::env(DESIGN)_views_$corner.sdc
 set copy [open $sdc w]
 puts $copy $text
 close $copy
@@ -34,7 +34,7 @@ set_clock_latency -source 0 [all_clocks]
 report_clock_latency -include_internal_latency -digits 1
 
 # views
-write_timing_model -library_name pcc_partition_$corner -cell_name pcc_partition $views/pcc_partition_$corner.lib
+write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $views/$::env(DESIGN)_$corner.lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/pcc_partition.lef
+  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN).lef
 }

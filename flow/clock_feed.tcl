@@ -1,0 +1,364 @@
+# clock feeds for macro clock pins
+# A macro's clock pin is taken off the clock net before the tree is built,
+# so that the builder does not give it a tree of its own, and joins the
+# built tree here: a buffer beside the pin, fed from the net above the
+# nearest leaf buffer of ungated flops or from a net further up, whichever
+# brings the pin nearest a target arrival at the slow corner.
+
+# leaf buffers below a net that drive flops alone, through buffers only
+proc flop_leaves {net} {
+  set found {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    if {![string match {BUF*} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst getFirstOutput] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set flops 0
+    set others 0
+    foreach sink [$output getITerms] {
+      if {![$sink isInputSignal]} {
+        continue
+      }
+      if {[string match {SDF*} [[[$sink getInst] getMaster] getName]]} {
+        incr flops
+      } else {
+        incr others
+      }
+    }
+    if {$flops > 0 && $others == 0} {
+      lappend found [list $inst $net]
+    } else {
+      lappend found {*}[flop_leaves $output]
+    }
+  }
+  return $found
+}
+
+# a net and the nets above it, through buffers, up to the clock port
+proc tree_ancestors {net} {
+  set nets {}
+  while {$net ne "NULL"} {
+    lappend nets $net
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match {BUF*} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $nets
+}
+
+proc mean_flop_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[string match {SDF*} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no scan flops to measure the clock's arrival at"
+  }
+  return [expr {$sum / $count}]
+}
+
+# each pin: an ITerm taken off the clock net; target: the arrival wanted at
+# its pin in ps; buffer_master: the feed buffer; clearance: um between the
+# macro's edge and the buffer; prefix: names of the new buffers and nets
+proc feed_macro_clocks {pins root target buffer_master clearance prefix} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set leaves [flop_leaves $root]
+  if {![llength $leaves]} {
+    error "no leaf buffer of flops below [$root getName]"
+  }
+  set core [$block getCoreArea]
+  set feeds {}
+  set index 0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] ok x y
+    set best ""
+    set best_distance 1e30
+    foreach leaf $leaves {
+      lassign [[lindex $leaf 0] getLocation] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    lassign $best leaf parent
+    # the buffer stands just outside the macro's edge nearest the pin
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    set gap [expr {int($clearance * $dbu)}]
+    set edges [list \
+      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap - [$buffer_master getWidth]}] $y] \
+      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap - [$buffer_master getHeight]}]] \
+      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] - bx by
+    set bx [expr {min(max($bx, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+    set by [expr {min(max($by, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+    set buffer [odb::dbInst_create $block $buffer_master ${prefix}_$index]
+    set net [odb::dbNet_create $block ${prefix}_net_$index]
+    $net setSigType CLOCK
+    $buffer setLocation $bx $by
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    lappend feeds [dict create buffer $buffer pin [get_pins $name] name $name \
+      nets [tree_ancestors $parent] best "" gap 1e30 walking 1]
+    puts [format "clock feed: %s beside leaf %s, %.1f um away" $name [$leaf getName] \
+      [expr {double($best_distance) / $dbu}]]
+    incr index
+  }
+
+  # all pins step up together, one estimate a step
+  for {set level 0} {[llength [lsearch -all -exact [lmap feed $feeds {dict get $feed walking}] 1]]} {incr level} {
+    foreach feed $feeds {
+      if {[dict get $feed walking]} {
+        [[dict get $feed buffer] findITerm A] connect [lindex [dict get $feed nets] $level]
+      }
+    }
+    estimate_parasitics -placement
+    set stepped {}
+    foreach feed $feeds {
+      if {[dict get $feed walking]} {
+        set net [lindex [dict get $feed nets] $level]
+        set arrival [get_property [dict get $feed pin] arrival_max_rise]
+        puts [format "clock feed: %s from %s arrives at %.1f ps" [dict get $feed name] [$net getName] $arrival]
+        if {abs($arrival - $target) < [dict get $feed gap]} {
+          dict set feed best $net
+          dict set feed gap [expr {abs($arrival - $target)}]
+        }
+        [[dict get $feed buffer] findITerm A] disconnect
+        if {$arrival <= $target || $level + 1 >= [llength [dict get $feed nets]]} {
+          dict set feed walking 0
+        }
+      }
+      lappend stepped $feed
+    }
+    set feeds $stepped
+  }
+  foreach feed $feeds {
+    [[dict get $feed buffer] findITerm A] connect [dict get $feed best]
+  }
+  estimate_parasitics -placement
+}
+
+# the clock gate or port above a clock pin, and the buffers on the way
+proc clock_source {iterm} {
+  set buffers {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [list port $buffers]
+    }
+    if {![string match {BUF*} [[$driver getMaster] getName]]} {
+      return [list [$driver getName] $buffers]
+    }
+    lappend buffers $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return [list open $buffers]
+}
+
+proc mean_of {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# whether a clock gate hangs anywhere below a buffer
+proc drives_gate {buffer} {
+  foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set master [[[$load getInst] getMaster] getName]
+    if {[string match {ICG*} $master]} {
+      return 1
+    }
+    if {[string match {BUF*} $master] && [drives_gate [$load getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# ungated against gated flops
+# The builder balances the ungated flops against the clock gates' subtrees
+# with a chain of delay buffers above them, and overshoots by a buffer or
+# two. Each delay buffer that drives ungated flops alone is taken out, the
+# lowest first, while that brings the two groups' mean arrivals closer.
+proc balance_ungated_flops {} {
+  set block [ord::get_db_block]
+  set ungated {}
+  set gated {}
+  set chain {}
+  foreach inst [$block getInsts] {
+    if {![string match {SDF*} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    lassign [clock_source $iterm] source buffers
+    set pin [get_pins [$inst getName]/CLK]
+    if {$source eq "port"} {
+      lappend ungated $pin
+      if {![llength $chain]} {
+        foreach buffer $buffers {
+          if {[string match delaybuf_* [$buffer getName]] && ![drives_gate $buffer]} {
+            lappend chain $buffer
+          }
+        }
+      }
+    } else {
+      lappend gated $pin
+    }
+  }
+  if {![llength $ungated] || ![llength $gated]} {
+    puts "clock balance: [llength $ungated] ungated and [llength $gated] gated flops, nothing to balance"
+    return
+  }
+  estimate_parasitics -placement
+  set gap [expr {[mean_of $ungated] - [mean_of $gated]}]
+  puts [format "clock balance: %d ungated flops %.1f ps after %d gated ones, %d delay buffers above them" \
+    [llength $ungated] $gap [llength $gated] [llength $chain]]
+  foreach buffer $chain {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    set step [expr {[get_property [get_pins [$buffer getName]/Y] arrival_max_rise] - \
+      [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+    if {$step >= 2 * $gap} {
+      break
+    }
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $input
+      }
+    }
+    set name [$buffer getName]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+    set gap [expr {[mean_of $ungated] - [mean_of $gated]}]
+    puts [format "clock balance: %s taken out, ungated flops now %.1f ps after gated ones" $name $gap]
+  }
+}
+
+# clock groups
+# every clock gate with the flops below it, and every leaf buffer of
+# ungated flops; a group's handle is the gate's or the buffer's input pin
+proc clock_groups {} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match {SDF*} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    lassign [clock_source $iterm] source buffers
+    if {$source eq "port"} {
+      set handle [[lindex $buffers 0] findITerm A]
+    } else {
+      set handle [[$block findInst $source] findITerm CLK]
+    }
+    dict lappend groups $handle [get_pins [$inst getName]/CLK]
+  }
+  return $groups
+}
+
+# each group is moved up the tree when its flops are late, or given delay
+# buffers ahead of its handle when they are early, so that the flops' mean
+# arrival comes within the tolerance of the target
+proc balance_clock_groups {target tolerance passes buffer_master} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set added 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    estimate_parasitics -placement
+    set groups [clock_groups]
+    set moved 0
+    set delayed 0
+    set worst 0.0
+    dict for {handle pins} $groups {
+      set mean [mean_of $pins]
+      set error [expr {$mean - $target}]
+      set worst [expr {max($worst, abs($error))}]
+      if {abs($error) <= $tolerance} {
+        continue
+      }
+      set inst [$handle getInst]
+      set pin [get_pins [$inst getName]/[[$handle getMTerm] getName]]
+      set arrival [get_property $pin arrival_max_rise]
+      if {$error > 0} {
+        set best ""
+        set best_error [expr {abs($error)}]
+        foreach net [lrange [tree_ancestors [$handle getNet]] 1 end] {
+          set driver ""
+          foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+              set driver $iterm
+            }
+          }
+          if {$driver eq ""} {
+            break
+          }
+          set earlier [expr {$arrival - [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]}]
+          if {abs($error - $earlier) < $best_error} {
+            set best $net
+            set best_error [expr {abs($error - $earlier)}]
+          }
+        }
+        if {$best ne ""} {
+          $handle disconnect
+          $handle connect $best
+          incr moved
+        }
+      } else {
+        lassign [$inst getLocation] x y
+        set buffer [odb::dbInst_create $block $buffer_master clkbuf_balance_$added]
+        set net [odb::dbNet_create $block clknet_balance_$added]
+        $net setSigType CLOCK
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect [$handle getNet]
+        $handle disconnect
+        $handle connect $net
+        [$buffer findITerm Y] connect $net
+        incr added
+        incr delayed
+      }
+    }
+    puts [format "clock groups: pass %d, %d groups, worst %.1f ps from %.1f, %d moved up, %d delayed" \
+      $pass [dict size $groups] $worst $target $moved $delayed]
+    if {$moved + $delayed == 0} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+}

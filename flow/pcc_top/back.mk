@@ -1,0 +1,90 @@
+# clock tree
+# both corners loaded from here on, each with its own view of the partition;
+# the partitions' insertion delay comes from their routed run
+TOP_CTS_ENV := \
+  TIMING_CORNERS="ss ff" \
+  LIBS_FF="$(call top_corner_libs,FF)" \
+  MACRO_LIBS_SS="$(TOP_LIB_DIR)/fakeram_256x128.lib $(TOP_VIEWS)/pcc_partition_SS.lib" \
+  MACRO_LIBS_FF="$(TOP_LIB_DIR)/fakeram_256x128.lib $(TOP_VIEWS)/pcc_partition_FF.lib" \
+  CLOCK_PORT=clk \
+  PARTITION_MASTER=pcc_partition \
+  SRAM_MASTER=fakeram_256x128 \
+  SRAM_HALO_UM=2.16 \
+  PARTITION_CLOCK_REPORT=$(PARTITION_DIR)/reports/8_final_clock.txt \
+  CLOCK_WIRE_LAYER=M5 \
+  CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_$(TOP_PRIMARY_TAG) \
+  CTS_BUFFERS=BUFx12_ASAP7_75t_$(TOP_PRIMARY_TAG) \
+  CTS_CLUSTER_SIZE=20 \
+  CTS_CLUSTER_DIAMETER_UM=50 \
+  CTS_OPTIONS= \
+  CLOCK_GROUP_TOLERANCE_PS=10 \
+  CLOCK_GROUP_PASSES=4 \
+  TRUNK_STEP_UM=60 \
+  CLOCK_BALANCE_PS=15 \
+  CLOCK_BALANCE_STEPS=16 \
+  REPAIR_MAX_UTILIZATION=70 \
+  HOLD_MARGIN_PS=5 \
+  HOLD_CELLS="HB*xp67_ASAP7_75t_R" \
+  HOLD_MAX_BUFFER_PCT=40
+TOP_CTS_SETTINGS := $(TOP_PLACE_SETTINGS) TOP_CTS_ENV
+
+$(eval $(call openroad_stage,$(TOP_DIR),6_cts,flow/pcc_top/cts.tcl,$(TOP_DIR)/5_3_place.odb $(PARTITION_DIR)/reports/8_final_clock.txt,$(TOP_CTS_SETTINGS),flow/common.tcl flow/clock_feed.tcl flow/pcc_top/corners.tcl $(TOP_SDC) $(TOP_VIEW_FILES)))
+
+# routing
+# the first global route's adjustments: M2 and M3 for pin access, 30% of
+# M4 and M6 kept free in the spine
+TOP_BACK_ROUTE_ENV := \
+  MIN_CLOCK_LAYER=M4 \
+  LAYER_ADJUSTMENTS="M2 0.5 M3 0.3 M4 0.3 M5 0.15 M6 0.3 M7 0.15" \
+  ROUTE_REPAIR_TNS_PCT=20 \
+  ROUTE_GATE_WNS_PS=150 \
+  DROUTE_END_ITER=64
+TOP_BACK_ROUTE_SETTINGS := $(TOP_CTS_SETTINGS) TOP_BACK_ROUTE_ENV
+
+$(eval $(call openroad_stage,$(TOP_DIR),7_route,flow/pcc_top/route.tcl,$(TOP_DIR)/6_cts.odb,$(TOP_BACK_ROUTE_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl $(TOP_SDC)))
+
+# finishing
+TOP_FINAL := $(TOP_DIR)/final
+TOP_FINAL_ENV := \
+  FILL_CELLS="$(foreach vt,$(call vt_tag,$(TOP_VT_FLAVOURS)),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))"
+TOP_FINAL_SETTINGS := $(TOP_BACK_ROUTE_SETTINGS) TOP_FINAL_ENV
+
+$(eval $(call openroad_stage,$(TOP_DIR),final/pcc_top,flow/pcc_top/final.tcl,$(TOP_DIR)/7_route.odb,$(TOP_FINAL_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl $(TOP_SDC)))
+
+# stream, with the partition's own GDS; the kit's SRAMs have no layout
+TOP_CELL_GDS := $(foreach vt,$(call vt_tag,$(TOP_VT_FLAVOURS)),$(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(TOP_FINAL)/asap7.lyt: $(TOP_PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	sed 's#<lef-files>.*</lef-files>#<lef-files>$(TOP_LEF_DIR)/asap7_tech_1x_201209.lef</lef-files>#' $< > $@
+$(TOP_FINAL)/pcc_top.gds: $(TOP_FINAL)/pcc_top.odb $(TOP_FINAL)/asap7.lyt $(PARTITION_FINAL)/pcc_partition.gds
+	$(call run_logged,env GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -r $(FLOW_HOME)/util/def2stream.py \
+	  -rd design_name=pcc_top -rd in_def=$(TOP_FINAL)/pcc_top.def \
+	  -rd in_files="$(TOP_CELL_GDS) $(PARTITION_FINAL)/pcc_partition.gds" -rd tech_file=$(TOP_FINAL)/asap7.lyt \
+	  -rd layer_map= -rd seal_file= -rd out_file=$@,$(TOP_DIR)/logs/8_gds.log)
+	@! grep -i 'warn\|error' $(TOP_DIR)/logs/8_gds.log | grep -v GDS_ALLOW_EMPTY || exit 1
+
+# the top's own views, one corner a session
+TOP_OWN_VIEWS := $(TOP_DIR)/views
+TOP_OWN_VIEWS_ENV = DESIGN=pcc_top THREADS=4 PLATFORM_DIR=$(TOP_PLATFORM_DIR) VIEWS_DIR=$(TOP_OWN_VIEWS) \
+  FINAL_DB=$(TOP_FINAL)/pcc_top.odb FINAL_SPEF=$(TOP_FINAL)/pcc_top.spef VIEWS_SDC=constraints/pcc_top_func.sdc
+$(TOP_DIR)/stamps/own_views.hash: FORCE flow/views.tcl $(TOP_FINAL)/pcc_top.odb constraints/pcc_top_func.sdc $(TOP_VIEW_FILES)
+	$(call update_stamp,$(TOP_OWN_VIEWS_ENV))
+$(TOP_OWN_VIEWS)/pcc_top_%.lib: $(TOP_DIR)/stamps/own_views.hash
+	$(call run_logged,env $(TOP_OWN_VIEWS_ENV) CORNER=$* LIBS="$(call top_corner_libs,$*)" \
+	  MACRO_LIBS="$(TOP_LIB_DIR)/fakeram_256x128.lib $(TOP_VIEWS)/pcc_partition_$*.lib" \
+	  $(TOP_OPENROAD) flow/views.tcl,$(TOP_DIR)/logs/own_views_$*.log)
+$(TOP_OWN_VIEWS)/pcc_top.lef: $(TOP_OWN_VIEWS)/pcc_top_SS.lib
+
+# layout picture of the routed top
+TOP_ROUTE_IMAGE := runs/pcc_top_route.png
+$(TOP_ROUTE_IMAGE): flow/pcc_top/image.py $(TOP_FINAL)/pcc_top.odb
+	$(call run_logged,klayout -zz -r flow/pcc_top/image.py -rd def_file=$(TOP_FINAL)/pcc_top.def \
+	  -rd lefs="$(abspath $(TOP_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,$(call vt_tag,$(TOP_VT_FLAVOURS)),$(TOP_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_LEF_DIR)/fakeram_256x128.lef $(TOP_VIEWS)/pcc_partition.lef)" \
+	  -rd png=$@ -rd width=900 -rd height=750,$(TOP_DIR)/logs/image_route.log)
+
+.PHONY: top-cts top-route top-final top-gds top-own-views top-route-image
+top-cts: $(TOP_DIR)/6_cts.odb
+top-route: $(TOP_DIR)/7_route.odb
+top-final: $(TOP_FINAL)/pcc_top.gds
+top-own-views: $(TOP_OWN_VIEWS)/pcc_top.lef $(foreach corner,SS TT FF,$(TOP_OWN_VIEWS)/pcc_top_$(corner).lib)
+top-route-image: $(TOP_ROUTE_IMAGE)

@@ -1,0 +1,14 @@
+# each corner reads its own view of the partition: MACRO_LIBS_SS,
+# MACRO_LIBS_FF; the kit's macros have one view for every corner
+proc read_libraries {} {
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  set corners [split $::env(TIMING_CORNERS)]
+  define_corners {*}$corners
+  foreach corner $corners {
+    set name MACRO_LIBS_[string toupper $corner]
+    set macros [expr {[info exists ::env($name)] ? $::env($name) : $::env(MACRO_LIBS)}]
+    foreach lib [concat $::env(LIBS_[string toupper $corner]) $macros] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}

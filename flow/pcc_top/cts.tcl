@@ -1,0 +1,245 @@
+source flow/common.tcl
+source flow/pcc_top/corners.tcl
+source flow/clock_feed.tcl
+open_design $results/5_3_place.odb
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc um {value} { return [expr {double($value) / $::dbu}] }
+
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+estimate_parasitics -placement
+
+# partitions and halo SRAMs off the clock net
+# the builder would give the macros a tree of their own; the partitions get
+# a trunk along the spine and the halo SRAMs join the register tree
+set clock_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
+set partition_pins {}
+set sram_pins {}
+foreach iterm [$clock_net getITerms] {
+  set master [[[$iterm getInst] getMaster] getName]
+  if {$master eq $::env(PARTITION_MASTER)} {
+    lappend partition_pins $iterm
+  } elseif {$master eq $::env(SRAM_MASTER)} {
+    lappend sram_pins $iterm
+  }
+}
+if {[llength $partition_pins] != 4 || [llength $sram_pins] != 2} {
+  error "clock net has [llength $partition_pins] partition and [llength $sram_pins] SRAM clock pins, expected 4 and 2"
+}
+foreach iterm [concat $partition_pins $sram_pins] {
+  $iterm disconnect
+}
+
+# register tree
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM) \
+  -apply_ndr none -repair_clock_nets {*}$::env(CTS_OPTIONS)
+
+set ::clock_tree_built 1
+read_timing_setup
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+balance_ungated_flops
+estimate_parasitics -placement
+set register_loads [$clock_net getITerms]
+
+# partition trunk
+# buffers every TRUNK_STEP_UM from the clock port down the channel to the
+# middle of the spine, then west and east to the partitions' clock pins,
+# one last buffer beside each pin on the spine side
+set buffer_master [[ord::get_db] findMaster $::env(CTS_BUFFERS)]
+proc new_buffer {name x y} {
+  set buffer [odb::dbInst_create $::block $::buffer_master $name]
+  set x [expr {min(max(int($x), [[$::block getCoreArea] xMin]), [[$::block getCoreArea] xMax] - [$::buffer_master getWidth])}]
+  set y [expr {min(max(int($y), [[$::block getCoreArea] yMin]), [[$::block getCoreArea] yMax] - [$::buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+proc new_clock_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+set trunk_count 0
+proc trunk_to {net from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $::dbu}]
+  set count [expr {max(1, int(ceil($length / $::env(TRUNK_STEP_UM))))}]
+  for {set step 1} {$step <= $count} {incr step} {
+    set buffer [new_buffer clkbuf_trunk_$::trunk_count \
+      [expr {$x0 + ($x1 - $x0) * $step / $count}] [expr {$y0 + ($y1 - $y0) * $step / $count}]]
+    [$buffer findITerm A] connect $net
+    set net [new_clock_net clknet_trunk_$::trunk_count]
+    [$buffer findITerm Y] connect $net
+    incr ::trunk_count
+  }
+  return $net
+}
+
+set spine_low 0
+set spine_high 1e12
+set channel_low 0
+set channel_high 1e12
+set pin_spots {}
+set gap [expr {int(1.0 * $dbu)}]
+foreach iterm $partition_pins {
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] ok x y
+  if {$y < ([$box yMin] + [$box yMax]) / 2} {
+    set spine_high [expr {min($spine_high, [$box yMin])}]
+    set by [expr {[$box yMin] - $gap - [$buffer_master getHeight]}]
+  } else {
+    set spine_low [expr {max($spine_low, [$box yMax])}]
+    set by [expr {[$box yMax] + $gap}]
+  }
+  if {$x < [[$block getDieArea] xMax] / 2} {
+    set channel_low [expr {max($channel_low, [$box xMax])}]
+    set side west
+  } else {
+    set channel_high [expr {min($channel_high, [$box xMin])}]
+    set side east
+  }
+  dict lappend pin_spots $side [list $iterm $x $by]
+}
+set spine_y [expr {($spine_low + $spine_high) / 2}]
+set channel_x [expr {($channel_low + $channel_high) / 2}]
+set port_box [[[$block findBTerm $::env(CLOCK_PORT)] getBPins] getBBox]
+set middle [trunk_to $clock_net [list [$port_box xMin] [$port_box yMin]] [list $channel_x $spine_y]]
+set partition_loads [[$block findInst clkbuf_trunk_0] findITerm A]
+set index 0
+dict for {side spots} $pin_spots {
+  set pin_x [expr {([lindex $spots 0 1] + [lindex $spots 1 1]) / 2}]
+  set branch [trunk_to $middle [list $channel_x $spine_y] [list $pin_x $spine_y]]
+  foreach spot $spots {
+    lassign $spot iterm x by
+    set buffer [new_buffer clkbuf_partition_$index $x $by]
+    [$buffer findITerm A] connect $branch
+    set net [new_clock_net clknet_partition_$index]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    incr index
+  }
+}
+
+# balance
+# a partition's flops follow its clock pin by the partition's own insertion
+# delay, the mean arrival at its flops in its routed run; the earlier of
+# the two trees gets buffers at its root until both reach the same time
+set latency_line [exec grep {^final clock flop:} $::env(PARTITION_CLOCK_REPORT)]
+if {![regexp {mean ([0-9.]+)} $latency_line - partition_latency]} {
+  error "no mean flop arrival in $::env(PARTITION_CLOCK_REPORT)"
+}
+set partition_clock_pins [lmap iterm $partition_pins {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+proc partition_flops_arrival {} {
+  set sum 0.0
+  foreach pin $::partition_clock_pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $::partition_clock_pins] + $::partition_latency}]
+}
+# a buffer between the clock port and the given loads
+proc delay_loads {loads name} {
+  set first [lindex $loads 0]
+  lassign [$first getAvgXY] ok x y
+  set buffer [new_buffer $name $x $y]
+  set net [new_clock_net ${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $::clock_net
+  [$buffer findITerm Y] connect $net
+  return [list [$buffer findITerm A]]
+}
+estimate_parasitics -placement
+set partitions_at [partition_flops_arrival]
+set registers_at [mean_flop_arrival]
+puts [format "clock balance: partition insertion %.1f ps, partitions' flops %.1f, top flops %.1f" \
+  $partition_latency $partitions_at $registers_at]
+set partition_loads [list $partition_loads]
+set step 0
+while {abs($partitions_at - $registers_at) > $::env(CLOCK_BALANCE_PS) && $step < $::env(CLOCK_BALANCE_STEPS)} {
+  if {$registers_at < $partitions_at} {
+    set register_loads [delay_loads $register_loads clkbuf_register_delay_$step]
+  } else {
+    set partition_loads [delay_loads $partition_loads clkbuf_partition_delay_$step]
+  }
+  estimate_parasitics -placement
+  set partitions_at [partition_flops_arrival]
+  set registers_at [mean_flop_arrival]
+  puts [format "clock balance: step %d, partitions' flops %.1f, top flops %.1f" $step $partitions_at $registers_at]
+  incr step
+}
+
+# each gate's flops and each leaf buffer's towards the partitions' flops
+balance_clock_groups $partitions_at $::env(CLOCK_GROUP_TOLERANCE_PS) $::env(CLOCK_GROUP_PASSES) $buffer_master
+set registers_at [mean_flop_arrival]
+puts [format "clock balance: partitions' flops %.1f, top flops %.1f" [partition_flops_arrival] $registers_at]
+
+# halo SRAMs at the top flops' mean arrival
+set register_root [[lindex $register_loads 0] getNet]
+feed_macro_clocks $sram_pins $register_root $registers_at $buffer_master $::env(SRAM_HALO_UM) clkbuf_halo_sram
+
+# clock arrival at every top flop, gate and SRAM clock pin, and at the
+# partitions' flops by their insertion delay, late at the slow corner
+proc report_top_clock {name} {
+  set out [open $::env(RESULTS)/reports/${name}_clock.txt w]
+  array set late {}
+  set pins [all_registers -clock_pins]
+  foreach iterm $::sram_pins {
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  foreach pin [lsort -unique $pins] {
+    switch -glob [get_property [get_cells -of_objects $pin] ref_name] {
+      ICG*     { set kind gate }
+      fakeram* { set kind sram }
+      default  { set kind flop }
+    }
+    set max [get_property $pin arrival_max_rise]
+    lappend late($kind) $max
+    puts $out [format "%-9s %8.1f %8.1f  %s" $kind $max [get_property $pin arrival_min_rise] [get_full_name $pin]]
+  }
+  foreach pin $::partition_clock_pins {
+    set max [get_property $pin arrival_max_rise]
+    lappend late(partition) [expr {$max + $::partition_latency}]
+    puts $out [format "%-9s %8.1f %8.1f  %s (pin; its flops %.1f later)" partition $max \
+      [get_property $pin arrival_min_rise] [get_full_name $pin] $::partition_latency]
+  }
+  set sinks {}
+  foreach kind [lsort [array names late]] {
+    set values [lsort -real $late($kind)]
+    set line [format "clock %s %s: %d pins, slow late %.1f..%.1f mean %.1f" $name $kind [llength $values] \
+      [lindex $values 0] [lindex $values end] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+    puts $line
+    puts $out $line
+    if {$kind ne "gate"} {
+      lappend sinks {*}$values
+    }
+  }
+  set sinks [lsort -real $sinks]
+  set line [format "clock %s sinks: slow insertion %.1f..%.1f, skew %.1f ps (partitions by their mean)" $name \
+    [lindex $sinks 0] [lindex $sinks end] [expr {[lindex $sinks end] - [lindex $sinks 0]}]]
+  puts $line
+  puts $out $line
+  close $out
+}
+report_top_clock 6_cts_tree
+report_stage 6_cts_tree
+
+# timing repair at both corners
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+repair_hold
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_top_clock 6_cts
+report_stage 6_cts
+save_stage 6_cts
