@@ -419,10 +419,11 @@ Review of the specification
        global route overflowed in the east SRAM's column (881 of 883
        markers) until the router detoured them.
      - medium
-     - Not adopted yet: keep the partition's pins east of the halo SRAMs
-       (about 66.4 um of the spine edge free), at two tracks a pin on
-       alternating layers so that 786 pins fit in the remaining 113.5 um.
-     - Next top global route, spine cut check.
+     - Adopted: the partition's pins keep off the west 66.4 um of its spine
+       edge, two M5 tracks a pin, so that 786 pins take 75.4 um of the
+       remaining 112.4 um. The floorplan check fails on a pin in that part of
+       the edge (case ``floorplan_pin_over_halo``).
+     - Floorplan check and its case; next top global route, spine cut check.
 
 Checked without a fault
 -----------------------

@@ -497,7 +497,7 @@ and below, 90.48 um, rounded up to 336 rows (90.72 um).
 Partition
 ~~~~~~~~~
 
-The partition is about 158 x 106 um (1.49:1). In its own frame the spine edge
+The partition is 179.93 x 124.47 um (1.45:1) after the first synthesis. In its own frame the spine edge
 is the south edge. The four banks stand upright (84 um tall) against the north
 edge, in two pairs at the west and east ends. The two banks of a pair face
 each other across a pin channel of 20 um that holds their read registers,
@@ -519,16 +519,19 @@ writeback, stream0,      416   top, east edge of the spine                 M4, M
 stream1
 command, clock, reset,   55    top, north edge at the channel mouth        M5, M7
 test, ``cache_idle``
-partition, all ports     786   partition, spine edge, from x = 93 um to    M5, M3
-                               the east end (``clk`` at the middle of the
-                               edge)
+partition, all ports     786   partition, spine edge, from x = 85.5 to     M5
+                               160.9 um, two tracks a pin (``clk`` at
+                               126.0 um)
 ======================== ===== =========================================== ================
 
-The partition's pins keep off the first 93 um of its spine edge because in the
-west instances that part faces the halo stack, past which their wires could
-not be routed (row T9 of "Natoma-PCC design review"). Pins are grouped by
-interface, and neighboring pins alternate between M5 and M3. The channels hold
-no registers, so the command and control pins at the north edge are
+The partition's pins keep off the west 66.4 um of its spine edge. In the west
+instances that part of the edge lies over the halo SRAM column (the network
+column, two upright SRAMs and their channel), and the first top global route
+sent 243 ``stream0`` nets over that column before the router detoured them
+(row T14 of "Natoma-PCC design review"). The field is centred in the rest of
+the edge and grouped by interface, with ``clk`` between the west groups
+(writeback, import, command, ``stream0``) and the east groups. The channels
+hold no registers, so the command and control pins at the north edge are
 registered in the spine below the channel mouth, about 110 um away.
 
 Layers
@@ -594,6 +597,27 @@ the bank clock pins lie about 150 to 170 um of wire from the partition's
 clock pin, against 0 to 80 um for the port registers, so they are checked
 against the flops from the first clock-tree run. The 150 ps between the planned
 450 ps and the limit covers variation and the buffers added for hold.
+
+The partition's tree is the stock builder's with BUFx12 buffers, clusters of
+20 sinks within 50 um and clock wires estimated on M5. The banks' clock pins
+are taken off the net before the tree is built, since the builder would give
+them a macro tree of their own, and each is then fed by a buffer beside its
+pin from the level of the tree that brings it nearest the flops' mean
+arrival. The builder balances the ungated flops against the gated ones with
+a chain of delay buffers, and surplus buffers of that chain are removed. Each
+clock gate's flops and each leaf buffer's flops are then moved up the tree
+or given a delay buffer until their mean arrival lies within 10 ps of the
+flops' mean.
+
+At the top the register tree is built the same way, without the partitions
+and halo SRAMs. A trunk of BUFx12 buffers, one every 60 um, runs from the
+clock port down the channel to the middle of the spine and then west and east,
+with a last buffer beside each partition's clock pin. A partition's flops
+follow its clock pin by its own insertion delay, taken from its routed run,
+and the earlier of the two trees gets buffers at its root until the top's
+flops and the partitions' flops arrive together. The top's gate and leaf
+groups are then balanced to the partitions' flops, and the halo SRAMs are fed
+like the banks.
 
 Wide registers are gated with ``pcc_clock_gate`` (ASAP7 ICG) at both levels,
 one gate for each queue entry and each register group. ``test_mode`` forces

@@ -60,8 +60,9 @@ TOP_SYNTH_ENV := \
 # written from the partition's placed database, one corner a session, and
 # without the driving cell on its clock port
 TOP_VIEWS_ENV := \
-  PARTITION_DB=$(PARTITION_DIR)/5_3_place.odb \
-  PARTITION_SDC=constraints/pcc_partition_func.sdc \
+  DESIGN=pcc_partition \
+  FINAL_DB=$(PARTITION_DIR)/5_3_place.odb \
+  VIEWS_SDC=constraints/pcc_partition_func.sdc \
   VIEWS_DIR=$(TOP_VIEWS) \
   THREADS=4 \
   PLATFORM_DIR=$(TOP_PLATFORM_DIR) \

@@ -25,11 +25,17 @@ set sdc $views/$::env(DESIGN)_views_$corner.sdc
 set copy [open $sdc w]
 puts $copy $text
 close $copy
-set ::clock_tree_built 1
+# routed parasitics, or placement estimates for early views of a placed
+# database with ideal clocks
+set routed [info exists ::env(FINAL_SPEF)]
+set ::clock_tree_built $routed
 read_sdc $sdc
-
-# routed parasitics
-read_spef $::env(FINAL_SPEF)
+if {$routed} {
+  read_spef $::env(FINAL_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 report_clock_latency -include_internal_latency -digits 1
 

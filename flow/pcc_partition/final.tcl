@@ -58,5 +58,15 @@ foreach kind [lsort [array names late]] {
   puts $line
   puts $out $line
 }
+# the clock's arrival at the port net's loads, which the top leaves out of
+# the partition's insertion delay, since there the trunk drives the pin
+set root {}
+foreach pin [get_pins -of_objects [get_nets $::env(CLOCK_PORT)] -filter "direction == input"] {
+  lappend root [get_property $pin arrival_max_rise]
+}
+set line [format "final clock root: %d loads, slow late mean %.1f" [llength $root] \
+  [expr {[tcl::mathop::+ {*}$root] / [llength $root]}]]
+puts $line
+puts $out $line
 close $out
 report_clock_skew -digits 1 >> $results/reports/8_final_clock.txt

@@ -44,14 +44,17 @@ estimate_parasitics -placement
 set register_loads [$clock_net getITerms]
 
 # partition trunk
-# buffers every TRUNK_STEP_UM from the clock port down the channel to the
-# middle of the spine, then west and east to the partitions' clock pins,
-# one last buffer beside each pin on the spine side
+# buffers from the clock port, where the first one stands, down the channel
+# to the middle of the spine, then west and east, one every TRUNK_STEP_UM;
+# the last buffer of each branch stands between a north and a south
+# partition's clock pins and drives both
 set buffer_master [[ord::get_db] findMaster $::env(CTS_BUFFERS)]
-proc new_buffer {name x y} {
-  set buffer [odb::dbInst_create $::block $::buffer_master $name]
-  set x [expr {min(max(int($x), [[$::block getCoreArea] xMin]), [[$::block getCoreArea] xMax] - [$::buffer_master getWidth])}]
-  set y [expr {min(max(int($y), [[$::block getCoreArea] yMin]), [[$::block getCoreArea] yMax] - [$::buffer_master getHeight])}]
+set trunk_master [[ord::get_db] findMaster $::env(TRUNK_BUFFER)]
+proc new_buffer {master name x y} {
+  set buffer [odb::dbInst_create $::block $master $name]
+  set core [$::block getCoreArea]
+  set x [expr {min(max(int($x), [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(int($y), [$core yMin]), [$core yMax] - [$master getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   return $buffer
@@ -62,13 +65,13 @@ proc new_clock_net {name} {
   return $net
 }
 set trunk_count 0
-proc trunk_to {net from to} {
+proc trunk_to {net from to first} {
   lassign $from x0 y0
   lassign $to x1 y1
   set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $::dbu}]
   set count [expr {max(1, int(ceil($length / $::env(TRUNK_STEP_UM))))}]
-  for {set step 1} {$step <= $count} {incr step} {
-    set buffer [new_buffer clkbuf_trunk_$::trunk_count \
+  for {set step $first} {$step <= $count} {incr step} {
+    set buffer [new_buffer $::trunk_master clkbuf_trunk_$::trunk_count \
       [expr {$x0 + ($x1 - $x0) * $step / $count}] [expr {$y0 + ($y1 - $y0) * $step / $count}]]
     [$buffer findITerm A] connect $net
     set net [new_clock_net clknet_trunk_$::trunk_count]
@@ -83,16 +86,13 @@ set spine_high 1e12
 set channel_low 0
 set channel_high 1e12
 set pin_spots {}
-set gap [expr {int(1.0 * $dbu)}]
 foreach iterm $partition_pins {
   set box [[$iterm getInst] getBBox]
   lassign [$iterm getAvgXY] ok x y
   if {$y < ([$box yMin] + [$box yMax]) / 2} {
     set spine_high [expr {min($spine_high, [$box yMin])}]
-    set by [expr {[$box yMin] - $gap - [$buffer_master getHeight]}]
   } else {
     set spine_low [expr {max($spine_low, [$box yMax])}]
-    set by [expr {[$box yMax] + $gap}]
   }
   if {$x < [[$block getDieArea] xMax] / 2} {
     set channel_low [expr {max($channel_low, [$box xMax])}]
@@ -101,36 +101,32 @@ foreach iterm $partition_pins {
     set channel_high [expr {min($channel_high, [$box xMin])}]
     set side east
   }
-  dict lappend pin_spots $side [list $iterm $x $by]
+  dict lappend pin_spots $side [list $iterm $x]
 }
 set spine_y [expr {($spine_low + $spine_high) / 2}]
 set channel_x [expr {($channel_low + $channel_high) / 2}]
 set port_box [[[$block findBTerm $::env(CLOCK_PORT)] getBPins] getBBox]
-set middle [trunk_to $clock_net [list [$port_box xMin] [$port_box yMin]] [list $channel_x $spine_y]]
+set middle [trunk_to $clock_net [list [$port_box xMin] [$port_box yMin]] [list $channel_x $spine_y] 0]
 set partition_loads [[$block findInst clkbuf_trunk_0] findITerm A]
-set index 0
 dict for {side spots} $pin_spots {
   set pin_x [expr {([lindex $spots 0 1] + [lindex $spots 1 1]) / 2}]
-  set branch [trunk_to $middle [list $channel_x $spine_y] [list $pin_x $spine_y]]
+  set branch [trunk_to $middle [list $channel_x $spine_y] [list $pin_x $spine_y] 1]
   foreach spot $spots {
-    lassign $spot iterm x by
-    set buffer [new_buffer clkbuf_partition_$index $x $by]
-    [$buffer findITerm A] connect $branch
-    set net [new_clock_net clknet_partition_$index]
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    incr index
+    [lindex $spot 0] connect $branch
   }
 }
 
 # balance
 # a partition's flops follow its clock pin by the partition's own insertion
-# delay, the mean arrival at its flops in its routed run; the earlier of
-# the two trees gets buffers at its root until both reach the same time
+# delay, from its clock port's loads to its flops in its routed run; the
+# earlier of the two trees gets buffers at its root until both reach the
+# same time
 set latency_line [exec grep {^final clock flop:} $::env(PARTITION_CLOCK_REPORT)]
-if {![regexp {mean ([0-9.]+)} $latency_line - partition_latency]} {
-  error "no mean flop arrival in $::env(PARTITION_CLOCK_REPORT)"
+set root_line [exec grep {^final clock root:} $::env(PARTITION_CLOCK_REPORT)]
+if {![regexp {mean ([0-9.]+)} $latency_line - flop_mean] || ![regexp {mean ([0-9.]+)} $root_line - root_mean]} {
+  error "no mean arrival at the flops or at the clock root in $::env(PARTITION_CLOCK_REPORT)"
 }
+set partition_latency [expr {$flop_mean - $root_mean}]
 set partition_clock_pins [lmap iterm $partition_pins {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
 proc partition_flops_arrival {} {
   set sum 0.0
@@ -143,7 +139,7 @@ proc partition_flops_arrival {} {
 proc delay_loads {loads name} {
   set first [lindex $loads 0]
   lassign [$first getAvgXY] ok x y
-  set buffer [new_buffer $name $x $y]
+  set buffer [new_buffer $::buffer_master $name $x $y]
   set net [new_clock_net ${name}_net]
   foreach iterm $loads {
     $iterm disconnect
@@ -193,9 +189,10 @@ proc report_top_clock {name} {
   }
   foreach pin [lsort -unique $pins] {
     switch -glob [get_property [get_cells -of_objects $pin] ref_name] {
-      ICG*     { set kind gate }
-      fakeram* { set kind sram }
-      default  { set kind flop }
+      ICG*          { set kind gate }
+      fakeram*      { set kind sram }
+      pcc_partition { continue }
+      default       { set kind flop }
     }
     set max [get_property $pin arrival_max_rise]
     lappend late($kind) $max

@@ -21,10 +21,10 @@ $(TOP_NETLIST): $(TOP_DIR)/stamps/1_synth.hash
 # partition, sets TOP_VIEWS_FROM=placed and gets views written from the
 # placed partition, one corner a session, the LEF with the slow corner
 ifeq ($(TOP_VIEWS_FROM),placed)
-$(TOP_DIR)/stamps/views.hash: FORCE flow/pcc_top/partition_views.tcl $(PARTITION_PLACED) constraints/pcc_partition_func.sdc
+$(TOP_DIR)/stamps/views.hash: FORCE flow/views.tcl $(PARTITION_PLACED) constraints/pcc_partition_func.sdc
 	$(call update_stamp,$(TOP_VIEWS_ENV))
 $(TOP_VIEWS)/pcc_partition_%.lib: $(TOP_DIR)/stamps/views.hash
-	$(call run_logged,env $(TOP_VIEWS_ENV) CORNER=$* LIBS="$(call corner_libs,$*)" $(TOP_OPENROAD) flow/pcc_top/partition_views.tcl,$(TOP_DIR)/logs/views_$*.log)
+	$(call run_logged,env $(TOP_VIEWS_ENV) CORNER=$* LIBS="$(call corner_libs,$*)" $(TOP_OPENROAD) flow/views.tcl,$(TOP_DIR)/logs/views_$*.log)
 $(TOP_VIEWS)/pcc_partition.lef: $(TOP_VIEWS)/pcc_partition_SS.lib
 else
 $(TOP_DIR)/stamps/views.hash: FORCE $(PARTITION_VIEWS)/pcc_partition.lef $(foreach corner,SS TT FF,$(PARTITION_VIEWS)/pcc_partition_$(corner).lib)
