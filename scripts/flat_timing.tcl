@@ -12,6 +12,29 @@ proc limit_setting {name default} {
   return $default
 }
 
+set lines {}
+set failures {}
+proc say {line} {
+  lappend ::lines $line
+}
+
+proc judge {condition label line} {
+  if {[uplevel 1 [list expr $condition]]} {
+    say "$line: PASS"
+  } else {
+    say "$line: FAIL"
+    lappend ::failures $label
+  }
+}
+
+proc ps {seconds} {
+  return [format %.1f [sta::time_sta_ui $seconds]]
+}
+
+proc timed {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e20}]
+}
+
 # settings
 set corner [setting CORNER]
 set mode [setting MODE]
@@ -54,6 +77,8 @@ suppress_msg 1212
 foreach path [concat $cell_libraries $macro_libraries] {
   read_liberty $path
 }
+# the constraints are in ps and fF, and the SRAM library, in ns and pF,
+# must not set the units when it comes first
 set_cmd_units -time ps -capacitance fF
 set macro_cells {}
 foreach library [get_libs *] {
@@ -124,14 +149,12 @@ report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 set section ""
 set unannotated {}
+set partial 0
 foreach line [split $annotation \n] {
   if {[regexp {^Found \d+ unannotated} $line]} {
     set section whole
-  } elseif {[regexp {^Found (\d+) partially unannotated} $line -> count]} {
+  } elseif {[regexp {^Found (\d+) partially unannotated} $line -> partial]} {
     set section partial
-    if {$count > 0} {
-      error "SPEF reading left $count drivers partially unannotated"
-    }
   } elseif {$section eq "whole" && [regexp {^ (\S+)$} $line -> name]} {
     if {[regexp {/} $name]} {
       set net [get_nets -quiet -of_objects [get_pins $name]]
@@ -150,8 +173,9 @@ foreach line [split $annotation \n] {
     $iterator finish
   }
 }
-if {[llength $unannotated]} {
-  error "SPEF reading left [llength $unannotated] drivers with loads unannotated: [lrange $unannotated 0 9]"
+if {[llength $unannotated] || $partial} {
+  error "SPEF reading left [llength $unannotated] drivers with loads unannotated and $partial partially\
+    unannotated: [lrange $unannotated 0 9]"
 }
 
 # constraints
@@ -162,30 +186,33 @@ set clocks [all_clocks]
 if {![llength $clocks]} {
   error "$::env(MODE_SDC) defines no clock"
 }
+set clock_lines {}
 foreach clock $clocks {
   if {![$clock is_virtual] && ![$clock is_propagated]} {
     error "clock [get_name $clock] is not propagated"
   }
+  lappend clock_lines [format "clock %s: period %.1f ps, propagated" [get_name $clock] [get_property $clock period]]
 }
 
-set lines {}
-set failures {}
-proc say {line} {
-  lappend ::lines $line
-}
-proc judge {condition label line} {
-  if {[uplevel 1 [list expr $condition]]} {
-    say "$line: PASS"
-  } else {
-    say "$line: FAIL"
-    lappend ::failures $label
+# clock gates held open
+# OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1
+# (shift mode holds SE), which leaves every register behind it untimed;
+# such pins are set to X so that the gate is timed as open
+set held_pins {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+  foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+    if {![sta::is_clock $pin] && [sta::pin_sim_logic_value $pin] eq "1"} {
+      lappend held_pins $pin
+    }
   }
 }
-proc ps {seconds} {
-  return [format %.1f [sta::time_sta_ui $seconds]]
+if {[llength $held_pins]} {
+  suppress_msg 1521
+  set_logic_dc $held_pins
 }
-proc timed {value} {
-  return [expr {[string is double -strict $value] && abs($value) < 1e20}]
+set held_names [dict create]
+foreach pin $held_pins {
+  dict set held_names [get_full_name $pin] 1
 }
 
 # slack
@@ -194,11 +221,19 @@ set hold_worst [sta::worst_slack_cmd min]
 if {![timed [sta::time_sta_ui $setup_worst]] || ![timed [sta::time_sta_ui $hold_worst]]} {
   error "no constrained path in $::env(MODE_SDC)"
 }
+
+# unconstrained endpoints, less the held gate pins, which carry a constant
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set unconstrained_log [sta::redirect_string_end]
-set unconstrained 0
-regexp {There are (\d+) unconstrained endpoints} $unconstrained_log -> unconstrained
+set unconstrained_pins {}
+foreach line [lrange [split [string trim $unconstrained_log] \n] 1 end] {
+  set name [string trim $line]
+  if {$name ne "" && ![dict exists $held_names $name]} {
+    lappend unconstrained_pins $name
+  }
+}
+set unconstrained [llength $unconstrained_pins]
 
 say [format "flat %s %s: setup WNS %s ps TNS %s ps, hold WNS %s ps TNS %s ps, unconstrained endpoints %d" \
   $mode $corner [ps $setup_worst] [ps [sta::total_negative_slack_cmd max]] \
@@ -207,9 +242,13 @@ judge {$setup_worst >= 0} setup \
   "flat setup: WNS [ps $setup_worst] ps, [sta::endpoint_violation_count max] endpoints failing"
 judge {$hold_worst >= 0} hold \
   "flat hold: WNS [ps $hold_worst] ps, [sta::endpoint_violation_count min] endpoints failing"
+foreach line $clock_lines {
+  say $line
+}
+say "clock gates: [llength $held_pins] inputs held at 1 set to X"
 judge {$unconstrained == 0} unconstrained "flat unconstrained endpoints: $unconstrained"
-foreach line [lrange [split [string trim $unconstrained_log] \n] 1 10] {
-  say "  unconstrained [string trim $line]"
+foreach name [lrange $unconstrained_pins 0 9] {
+  say "  unconstrained $name"
 }
 
 # worst paths
@@ -245,13 +284,12 @@ if {$mode eq "func" && $corner eq "SS"} {
   set sinks [lsort -real -index 0 $sinks]
   set arrivals [lmap sink $sinks {lindex $sink 0}]
   say ""
-  say [format "clock sinks: %d flops, %d SRAM clock pins, %d without clock arrival" \
-    [dict get $counts flop] [dict get $counts sram] [dict get $counts unclocked]]
+  judge {[dict get $counts flop] > 0 && [dict get $counts sram] > 0 && [dict get $counts unclocked] == 0} \
+    "clock sinks" [format "flat clock sinks: %d flops, %d SRAM clock pins, %d without clock arrival" \
+      [dict get $counts flop] [dict get $counts sram] [dict get $counts unclocked]]
   foreach sink [lrange $unclocked 0 9] {
     say "  no clock at $sink"
   }
-  judge {[dict get $counts flop] > 0 && [dict get $counts sram] > 0 && [dict get $counts unclocked] == 0} \
-    "clock sinks" "flat clock sinks: every flop and SRAM clock pin reached"
   if {[llength $sinks]} {
     set earliest [lindex $arrivals 0]
     set latest [lindex $arrivals end]
@@ -290,8 +328,11 @@ if {$mode eq "func" && $corner eq "SS"} {
 # partition port slack
 # a hierarchical pin has no timing vertex of its own, so a port's slack is
 # the worst slack at the leaf loads on its far side: inside the instance for
-# an input, outside for an output; every path through the port ends there
+# an input, outside for an output; every path through the port ends there.
+# a clock pin's slack is that of every path its clock launches, so the clock
+# port is listed as clock and not timed
 if {$mode eq "func"} {
+  set started [clock milliseconds]
   set side [expr {$corner eq "SS" ? "max" : "min"}]
   set check [expr {$side eq "max" ? "setup" : "hold"}]
   set ports [dict create]
@@ -333,6 +374,9 @@ if {$mode eq "func"} {
       }
     }
   }
+  puts [format "port slack: %d pins queried in %.1f s" [expr {[dict size $ports] * [llength $partitions]}] \
+    [expr {([clock milliseconds] - $started) / 1000.0}]]
+
   set timed_rows {}
   set free_rows {}
   set free_counts [dict create constant 0 clock 0 scan 0 none 0]
@@ -387,13 +431,16 @@ if {$mode eq "func"} {
   lappend expected {^port slack: \d+ ports}
 }
 if {$mode eq "func" && $corner eq "SS"} {
-  lappend expected {^clock sinks:} {^flat clock: }
+  lappend expected {^flat clock sinks:} {^flat clock: }
 }
 set missing {}
 foreach pattern $expected {
   if {![regexp -line $pattern [join $lines \n]]} {
     lappend missing $pattern
   }
+}
+if {$mode eq "func" && (![file exists $port_file] || [file size $port_file] == 0)} {
+  lappend missing $port_file
 }
 if {[llength $missing]} {
   lappend failures "missing sections"

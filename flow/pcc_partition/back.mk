@@ -35,30 +35,36 @@ PARTITION_ROUTE_SETTINGS := $(PARTITION_CTS_SETTINGS) PARTITION_ROUTE_ENV
 
 $(eval $(call openroad_stage,$(PARTITION_DIR),7_route,flow/pcc_partition/route.tcl,$(PARTITION_DIR)/6_cts.odb,$(PARTITION_ROUTE_SETTINGS),flow/common.tcl $(PARTITION_SDC)))
 
+# repair on extracted parasitics, with the touched nets routed again
+$(eval $(call openroad_stage,$(PARTITION_DIR),7_eco,flow/eco.tcl,$(PARTITION_DIR)/7_route.odb,$(PARTITION_ROUTE_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl $(PARTITION_SDC)))
+
 # finishing
 PARTITION_FINAL := $(PARTITION_DIR)/final
 PARTITION_FINAL_ENV := \
   FILL_CELLS="$(foreach vt,$(call vt_tag,$(VT_FLAVOURS)),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))"
 PARTITION_FINAL_SETTINGS := $(PARTITION_ROUTE_SETTINGS) PARTITION_FINAL_ENV
 
-$(eval $(call openroad_stage,$(PARTITION_DIR),final/pcc_partition,flow/pcc_partition/final.tcl,$(PARTITION_DIR)/7_route.odb,$(PARTITION_FINAL_SETTINGS),flow/common.tcl $(PARTITION_SDC)))
+$(eval $(call openroad_stage,$(PARTITION_DIR),final/pcc_partition,flow/pcc_partition/final.tcl,$(PARTITION_DIR)/7_eco.odb,$(PARTITION_FINAL_SETTINGS),flow/common.tcl $(PARTITION_SDC)))
 
 # the partition's insertion delay, for the top's clock tree
 $(PARTITION_DIR)/reports/8_final_clock.txt: $(PARTITION_FINAL)/pcc_partition.odb ;
 
 # stream
-# the kit's layer table finds its LEF relative to the DEF, so a run-time copy
-# names it by its full path; the banks have no layout and stay black boxes
+# the kit's layer table finds its LEFs relative to the DEF, so a run-time copy
+# names them by their full paths; the banks have no layout and stay black
+# boxes, and the DEF's units differ from the GDS's, which KLayout scales
 PARTITION_CELL_GDS := $(foreach vt,$(call vt_tag,$(VT_FLAVOURS)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+lyt_lefs = $(foreach lef,$(1),<lef-files>$(lef)</lef-files>)
+GDS_LOG_ACCEPTED := GDS_ALLOW_EMPTY|DEF UNITS does not match reader DBU
 $(PARTITION_FINAL)/asap7.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	@mkdir -p $(@D)
-	sed 's#<lef-files>.*</lef-files>#<lef-files>$(LEF_DIR)/asap7_tech_1x_201209.lef</lef-files>#' $< > $@
+	sed 's#<lef-files>.*</lef-files>#$(call lyt_lefs,$(PARTITION_LEFS))#' $< > $@
 $(PARTITION_FINAL)/pcc_partition.gds: $(PARTITION_FINAL)/pcc_partition.odb $(PARTITION_FINAL)/asap7.lyt
 	$(call run_logged,env GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -r $(FLOW_HOME)/util/def2stream.py \
 	  -rd design_name=pcc_partition -rd in_def=$(PARTITION_FINAL)/pcc_partition.def \
 	  -rd in_files="$(PARTITION_CELL_GDS)" -rd tech_file=$(PARTITION_FINAL)/asap7.lyt -rd layer_map= \
 	  -rd seal_file= -rd out_file=$@,$(PARTITION_DIR)/logs/8_gds.log)
-	@! grep -i 'warn\|error' $(PARTITION_DIR)/logs/8_gds.log | grep -v GDS_ALLOW_EMPTY || exit 1
+	@! grep -i 'warn\|error' $(PARTITION_DIR)/logs/8_gds.log | grep -Ev '$(GDS_LOG_ACCEPTED)' || exit 1
 
 # views for the top, one corner a session
 PARTITION_VIEWS := $(PARTITION_DIR)/views
@@ -79,7 +85,8 @@ $(PARTITION_ROUTE_IMAGE): flow/layout_image.py $(PARTITION_FINAL)/pcc_partition.
 	  -rd lefs="$(PARTITION_LEFS)" -rd png=$@ -rd work=$(PARTITION_DIR)/image/route_picture.gds -rd width=1000 -rd height=720 \
 	  -rd halo=$(PARTITION_SRAM_HALO_UM) -rd pin_layer=M5,$(PARTITION_DIR)/logs/image_route.log)
 
-.PHONY: partition-route partition-final partition-gds partition-views partition-route-image
+partition-eco: $(PARTITION_DIR)/7_eco.odb
+.PHONY: partition-route partition-eco partition-final partition-gds partition-views partition-route-image
 partition-route: $(PARTITION_DIR)/7_route.odb
 partition-final: $(PARTITION_FINAL)/pcc_partition.gds
 partition-views: $(PARTITION_VIEWS)/pcc_partition.lef $(foreach corner,SS TT FF,$(PARTITION_VIEWS)/pcc_partition_$(corner).lib)

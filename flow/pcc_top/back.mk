@@ -44,25 +44,31 @@ TOP_BACK_ROUTE_SETTINGS := $(TOP_CTS_SETTINGS) TOP_BACK_ROUTE_ENV
 
 $(eval $(call openroad_stage,$(TOP_DIR),7_route,flow/pcc_top/route.tcl,$(TOP_DIR)/6_cts.odb,$(TOP_BACK_ROUTE_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl $(TOP_SDC)))
 
+# repair on extracted parasitics, with the touched nets routed again
+$(eval $(call openroad_stage,$(TOP_DIR),7_eco,flow/eco.tcl,$(TOP_DIR)/7_route.odb,$(TOP_BACK_ROUTE_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl $(TOP_SDC)))
+
 # finishing
 TOP_FINAL := $(TOP_DIR)/final
 TOP_FINAL_ENV := \
   FILL_CELLS="$(foreach vt,$(call vt_tag,$(TOP_VT_FLAVOURS)),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))"
 TOP_FINAL_SETTINGS := $(TOP_BACK_ROUTE_SETTINGS) TOP_FINAL_ENV
 
-$(eval $(call openroad_stage,$(TOP_DIR),final/pcc_top,flow/pcc_top/final.tcl,$(TOP_DIR)/7_route.odb,$(TOP_FINAL_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl $(TOP_SDC)))
+$(eval $(call openroad_stage,$(TOP_DIR),final/pcc_top,flow/pcc_top/final.tcl,$(TOP_DIR)/7_eco.odb,$(TOP_FINAL_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl $(TOP_SDC)))
 
 # stream, with the partition's own GDS; the kit's SRAMs have no layout
 TOP_CELL_GDS := $(foreach vt,$(call vt_tag,$(TOP_VT_FLAVOURS)),$(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_LEFS = $(TOP_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(call vt_tag,$(TOP_VT_FLAVOURS)),$(TOP_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(TOP_LEF_DIR)/fakeram_256x128.lef $(abspath $(TOP_VIEWS)/pcc_partition.lef)
 $(TOP_FINAL)/asap7.lyt: $(TOP_PLATFORM_DIR)/KLayout/asap7.lyt
 	@mkdir -p $(@D)
-	sed 's#<lef-files>.*</lef-files>#<lef-files>$(TOP_LEF_DIR)/asap7_tech_1x_201209.lef</lef-files>#' $< > $@
+	sed 's#<lef-files>.*</lef-files>#$(call lyt_lefs,$(TOP_LEFS))#' $< > $@
 $(TOP_FINAL)/pcc_top.gds: $(TOP_FINAL)/pcc_top.odb $(TOP_FINAL)/asap7.lyt $(PARTITION_FINAL)/pcc_partition.gds
 	$(call run_logged,env GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -r $(FLOW_HOME)/util/def2stream.py \
 	  -rd design_name=pcc_top -rd in_def=$(TOP_FINAL)/pcc_top.def \
 	  -rd in_files="$(TOP_CELL_GDS) $(PARTITION_FINAL)/pcc_partition.gds" -rd tech_file=$(TOP_FINAL)/asap7.lyt \
 	  -rd layer_map= -rd seal_file= -rd out_file=$@,$(TOP_DIR)/logs/8_gds.log)
-	@! grep -i 'warn\|error' $(TOP_DIR)/logs/8_gds.log | grep -v GDS_ALLOW_EMPTY || exit 1
+	@! grep -i 'warn\|error' $(TOP_DIR)/logs/8_gds.log | grep -Ev '$(GDS_LOG_ACCEPTED)' || exit 1
 
 # the top's own views, one corner a session
 TOP_OWN_VIEWS := $(TOP_DIR)/views
@@ -83,7 +89,8 @@ $(TOP_ROUTE_IMAGE): flow/pcc_top/image.py $(TOP_FINAL)/pcc_top.odb
 	  -rd lefs="$(abspath $(TOP_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,$(call vt_tag,$(TOP_VT_FLAVOURS)),$(TOP_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_LEF_DIR)/fakeram_256x128.lef $(TOP_VIEWS)/pcc_partition.lef)" \
 	  -rd png=$@ -rd width=900 -rd height=750,$(TOP_DIR)/logs/image_route.log)
 
-.PHONY: top-cts top-route top-final top-gds top-own-views top-route-image
+top-eco: $(TOP_DIR)/7_eco.odb
+.PHONY: top-cts top-route top-eco top-final top-gds top-own-views top-route-image
 top-cts: $(TOP_DIR)/6_cts.odb
 top-route: $(TOP_DIR)/7_route.odb
 top-final: $(TOP_FINAL)/pcc_top.gds

@@ -1,0 +1,54 @@
+#!/bin/bash
+set -u
+mkdir -p "$CASE_DIR"
+[ $# -gt 0 ] || { echo "no flat timing cases given"; exit 1; }
+caught=0
+missed=0
+for case in "$@"; do
+  name=$(basename "${case%.*}")
+  expected=$(sed -n '1s;^\(#\|//\) fails: ;;p' "$case")
+  log="$CASE_DIR/$name.log"
+  report="$CASE_DIR/$name.txt"
+  if [ -z "$expected" ]; then
+    echo "$name: no 'fails:' line"
+    missed=$((missed + 1))
+    continue
+  fi
+
+  # other constraints, parasitics, partition netlist or settings
+  settings=("REPORT=$report" "PORT_REPORT=$CASE_DIR/${name}_ports.txt")
+  case "$case" in
+    *.sdc) settings+=("MODE_SDC=$case") ;;
+    *.spef) settings+=("PARTITION_SPEF=$case") ;;
+    *.v) settings+=("PARTITION_NETLIST=$case") ;;
+    *.env)
+      read -r -a extra < <(grep -v '^#' "$case" | tr '\n' ' ')
+      settings+=("${extra[@]}") ;;
+    *) echo "$name: unknown kind of case"; missed=$((missed + 1)); continue ;;
+  esac
+
+  # a time-out or a crash without the expected text counts as missed
+  rm -f "$report"
+  timeout "${CASE_TIMEOUT:-1200}" env "${settings[@]}" $STA scripts/flat_timing.tcl > "$log" 2>&1
+  status=$?
+  verdict=$(tail -n 1 "$report" 2>/dev/null)
+  if [ "$status" -eq 124 ]; then
+    echo "$name: timed out"
+    missed=$((missed + 1))
+  elif [ "$status" -eq 0 ] && [ "$verdict" = "flat check: PASS" ]; then
+    echo "$name: passed the check, should fail on '$expected'"
+    missed=$((missed + 1))
+  elif [ "$status" -eq 0 ] && [ "${verdict#flat check: FAIL}" = "$verdict" ]; then
+    echo "$name: ended without a verdict"
+    missed=$((missed + 1))
+  elif cat "$log" "$report" 2>/dev/null | grep -F -- "$expected" | grep -qv ': PASS$'; then
+    echo "$name: failed as expected on '$expected'"
+    caught=$((caught + 1))
+  else
+    echo "$name: failed without '$expected' (exit $status)"
+    tail -n 5 "$log"
+    missed=$((missed + 1))
+  fi
+done
+echo "$caught passed, $missed failed"
+[ "$missed" -eq 0 ]
