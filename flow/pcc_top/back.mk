@@ -23,7 +23,7 @@ TOP_CTS_ENV := \
   TRUNK_BUFFER=BUFx16f_ASAP7_75t_$(TOP_PRIMARY_TAG) \
   CLOCK_BALANCE_PS=15 \
   CLOCK_BALANCE_STEPS=16 \
-  REPAIR_MAX_UTILIZATION=70 \
+  REPAIR_MAX_UTILIZATION=95 \
   HOLD_MARGIN_PS=5 \
   HOLD_CELLS="HB*xp67_ASAP7_75t_R" \
   HOLD_MAX_BUFFER_PCT=40
@@ -44,16 +44,13 @@ TOP_BACK_ROUTE_SETTINGS := $(TOP_CTS_SETTINGS) TOP_BACK_ROUTE_ENV
 
 $(eval $(call openroad_stage,$(TOP_DIR),7_route,flow/pcc_top/route.tcl,$(TOP_DIR)/6_cts.odb,$(TOP_BACK_ROUTE_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl $(TOP_SDC)))
 
-# repair on extracted parasitics, with the touched nets routed again
-$(eval $(call openroad_stage,$(TOP_DIR),7_eco,flow/eco.tcl,$(TOP_DIR)/7_route.odb,$(TOP_BACK_ROUTE_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl $(TOP_SDC)))
-
 # finishing
 TOP_FINAL := $(TOP_DIR)/final
 TOP_FINAL_ENV := \
   FILL_CELLS="$(foreach vt,$(call vt_tag,$(TOP_VT_FLAVOURS)),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))"
 TOP_FINAL_SETTINGS := $(TOP_BACK_ROUTE_SETTINGS) TOP_FINAL_ENV
 
-$(eval $(call openroad_stage,$(TOP_DIR),final/pcc_top,flow/pcc_top/final.tcl,$(TOP_DIR)/7_eco.odb,$(TOP_FINAL_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl $(TOP_SDC)))
+$(eval $(call openroad_stage,$(TOP_DIR),final/pcc_top,flow/pcc_top/final.tcl,$(TOP_DIR)/7_route.odb,$(TOP_FINAL_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl $(TOP_SDC)))
 
 # stream, with the partition's own GDS; the kit's SRAMs have no layout
 TOP_CELL_GDS := $(foreach vt,$(call vt_tag,$(TOP_VT_FLAVOURS)),$(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -89,8 +86,8 @@ $(TOP_ROUTE_IMAGE): flow/pcc_top/image.py $(TOP_FINAL)/pcc_top.odb
 	  -rd lefs="$(abspath $(TOP_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,$(call vt_tag,$(TOP_VT_FLAVOURS)),$(TOP_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_LEF_DIR)/fakeram_256x128.lef $(TOP_VIEWS)/pcc_partition.lef)" \
 	  -rd png=$@ -rd width=900 -rd height=750,$(TOP_DIR)/logs/image_route.log)
 
-top-eco: $(TOP_DIR)/7_eco.odb
-.PHONY: top-cts top-route top-eco top-final top-gds top-own-views top-route-image
+
+.PHONY: top-cts top-route top-final top-gds top-own-views top-route-image
 top-cts: $(TOP_DIR)/6_cts.odb
 top-route: $(TOP_DIR)/7_route.odb
 top-final: $(TOP_FINAL)/pcc_top.gds

@@ -108,12 +108,40 @@ set channel_x [expr {($channel_low + $channel_high) / 2}]
 set port_box [[[$block findBTerm $::env(CLOCK_PORT)] getBPins] getBBox]
 set middle [trunk_to $clock_net [list [$port_box xMin] [$port_box yMin]] [list $channel_x $spine_y] 0]
 set partition_loads [[$block findInst clkbuf_trunk_0] findITerm A]
+set branch_heads {}
 dict for {side spots} $pin_spots {
   set pin_x [expr {([lindex $spots 0 1] + [lindex $spots 1 1]) / 2}]
+  set first $trunk_count
   set branch [trunk_to $middle [list $channel_x $spine_y] [list $pin_x $spine_y] 1]
   foreach spot $spots {
     [lindex $spot 0] connect $branch
   }
+  dict set branch_heads $side [list [[$block findInst clkbuf_trunk_$first] findITerm A] [lindex $spots 0 0]]
+}
+
+# the branch to the nearer pair of partitions gets buffers at its head
+# until both pairs' clock pins see the clock together
+proc branch_arrival {side} {
+  set iterm [lindex [dict get $::branch_heads $side] 1]
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+for {set step 0} {$step < $::env(CLOCK_BALANCE_STEPS)} {incr step} {
+  estimate_parasitics -placement
+  set west [branch_arrival west]
+  set east [branch_arrival east]
+  puts [format "clock balance: west partitions' pins %.1f ps, east %.1f" $west $east]
+  if {abs($west - $east) <= $::env(CLOCK_BALANCE_PS)} {
+    break
+  }
+  set side [expr {$west < $east ? "west" : "east"}]
+  lassign [dict get $branch_heads $side] head pin
+  set buffer [new_buffer $buffer_master clkbuf_branch_${side}_$step {*}[lrange [$head getAvgXY] 1 2]]
+  set net [new_clock_net clknet_branch_${side}_$step]
+  [$buffer findITerm A] connect [$head getNet]
+  $head disconnect
+  $head connect $net
+  [$buffer findITerm Y] connect $net
+  dict set branch_heads $side [list [$buffer findITerm A] $pin]
 }
 
 # balance
