@@ -612,7 +612,9 @@ flops' mean.
 At the top the register tree is built the same way, without the partitions
 and halo SRAMs. A trunk of BUFx12 buffers, one every 60 um, runs from the
 clock port down the channel to the middle of the spine and then west and east,
-with a last buffer beside each partition's clock pin. A partition's flops
+where the last buffer of each branch drives a north and a south partition's
+clock pin. The branch that reaches its pins first gets buffers at its head
+until the two pairs are within 20 ps. A partition's flops
 follow its clock pin by its own insertion delay, taken from its routed run,
 and the earlier of the two trees gets buffers at its root until the top's
 flops and the partitions' flops arrive together. The top's gate and leaf

@@ -1,5 +1,4 @@
-# flat timing of the top with its four partitions, one corner and one mode a
-# session, from each level's final netlist and extracted parasitics
+# flat timing across both levels
 FLAT_DIR ?= build/flat_timing
 FLAT_PARTITION_FINAL ?= $(PARTITION_DIR)/final
 FLAT_TOP_FINAL ?= $(TOP_DIR)/final
@@ -8,10 +7,6 @@ FLAT_STA := sta -no_init -no_splash -threads 4 -exit
 FLAT_INPUTS := $(FLAT_PARTITION_FINAL)/pcc_partition.v $(FLAT_PARTITION_FINAL)/pcc_partition.spef \
   $(FLAT_TOP_FINAL)/pcc_top.v $(FLAT_TOP_FINAL)/pcc_top.spef
 FLAT_SDC := constraints/pcc_top_func.sdc constraints/pcc_top_shift.sdc /opt/signoff/sdc.tcl
-
-# the netlist and parasitics come out of each level's final stage
-$(FLAT_PARTITION_FINAL)/pcc_partition.v $(FLAT_PARTITION_FINAL)/pcc_partition.spef: $(FLAT_PARTITION_FINAL)/pcc_partition.odb ;
-$(FLAT_TOP_FINAL)/pcc_top.v $(FLAT_TOP_FINAL)/pcc_top.spef: $(FLAT_TOP_FINAL)/pcc_top.odb ;
 
 # $(1) is a run such as SS_func; the top's cells are a subset of the
 # partition's, so the partition's libraries serve both levels

@@ -6,16 +6,20 @@ SS corner with 5% derates and 30 ps setup uncertainty, with ideal clocks
 before the clock tree. Area is the core outline. A dash means the figure is
 not produced at that stage.
 
-========================= ======== ============ ========== ========== ========= ===== ================== ========================
-run                       stage    WNS (ps)     TNS (ps)   hold (ps)  overflow  DRC   area (um)          record
-========================= ======== ============ ========== ========== ========= ===== ================== ========================
-partition, depth 8        placed   -17.4        -1,688.6   --         --        --    184.68 x 127.98    partition_place.rst
-partition, depth 4        placed   -3.0         -12.0      --         --        --    179.93 x 124.47    partition_place.rst
-top, rotated halo SRAMs   global   +31.0        0          +19.4      --        --    389.61 x 324.27    top_pin_access.rst
-top, upright, density 0.7 placed   -6.1         -6.6       +3.5       0         --    380.16 x 347.76    top_place.rst
-top, upright, density 0.5 placed   +25.3        0          +2.8       0         --    380.16 x 347.76    top_place.rst
-partition, clock tree      cts      -101.6       -25,745    +1.6       --        --    179.93 x 124.47    partition_route.rst
-========================= ======== ============ ========== ========== ========= ===== ================== ========================
+========================= ====== ======== ======== ========= ========= === =============== ===================
+run                       stage  WNS (ps) TNS (ps) hold (ps) overflow  DRC area (um)       record
+========================= ====== ======== ======== ========= ========= === =============== ===================
+partition, depth 8        placed -17.4    -1,688.6 --        --        --  184.68 x 127.98 partition_place.rst
+partition, depth 4        placed -3.0     -12.0    --        --        --  179.93 x 124.47 partition_place.rst
+top, rotated halo SRAMs   global +31.0    0        +19.4     --        --  389.61 x 324.27 top_pin_access.rst
+top, upright, density 0.7 placed -6.1     -6.6     +3.5      0         --  380.16 x 347.76 top_place.rst
+top, upright, density 0.5 placed +25.3    0        +2.8      0         --  380.16 x 347.76 top_place.rst
+partition, clock tree     cts    -101.6   -25,745  +1.6      --        --  179.93 x 124.47 partition_route.rst
+partition, first route    groute --       --       --        (stopped) --  179.93 x 124.47 partition_route.rst
+partition, pins east      placed -2.6     -7.4     --        --        --  179.93 x 124.47 partition_back.rst
+partition, balanced tree  cts    -14.0    -201     --        --        --  179.93 x 124.47 partition_back.rst
+partition, routed         final  -132.0   -36,212  -11.0     0         0   179.93 x 124.47 partition_back.rst
+========================= ====== ======== ======== ========= ========= === =============== ===================
 
 Hold is at FF with ideal clocks. The top's overflow is that of its first
 global route, which needed 41 and 43 extra iterations to reach zero; on that

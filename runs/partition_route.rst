@@ -122,9 +122,8 @@ Not checked here
 * The workload's power and drop beyond what sign-off reports.
 
 The global route on the database after the tree was still removing overflow
-at iteration 27 of 50 (about 45 s an iteration) when this record was
-written, and it did not finish, so detailed routing, the GDS, the views from
-the routed partition and the sign-off run were not reached. The next run
-should lighten the capacity cuts (0.3 on M2, 0.2 on M3, 0.1 above), since
-the placed database routed with no overflow after 12 iterations before the
-10,332 hold buffers were added.
+at iteration 27 of 50 (about 45 s an iteration) when it was stopped, so
+detailed routing, the GDS and the views were not reached on this tree. The
+run that followed, with a lighter hold margin, the kit's delay cells for
+hold, the pins east of the halo column and rebalanced clock groups, is
+recorded in ``partition_back.rst``.

@@ -100,6 +100,10 @@ set srams {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # fill is not utilization
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master getName] eq $::env(SRAM_MASTER)} {
     lappend srams $inst

@@ -191,7 +191,8 @@ foreach clock $clocks {
   if {![$clock is_virtual] && ![$clock is_propagated]} {
     error "clock [get_name $clock] is not propagated"
   }
-  lappend clock_lines [format "clock %s: period %.1f ps, propagated" [get_name $clock] [get_property $clock period]]
+  lappend clock_lines [format "clock %s: period %.1f ps, %s" [get_name $clock] [get_property $clock period] \
+    [expr {[$clock is_virtual] ? "virtual" : "propagated"}]]
 }
 
 # clock gates held open
@@ -325,14 +326,26 @@ if {$mode eq "func" && $corner eq "SS"} {
   }
 }
 
+# path reports, taken before the port table changes the analysis
+set path_reports ""
+foreach {side label} {max setup min hold} {
+  sta::redirect_string_begin
+  report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded -digits 1
+  append path_reports "\n$label paths\n" [sta::redirect_string_end]
+}
+
 # partition port slack
-# a hierarchical pin has no timing vertex of its own, so a port's slack is
-# the worst slack at the leaf loads on its far side: inside the instance for
-# an input, outside for an output; every path through the port ends there.
-# a clock pin's slack is that of every path its clock launches, so the clock
-# port is listed as clock and not timed
+# a hierarchical pin has no timing vertex, so a port's slack is taken at the
+# leaf loads on its far side (inside for an input, outside for an output),
+# where every path through it ends; the clock port is left out, since a
+# clock pin's slack is that of every path its clock launches
+# clock reconvergence credit is turned off first: a required time carries
+# the credit of its endpoint's worst path back to every fanin, so a path
+# that crosses the boundary would read too well; without it a port's slack
+# is low by at most its own path's credit
 if {$mode eq "func"} {
   set started [clock milliseconds]
+  sta::set_crpr_enabled 0
   set side [expr {$corner eq "SS" ? "max" : "min"}]
   set check [expr {$side eq "max" ? "setup" : "hold"}]
   set ports [dict create]
@@ -401,7 +414,7 @@ if {$mode eq "func"} {
     lassign $row port reason
     puts $out [format "%-28s %14s  %s" $port unconstrained [expr {$reason eq "none" ? "no path" : $reason}]]
   }
-  set summary [list "port slack: $check at $corner over [llength $partitions] instances"]
+  set summary [list "port slack: $check at $corner over [llength $partitions] instances, without clock reconvergence credit"]
   if {[llength $timed_rows]} {
     lassign [lindex $timed_rows 0] port slack instance
     lappend summary [format "port slack: %d ports, worst %.1f ps at %s of %s" [dict size $ports] $slack $port $instance]
@@ -449,12 +462,7 @@ if {[llength $missing]} {
 # report
 set out [open $report_file w]
 puts $out [join $lines \n]
-foreach {side label} {max setup min hold} {
-  puts $out "\n$label paths"
-  sta::redirect_string_begin
-  report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded -digits 1
-  puts $out [sta::redirect_string_end]
-}
+puts $out $path_reports
 if {[llength $failures]} {
   puts $out "flat check: FAIL ([join $failures {, }])"
 } else {

@@ -6,7 +6,7 @@ caught=0
 missed=0
 for case in "$@"; do
   name=$(basename "${case%.*}")
-  expected=$(sed -n '1s;^\(#\|//\) fails: ;;p' "$case")
+  expected=$(sed -n '1s/^# fails: //p' "$case")
   log="$CASE_DIR/$name.log"
   report="$CASE_DIR/$name.txt"
   if [ -z "$expected" ]; then
@@ -15,12 +15,25 @@ for case in "$@"; do
     continue
   fi
 
-  # other constraints, parasitics, partition netlist or settings
+  # other constraints, other settings, or a damaged copy of one input
   settings=("REPORT=$report" "PORT_REPORT=$CASE_DIR/${name}_ports.txt")
   case "$case" in
     *.sdc) settings+=("MODE_SDC=$case") ;;
-    *.spef) settings+=("PARTITION_SPEF=$case") ;;
-    *.v) settings+=("PARTITION_NETLIST=$case") ;;
+    *.sed)
+      target=$(sed -n '2s/^# damages: //p' "$case")
+      original=${target:+${!target:-}}
+      copy="$CASE_DIR/$name.${original##*.}"
+      if [ -z "$original" ] || [ ! -f "$original" ] || ! sed -f "$case" "$original" > "$copy"; then
+        echo "$name: the damaged copy was not built"
+        missed=$((missed + 1))
+        continue
+      fi
+      if cmp -s "$original" "$copy"; then
+        echo "$name: the damaged copy is unchanged"
+        missed=$((missed + 1))
+        continue
+      fi
+      settings+=("$target=$copy") ;;
     *.env)
       read -r -a extra < <(grep -v '^#' "$case" | tr '\n' ' ')
       settings+=("${extra[@]}") ;;

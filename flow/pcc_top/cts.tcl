@@ -130,7 +130,7 @@ for {set step 0} {$step < $::env(CLOCK_BALANCE_STEPS)} {incr step} {
   set west [branch_arrival west]
   set east [branch_arrival east]
   puts [format "clock balance: west partitions' pins %.1f ps, east %.1f" $west $east]
-  if {abs($west - $east) <= $::env(CLOCK_BALANCE_PS)} {
+  if {abs($west - $east) <= $::env(BRANCH_BALANCE_PS)} {
     break
   }
   set side [expr {$west < $east ? "west" : "east"}]
