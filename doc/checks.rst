@@ -101,6 +101,41 @@ pass. With ``--damage open`` a flop's ``SI`` is tied low, with ``enable`` a
 flop's ``SE`` is tied low (the chain traces but shifts wrong), and with
 ``crossed`` the two chains swap outputs. Each must fail.
 
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` times the top with its four partitions in
+OpenSTA, one corner and one mode a session (``make flat-timing`` runs SS and
+FF in ``func`` and ``shift``). It reads both levels' final netlists, links
+``pcc_top``, reads the top's SPEF and the partition's SPEF once for each
+instance (``read_spef -path``), and the top's constraints with the clock
+propagated. A warning while reading a SPEF, a driver with loads but no
+parasitics, a link warning other than empty tap or fill cells, or a clock
+that is not propagated stops the session with an error.
+
+Each session writes setup and hold WNS and TNS with the five worst paths of
+each. The ``func`` session at SS also writes the clock's late arrival at
+every flop and SRAM clock pin of the whole design, with the limits of 600 ps
+insertion and 100 ps skew. The ``func`` sessions write the port slack table:
+for each partition port, its worst setup slack at SS or hold slack at FF over
+the four instances, measured at the partition's pin with clock reconvergence
+credit off (with it on, a pin's slack takes the credit of its endpoint's
+worst path). A port with no path is listed as unconstrained. Each report ends
+on ``flat check: PASS`` or ``flat check: FAIL`` with the reasons, and the
+make target fails unless all four pass.
+
+In ``shift`` mode OpenSTA lets no rising edge through a clock gate whose
+test input is held at 1, so the session sets the gates' held inputs to
+unknown, which keeps the gated flops timed.
+
+``scripts/flat_timing_cases.sh`` runs the SS ``func`` session on bad
+inputs in ``tests/cases/flat_timing_*``: a missing partition SPEF, a copy of
+the partition's SPEF with a net renamed, one with every other net dropped, a
+copy of the partition's netlist with a port renamed, the clock at 2.5 GHz,
+every late clock delay 40% longer, and a skew limit of 20 ps. Each must fail
+with the text on its first line. The damaged copies are made at run time in
+the case folder from the real files.
+
 Results and failures
 --------------------
 

@@ -30,21 +30,24 @@ Levels and views
    * - ``pcc_partition``
      - ``u_partition_nw``, ``u_partition_ne``, ``u_partition_sw``,
        ``u_partition_se`` inside ``pcc_top``
-     - GDS, LEF abstract, Liberty at SS and FF, Verilog netlist, SPEF, SDC
-       for func and shift
+     - GDS, LEF abstract, Liberty at SS, TT and FF, Verilog netlist, SPEF,
+       SDC for func and shift
    * - ``pcc_top``
      - one in each tile
-     - GDS (with the partitions merged), LEF abstract, Liberty at SS and FF,
-       Verilog netlist (referring to ``pcc_partition``), SPEF, SDC for func
-       and shift
+     - GDS (with the partitions merged), LEF abstract, Liberty at SS, TT and
+       FF, Verilog netlist (referring to ``pcc_partition``), SPEF, SDC for
+       func and shift
 
 The Makefile builds every view from a clean checkout with the installed tools,
 the partition first, because the top is hardened against the partition's LEF
-and Liberty. The target that collects the hand-off views is not written yet.
-The Liberty model of each level carries the insertion delay of its clock
-tree, so that the level above can balance its own flops against it. Flat
-timing reads the partition's netlist and SPEF four times, once for each
-instance, under the top's netlist and SPEF.
+and Liberty. ``make handoff`` collects them in ``build/handoff/pcc_partition``
+and ``build/handoff/pcc_top``. Each Liberty view is written in a session with
+only its own corner loaded, from a copy of the functional constraints without
+the driving cell on the ports and without the modes' case analysis. The top's
+clock tree takes the partition's insertion delay, from the loads of its clock
+port to its flops, from the partition's routed run. Flat timing reads the
+partition's netlist and SPEF four times, once for each instance, under the
+top's netlist and SPEF.
 
 One netlist for four instances
 ------------------------------
