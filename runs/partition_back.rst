@@ -106,9 +106,22 @@ global-route mode stopped on the first buffering move::
 A fresh global route ahead of it gave the same error. Repair on the extracted
 parasitics, without incremental global routing, crashed (signal 11 in
 ``grt::GlobalRouter::getPinGridPositions`` from
-``rsz::Resizer::makeBufferedNetGroute``). The stage was taken out of the
-chain. An ECO limited to moves that keep the cells' footprints (threshold
-swaps), which need no routing, is not tried yet.
+``rsz::Resizer::makeBufferedNetGroute``), and so did repair limited to
+threshold swaps (signal 11 in ``grt::GlobalRouter::addDirtyNet`` from
+``odb::dbInst::swapMaster``). With a global route made first, repair limited
+to threshold swaps ran on a copy of the routed partition with its extracted
+parasitics::
+
+   before: setup -132.0
+       final |       0 |    1047 |        0 |      0 |     0 |    +0.1% |  -80.030 |    -2020.6 |    -7047.8 |    209 | u_stream_reader.g_output\[1\].g_r
+   after: setup -80.0
+
+1,047 cells changed threshold, no buffer was added, and 209 endpoints still
+miss (7.0 ns in all, against 916 and 34.6 ns). A swap keeps the cell's
+footprint and pins, so the routing stands. That repair is now the ECO stage
+(``flow/eco.tcl``, ``make partition-eco``) between routing and finishing.
+The layout of this record was made without it; the next run of the
+partition includes it.
 
 Not checked here
 ----------------

@@ -35,13 +35,16 @@ PARTITION_ROUTE_SETTINGS := $(PARTITION_CTS_SETTINGS) PARTITION_ROUTE_ENV
 
 $(eval $(call openroad_stage,$(PARTITION_DIR),7_route,flow/pcc_partition/route.tcl,$(PARTITION_DIR)/6_cts.odb,$(PARTITION_ROUTE_SETTINGS),flow/common.tcl $(PARTITION_SDC)))
 
+# threshold swaps on extracted parasitics
+$(eval $(call openroad_stage,$(PARTITION_DIR),7_eco,flow/eco.tcl,$(PARTITION_DIR)/7_route.odb,$(PARTITION_ROUTE_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl $(PARTITION_SDC)))
+
 # finishing
 PARTITION_FINAL := $(PARTITION_DIR)/final
 PARTITION_FINAL_ENV := \
   FILL_CELLS="$(foreach vt,$(call vt_tag,$(VT_FLAVOURS)),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))"
 PARTITION_FINAL_SETTINGS := $(PARTITION_ROUTE_SETTINGS) PARTITION_FINAL_ENV
 
-$(eval $(call openroad_stage,$(PARTITION_DIR),final/pcc_partition,flow/pcc_partition/final.tcl,$(PARTITION_DIR)/7_route.odb,$(PARTITION_FINAL_SETTINGS),flow/common.tcl $(PARTITION_SDC)))
+$(eval $(call openroad_stage,$(PARTITION_DIR),final/pcc_partition,flow/pcc_partition/final.tcl,$(PARTITION_DIR)/7_eco.odb,$(PARTITION_FINAL_SETTINGS),flow/common.tcl $(PARTITION_SDC)))
 
 # the partition's insertion delay, for the top's clock tree
 $(PARTITION_DIR)/reports/8_final_clock.txt: $(PARTITION_FINAL)/pcc_partition.odb ;
@@ -83,8 +86,9 @@ $(PARTITION_ROUTE_IMAGE): flow/layout_image.py $(PARTITION_FINAL)/pcc_partition.
 	  -rd halo=$(PARTITION_SRAM_HALO_UM) -rd pin_layer=M5,$(PARTITION_DIR)/logs/image_route.log)
 
 
-.PHONY: partition-route partition-final partition-gds partition-views partition-route-image
+.PHONY: partition-route partition-eco partition-final partition-gds partition-views partition-route-image
 partition-route: $(PARTITION_DIR)/7_route.odb
+partition-eco: $(PARTITION_DIR)/7_eco.odb
 partition-final: $(PARTITION_FINAL)/pcc_partition.gds
 partition-views: $(PARTITION_VIEWS)/pcc_partition.lef $(foreach corner,SS TT FF,$(PARTITION_VIEWS)/pcc_partition_$(corner).lib)
 partition-route-image: $(PARTITION_ROUTE_IMAGE)

@@ -1,0 +1,62 @@
+Top to GDS
+==========
+
+``make handoff`` for ``pcc_top`` on the routed partition's views (run of
+``partition_back.rst``), from synthesis through scan, floorplan, power grid,
+placement, clock tree, routing, fill, extraction and GDS, with the flow of
+commit a31ade6. OpenROAD runs with 4 threads at this level. Timing in the
+flow's reports has SS and FF loaded together, each with its own view of the
+partition, and the test ports free.
+
+Clock tree
+----------
+
+The first tree stage stopped in its repair, because the top's utilization
+counts the four partitions (0.81 placed) and hold repair was limited to 70%::
+
+   [ERROR RSZ-0050] Max utilization reached.
+
+The limit at this level is now 95%. On the routed partition's views the
+trunk first brought the east partitions' clock pins 40 ps after the west
+ones, since the channel lies west of the middle of the die and the
+partitions' clock pins east of their middles::
+
+   clock balance: west partitions' pins 241.7 ps, east 281.3
+   clock balance: west partitions' pins 265.6 ps, east 280.8
+   clock balance: partition insertion 296.6 ps, partitions' flops 568.1, top flops 460.8
+
+A second buffer at the head of the west branch would have overshot (289.1
+against 280.9 ps in an earlier try), so the branches stop within 20 ps. The
+top's register tree then got five buffers at its root to meet the
+partitions' flops, and its gate and leaf groups were balanced towards them::
+
+   clock 6_cts flop: 16713 pins, slow late 553.0..633.6 mean 575.2
+   clock 6_cts partition: 4 pins, slow late 559.9..575.6 mean 567.7
+   clock 6_cts sram: 2 pins, slow late 557.7..558.4 mean 558.1
+
+The partitions' line counts each partition's flops by its mean insertion
+from the clock root, so the spread of the flops inside each partition (299.9
+to 362.4 ps at its pins, from the partition's run) comes on top. About 350
+top flops arrive after 600 ps, most of them ungated registers of the stream
+merge, the crossbar arbiters and the writeback lanes whose leaf groups
+could not be moved further up.
+
+Hold repair after the tree inserted 12,211 buffers (12,343 endpoints) and
+875 more after global routing, which takes the top from 46,906 cells after
+the tree to 60,134.
+
+Global route and spine cuts
+---------------------------
+
+Global routing reached no overflow (M2 29%, M3 24%, M4 40%, M5 12%, M6 38%,
+M7 0.4% of the derated tracks, 875,273 um). With the partitions' pins east
+of the halo column, the spine's worst vertical cut uses 55.5% of its free M4
+and M6 tracks (68.4% on the first global route), and no cut is over the 70%
+budget::
+
+   worst cut 55.5%, 0 of 66 cuts over the budget
+
+The merge path that missed by 1,760 ps on the first global route is gone:
+after repair at global route the worst paths are the test ports into the
+partitions (-72.7 ps at 1 GHz, which sign-off times only in shift mode at
+10 ns) and ``rst_n`` to a network interface clock gate (-20.6 ps).
