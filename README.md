@@ -11,7 +11,7 @@ and `pcc_top` (migration crossbar, halo buffer of two 256x128 SRAMs, stream
 merge, network interface and configuration decoder in a spine between the
 partitions).
 
-![placed top level](runs/pcc_top_place.png)
+![routed partition](runs/pcc_partition_route.png)
 
 The specification is in `doc/interface.rst` (ports, registers, transfer
 rules) and `doc/plan.rst` (units, floorplan, clocking, sizes and margins).
@@ -22,34 +22,56 @@ and its results, `doc/checks.rst` the project's own check scripts, and
 
 ## Status
 
-The design is not signed off. Both levels are placed at 1.0 GHz on their
-floorplans, the top has had its first global route and the partition its
-clock tree. The top's clock tree, detailed routing, GDS and the whole
-`signoff` run are not done yet. The
-halo SRAMs stand upright in a taller spine, because turned ones had no pin
-access, so the top is 1.09:1 instead of about 1.2:1. The figures below come
-from these commits: the layout figures from runs of the RTL of commit
-1045961 with the flow of commit cf5c237, the testbench figures from commit
-13d91ee (its RTL change after 1045961 touches only the top's reset gating).
+The design is not signed off, and RTL freeze is not declared. Both levels
+have been taken from RTL to a routed layout with 0 routing violations, the
+partition to GDS and its hand-off views, and the partition has had a whole
+`signoff` run. The top's finishing, GDS, whole `signoff` run and the flat
+checks are in the top's run record as they complete. What is open:
+
+* Partition setup misses by 132.0 ps at SS on the stream reader's head
+  paths, through the bank arbiter to the bin manager's masks. An ECO stage
+  of threshold swaps, now in the flow, took it to -80.0 ps on a copy; the
+  rest needs an RTL change to the stream reader or the bank arbiter, which is
+  why RTL freeze is not declared.
+* Partition hold misses by 11.0 ps at FF on 37 scan inputs, slew is over
+  0.32 ns on 113 pins and clock slew over 60 ps on 155 clock pins at TT, with
+  no repair after detailed routing.
+* The partition's parasitics, power and IR items failed on four scan-out
+  buffers whose bracketed names the SPEF reader missed; a run on a copy with
+  them renamed passed (37.9 mW, 0.31% drop on VDD, 0.44% on VSS), and the
+  finishing stage now renames them.
+* The partition's own mutant run catches 20 of 30 and 12 of 20 control
+  mutants, against 85% and 70%; its bench runs only the workload test.
+* The clock reaches the partitions' flops at about 550 to 610 ps and the
+  top's flops at 553 to 634 ps (placement estimates), against 600 ps.
+* Stream throughput is 1,995.8 records per kcycle against 2,000, and the top
+  is 1.09:1 against about 1.2:1.
+
+The figures come from the RTL of commit a67e078 with the flow of commit
+a31ade6 for the layouts (partition and top), and the testbench figures from
+commit 13d91ee. Commits 00c1b0d and da65607 add the scan-out buffer rename
+and the ECO stage, which were run on copies of the partition and not yet in
+a full run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | partition -3.0 ps placed, ideal clock | runs/partition_place.rst |
-| | | top +25.3 ps placed, ideal clock; merge path -1,760 ps on global-route parasitics | runs/top_place.rst |
-| hold at FF | slack >= 0 | top +2.8 ps placed, ideal clock; not measured after a clock tree | runs/top_place.rst |
-| clock insertion delay, skew (flat) | <= 600 ps, <= 100 ps | partition alone 262 to 369 ps, skew 107 ps; flat not measured | runs/partition_route.rst |
-| setup after the partition's clock tree | slack >= 0 | -101.6 ps on clock gate enables, hold +1.6 ps | runs/partition_route.rst |
-| SLVT share | <= 32% of cells | partition 4.8%, top 0% | runs/partition_place.rst |
-| partition utilization | 53% | 52.2% | runs/partition_place.rst |
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | partition -132.0 ps (sign-off, routed); -80.0 ps after threshold swaps on a copy | runs/partition_back.rst |
+| hold at FF and TT | slack >= 0 | partition -11.0 ps at FF, -5.7 ps at TT (sign-off) | runs/partition_back.rst |
+| routing | no violation | partition 0 (sign-off routing and drc pass) | runs/partition_back.rst |
+| clock insertion delay, skew (flat) | <= 600 ps, <= 100 ps | partition alone 299.9 to 362.4 ps at its flops; top tree 553.0 to 633.6 ps at its flops (estimates) | runs/top_back.rst |
+| SLVT share | <= 32% of cells | partition 7.6% (routed), top 0% | build/checks |
+| partition utilization | 53% | 55.9% routed, fill left out | runs/partition_back.rst |
 | channel between partitions | <= 12 um | 12 um | runs/top_place.rst |
 | top outline | landscape, about 1.2:1 | 380.16 x 347.76 um, 1.09:1 (open) | runs/top_place.rst |
-| spine cut use of M4 and M6 | <= 70% | 68.4% worst, global route | runs/top_place.rst |
-| static IR drop | <= 0.5% partition, 2.5% top | not measured | |
+| spine cut use of M4 and M6 | <= 70% | 55.5% worst, global route after the clock tree | runs/top_back.rst |
+| static IR drop | <= 0.5% partition, 2.5% top | partition 0.31% VDD, 0.44% VSS on a renamed copy | runs/partition_back.rst |
+| power | reported | partition 37.9 mW on a renamed copy | runs/partition_back.rst |
+| scan shift, reset | every chain shifts; no unknown control output | partition 4 chains, 0 of 262 bits wrong; 0 of 12 outputs unknown (routed netlist) | build/checks |
 | command to first record | <= 9 cycles | 9 | doc/testbench.rst |
 | stream throughput | 2,000 records per kcycle | 1,995.8 (open) | doc/testbench.rst |
 | migration absorption | 250 per kcycle per partition | 250.0 | doc/testbench.rst |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30, 18 of 20 | doc/testbench.rst |
-| size | 25,000 cells partition, 16,000 top (estimates) | 36,287 partition, 42,877 top (placed) | runs/README.rst |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; top run 29 of 30, 18 of 20; partition run 20 of 30, 12 of 20 (open) | doc/testbench.rst |
+| size | 25,000 cells partition, 16,000 top (estimates) | 42,733 partition routed, 60,134 top after the tree and repair | runs/README.rst |
 
 Open items stand in `signoff/pending` with their figures.
 
@@ -74,9 +96,12 @@ with a line `N passed, N failed`.
 ## Building
 
 `make` builds every stage from the committed files into `build/` (make it a
-link to a folder outside the checkout). Each stage saves a database, and a
-stage is rebuilt when the content of its inputs changes. The main targets
-are `partition-place`, `partition-cts`, `partition-route`, `partition-final`,
-`top-place`, `top-global-route`, `top-pin-access` and `model`. The hand-off
-views of a routed level (GDS, LEF, Liberty, netlist, SPEF, SDC) and
-`make signoff` are not in place yet, because no level has been routed.
+link to a folder outside the checkout) and ends with the hand-off views of
+both levels in `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF, SDC). Each stage saves a database, and a stage is rebuilt
+when the content of its inputs changes. `make signoff` runs `signoff` on
+the partition and then the top, and the project's own checks on the layouts
+(flat timing, floorplan, SLVT share, scan shift, reset), and prints each
+verdict. Other targets are `partition-route`, `partition-eco`,
+`partition-final`, `partition-views`, `top-cts`, `top-route`, `top-final`,
+`flat-timing`, `top-spine-cuts` and `model`.
