@@ -60,3 +60,40 @@ The merge path that missed by 1,760 ps on the first global route is gone:
 after repair at global route the worst paths are the test ports into the
 partitions (-72.7 ps at 1 GHz, which sign-off times only in shift mode at
 10 ns) and ``rst_n`` to a network interface clock gate (-20.6 ps).
+
+Routing and finishing
+---------------------
+
+Detailed routing took 1 hour 37 minutes on 4 threads, from 19,232
+violations after the first iteration and 2,535 after the second to none;
+774,574 um of wire, 649,971 vias and no antenna violation. The GDS merges
+the partition's GDS.
+
+The first finishing run wrote a netlist that sign-off's Yosys could not
+read, and a SPEF that flat timing could not::
+
+   ERROR: Cannot add cell `\scan_en_tree_1_011069' because a signal with the same name was already created
+   Warning 1652: .../pcc_top.spef line 821078, pin scan_en_tree_1_4111110:106 not found.
+
+The test trees name each buffer and its output net alike, so a net's
+internal SPEF node reads as a pin of the instance of the same name. The
+finishing stage now renames such nets (733 here, with the bracketed
+scan-out buffer names of the partition handled the same way, in
+``flow/names.tcl``). That finishing run, GDS and views were made by hand
+with the committed stage scripts, since a ``make`` target on the top would
+have rebuilt the partition, whose finishing stage had already changed.
+
+===============  =========  ===========  ==========  ========  ============
+stage            WNS SS ps  TNS SS ps    hold FF ps  cells     utilization
+===============  =========  ===========  ==========  ========  ============
+5_3_place        +25.3      0            +2.8        42,877    --
+6_cts            -86.3      -300,939     --          59,187    --
+7_1_groute       -72.7      -6,651       --          60,134    --
+8_final          -60.7      -427         -11.7       60,134    --
+===============  =========  ===========  ==========  ========  ============
+
+The flow's own timing keeps ``scan_en`` and ``test_mode`` free at 1 GHz,
+so its worst paths are those ports into the partitions (-60.7 ps), which
+sign-off times only in shift mode. The worst functional path is the merge
+path from a stream buffer's read select to ``stream0_data`` (-17.3 ps).
+Utilization at this level counts the partitions and is not a limit.

@@ -44,7 +44,7 @@ PARTITION_FINAL_ENV := \
   FILL_CELLS="$(foreach vt,$(call vt_tag,$(VT_FLAVOURS)),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))"
 PARTITION_FINAL_SETTINGS := $(PARTITION_ROUTE_SETTINGS) PARTITION_FINAL_ENV
 
-$(eval $(call openroad_stage,$(PARTITION_DIR),final/pcc_partition,flow/pcc_partition/final.tcl,$(PARTITION_DIR)/7_eco.odb,$(PARTITION_FINAL_SETTINGS),flow/common.tcl $(PARTITION_SDC)))
+$(eval $(call openroad_stage,$(PARTITION_DIR),final/pcc_partition,flow/pcc_partition/final.tcl,$(PARTITION_DIR)/7_eco.odb,$(PARTITION_FINAL_SETTINGS),flow/common.tcl flow/names.tcl $(PARTITION_SDC)))
 
 # the partition's insertion delay, for the top's clock tree
 $(PARTITION_DIR)/reports/8_final_clock.txt: $(PARTITION_FINAL)/pcc_partition.odb ;

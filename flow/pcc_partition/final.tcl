@@ -4,13 +4,8 @@ open_design $results/7_eco.odb
 set final $results/final
 file mkdir $final
 
-# the scan-out buffers were named after their ports, with the bit's brackets
-# inside the name, which the SPEF reader does not match; they lose them
-foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
-  if {[regexp {^(\w+)\[(\d+)\](_\w+)$} [$object getName] - stem index tail]} {
-    $object rename ${stem}_${index}${tail}
-  }
-}
+source flow/names.tcl
+clean_names
 
 # fill
 filler_placement $::env(FILL_CELLS)

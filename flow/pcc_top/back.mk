@@ -51,7 +51,7 @@ TOP_FINAL_ENV := \
   FILL_CELLS="$(foreach vt,$(call vt_tag,$(TOP_VT_FLAVOURS)),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))"
 TOP_FINAL_SETTINGS := $(TOP_BACK_ROUTE_SETTINGS) TOP_FINAL_ENV
 
-$(eval $(call openroad_stage,$(TOP_DIR),final/pcc_top,flow/pcc_top/final.tcl,$(TOP_DIR)/7_route.odb,$(TOP_FINAL_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl $(TOP_SDC)))
+$(eval $(call openroad_stage,$(TOP_DIR),final/pcc_top,flow/pcc_top/final.tcl,$(TOP_DIR)/7_route.odb,$(TOP_FINAL_SETTINGS),flow/common.tcl flow/names.tcl flow/pcc_top/corners.tcl $(TOP_SDC)))
 
 # stream, with the partition's own GDS; the kit's SRAMs have no layout
 TOP_CELL_GDS := $(foreach vt,$(call vt_tag,$(TOP_VT_FLAVOURS)),$(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -5,6 +5,9 @@ open_design $results/7_route.odb
 set final $results/final
 file mkdir $final
 
+source flow/names.tcl
+clean_names
+
 # fill
 filler_placement $::env(FILL_CELLS)
 global_connect

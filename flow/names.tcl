@@ -1,0 +1,26 @@
+# names that other tools read back differently
+# A bit's brackets inside a name (scan_out[0]_buffer) are not matched by the
+# SPEF reader, and a net named like an instance (the test trees name both
+# alike) reads as that instance's pin in SPEF and stops Yosys on the netlist.
+proc clean_names {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    if {[regexp {^(\w+)\[(\d+)\](_\w+)$} [$object getName] - stem index tail]} {
+      $object rename ${stem}_${index}${tail}
+      incr renamed
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      set new ${name}_net
+      while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+        append new _
+      }
+      $net rename $new
+      incr renamed
+    }
+  }
+  puts "names: $renamed instances and nets renamed"
+}

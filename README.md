@@ -11,7 +11,7 @@ and `pcc_top` (migration crossbar, halo buffer of two 256x128 SRAMs, stream
 merge, network interface and configuration decoder in a spine between the
 partitions).
 
-![routed partition](runs/pcc_partition_route.png)
+![routed top level](runs/pcc_top_route.png)
 
 The specification is in `doc/interface.rst` (ports, registers, transfer
 rules) and `doc/plan.rst` (units, floorplan, clocking, sizes and margins).
