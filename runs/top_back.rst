@@ -97,3 +97,22 @@ so its worst paths are those ports into the partitions (-60.7 ps), which
 sign-off times only in shift mode. The worst functional path is the merge
 path from a stream buffer's read select to ``stream0_data`` (-17.3 ps).
 Utilization at this level counts the partitions and is not a limit.
+
+Flat checks
+-----------
+
+``scripts/flat_timing.tcl`` on both routed levels' netlists and SPEFs (the
+partition's from ``partition_back.rst``, the top's from the finishing run
+above), ``func`` mode::
+
+   flat func SS: setup WNS -131.3 ps TNS -133997.8 ps, hold WNS -13.1 ps TNS -644.8 ps, unconstrained endpoints 0
+   flat clock: insertion max 622.0 ps (limit 600), skew 122.8 ps (limit 100): FAIL
+   port slack: 786 ports, worst -3.2 ps at scan_in[2] of u_partition_sw
+   flat func FF: setup WNS 232.7 ps TNS 0.0 ps, hold WNS -12.0 ps TNS -2070.3 ps, unconstrained endpoints 0
+   port slack: 786 ports, worst -9.8 ps at export_data[74] of u_partition_sw
+
+The earliest sinks are the banks of the west partitions (499.2 ps), which the
+partition feeds about 35 ps ahead of its flops, and the latest the ungated
+top flops named in the clock tree section (622.0 ps). The setup misses are
+the partitions' own stream reader paths. SLVT share on the routed netlists:
+partition 7.6% of 42,733 cells, top 0% of 60,134.

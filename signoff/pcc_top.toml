@@ -31,3 +31,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in layout; functional mode holds scan_en at 0"
+
+# the stream command's bits 31 to 10 are reserved, written as 0 and ignored
+[[allow]]
+what = "unread_input"
+names = ["command_data[10]", "command_data[11]", "command_data[12]", "command_data[13]", "command_data[14]", "command_data[15]", "command_data[16]", "command_data[17]", "command_data[18]", "command_data[19]", "command_data[20]", "command_data[21]", "command_data[22]", "command_data[23]", "command_data[24]", "command_data[25]", "command_data[26]", "command_data[27]", "command_data[28]", "command_data[29]", "command_data[30]", "command_data[31]"]
+reason = "command_data[31:10] are reserved in the stream command format and ignored"

@@ -23,10 +23,11 @@ and its results, `doc/checks.rst` the project's own check scripts, and
 ## Status
 
 The design is not signed off, and RTL freeze is not declared. Both levels
-have been taken from RTL to a routed layout with 0 routing violations, the
-partition to GDS and its hand-off views, and the partition has had a whole
-`signoff` run. The top's finishing, GDS, whole `signoff` run and the flat
-checks are in the top's run record as they complete. What is open:
+have been taken from RTL to GDS with 0 routing violations and no antenna
+violation, with their hand-off views. The partition has had a whole
+`signoff` run, and the top's whole run was in progress at the last commit
+of this pass; flat timing across both levels has its first figures. What is
+open:
 
 * Partition setup misses by 132.0 ps at SS on the stream reader's head
   paths, through the bank arbiter to the bin manager's masks. An ECO stage
@@ -42,31 +43,38 @@ checks are in the top's run record as they complete. What is open:
   finishing stage now renames them.
 * The partition's own mutant run catches 20 of 30 and 12 of 20 control
   mutants, against 85% and 70%; its bench runs only the workload test.
-* The clock reaches the partitions' flops at about 550 to 610 ps and the
-  top's flops at 553 to 634 ps (placement estimates), against 600 ps.
+* Flat, the clock reaches its sinks at 499.2 to 622.0 ps (skew 122.8 ps)
+  against 600 ps and 100 ps; flat setup is -131.3 ps at SS (the partitions'
+  stream reader paths) and hold -13.1 ps at SS and -12.0 ps at FF. The top's
+  own functional worst path is -17.3 ps at SS.
 * Stream throughput is 1,995.8 records per kcycle against 2,000, and the top
   is 1.09:1 against about 1.2:1.
 
-The figures come from the RTL of commit a67e078 with the flow of commit
-a31ade6 for the layouts (partition and top), and the testbench figures from
-commit 13d91ee. Commits 00c1b0d and da65607 add the scan-out buffer rename
-and the ECO stage, which were run on copies of the partition and not yet in
-a full run.
+The figures come from the RTL of commit a67e078: the partition's layout
+from the flow of commit a31ade6, the top's from that flow with the
+finishing stage of commit 02afdab (run by hand on the routed top), and the
+testbench figures from commit 13d91ee. The partition's finishing stage
+renames its scan-out buffers since commit 00c1b0d, and its ECO stage of
+threshold swaps is in the flow since commit da65607; both were run on
+copies of the partition and not yet in a full run, so the next full run
+rebuilds both levels.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | partition -132.0 ps (sign-off, routed); -80.0 ps after threshold swaps on a copy | runs/partition_back.rst |
-| hold at FF and TT | slack >= 0 | partition -11.0 ps at FF, -5.7 ps at TT (sign-off) | runs/partition_back.rst |
-| routing | no violation | partition 0 (sign-off routing and drc pass) | runs/partition_back.rst |
-| clock insertion delay, skew (flat) | <= 600 ps, <= 100 ps | partition alone 299.9 to 362.4 ps at its flops; top tree 553.0 to 633.6 ps at its flops (estimates) | runs/top_back.rst |
-| SLVT share | <= 32% of cells | partition 7.6% (routed), top 0% | build/checks |
+| | | top -17.3 ps functional (flow's extraction); flat -131.3 ps | runs/top_back.rst, doc/checks.rst |
+| hold at FF and TT | slack >= 0 | partition -11.0 ps at FF, -5.7 ps at TT (sign-off); flat -12.0 ps at FF | runs/partition_back.rst |
+| routing | no violation | partition 0 (sign-off routing and drc pass); top 0 after detailed routing | runs/partition_back.rst, runs/top_back.rst |
+| clock insertion delay, skew (flat) | <= 600 ps, <= 100 ps | 499.2 to 622.0 ps, skew 122.8 ps (open) | runs/top_back.rst |
+| partition port slack, flat | >= 0 | setup -3.2 ps at SS, hold -9.8 ps at FF (open) | runs/top_back.rst |
+| SLVT share | <= 32% of cells | partition 7.6%, top 0% (routed) | runs/top_back.rst |
 | partition utilization | 53% | 55.9% routed, fill left out | runs/partition_back.rst |
 | channel between partitions | <= 12 um | 12 um | runs/top_place.rst |
 | top outline | landscape, about 1.2:1 | 380.16 x 347.76 um, 1.09:1 (open) | runs/top_place.rst |
 | spine cut use of M4 and M6 | <= 70% | 55.5% worst, global route after the clock tree | runs/top_back.rst |
 | static IR drop | <= 0.5% partition, 2.5% top | partition 0.31% VDD, 0.44% VSS on a renamed copy | runs/partition_back.rst |
 | power | reported | partition 37.9 mW on a renamed copy | runs/partition_back.rst |
-| scan shift, reset | every chain shifts; no unknown control output | partition 4 chains, 0 of 262 bits wrong; 0 of 12 outputs unknown (routed netlist) | build/checks |
+| scan shift, reset | every chain shifts; no unknown control output | partition 4 chains, 0 of 262 bits wrong; 0 of 12 outputs unknown (routed netlist); top running | runs/top_back.rst |
 | command to first record | <= 9 cycles | 9 | doc/testbench.rst |
 | stream throughput | 2,000 records per kcycle | 1,995.8 (open) | doc/testbench.rst |
 | migration absorption | 250 per kcycle per partition | 250.0 | doc/testbench.rst |
