@@ -111,6 +111,11 @@ above), ``func`` mode::
    flat func FF: setup WNS 232.7 ps TNS 0.0 ps, hold WNS -12.0 ps TNS -2070.3 ps, unconstrained endpoints 0
    port slack: 786 ports, worst -9.8 ps at export_data[74] of u_partition_sw
 
+In ``shift`` mode at 100 MHz setup passes with 6.3 ns to spare and hold
+shows the same misses (-13.1 ps at SS, -12.0 ps at FF, 647 endpoints). The
+routed top's netlist with its partitions has no unknown control output after
+reset (0 of 11 outputs).
+
 The earliest sinks are the banks of the west partitions (499.2 ps), which the
 partition feeds about 35 ps ahead of its flops, and the latest the ungated
 top flops named in the clock tree section (622.0 ps). The setup misses are
