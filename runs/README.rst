@@ -19,9 +19,12 @@ partition, first route    groute --       --       --        (stopped) --  179.9
 partition, pins east      placed -2.6     -7.4     --        --        --  179.93 x 124.47 partition_back.rst
 partition, balanced tree  cts    -14.0    -201     --        --        --  179.93 x 124.47 partition_back.rst
 partition, routed         final  -132.0   -36,212  -11.0     0         0   179.93 x 124.47 partition_back.rst
+top, routed               final  -17.3    -79      -11.7     0         0   380.16 x 347.76 top_back.rst
 ========================= ====== ======== ======== ========= ========= === =============== ===================
 
-Hold is at FF with ideal clocks. The top's overflow is that of its first
+The routed rows are sign-off's figures (the top's functional setup; its
+flow timing with the test ports free reads -60.7 ps). Hold is at FF, with
+ideal clocks before the clock tree. The top's overflow is that of its first
 global route, which needed 41 and 43 extra iterations to reach zero; on that
 route's parasitics the merge path misses setup by 2,570 and 1,760 ps. Cell
 counts: the partition synthesizes to 33,919 cells and places at 36,287; the

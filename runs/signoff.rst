@@ -1,0 +1,64 @@
+Sign-off runs
+=============
+
+One whole ``signoff run`` of each level on the layouts of
+``partition_back.rst`` and ``top_back.rst``, both modes at every corner,
+with ``--record`` (figures in ``signoff.csv``). Each miss stands in
+``signoff/pending`` with its figure.
+
+Partition
+---------
+
+``signoff run signoff/pcc_partition.toml -j 4 --record``, 45 minutes::
+
+   SIGNOFF FAIL pcc_partition (not signed off): 20 passed; failed: mutants, power, ir, parasitics, slack, clocks, electrical
+
+========== ======= ============================================================
+check      verdict figure
+========== ======= ============================================================
+slack      FAIL    setup -132.0 ps at SS (916 endpoints); hold -11.0 ps at FF
+                   (37 endpoints), -5.7 ps at TT
+electrical FAIL    slew over 0.32 ns on 113 pins at SS, worst 0.442 ns
+clocks     FAIL    clock slew 105.9 ps at TT on 155 of 7,546 pins (limit 60)
+parasitics FAIL    8 of 43,043 nets partly annotated (scan-out buffer names)
+power, ir  ERROR   stopped on the same names
+mutants    FAIL    20 of 30 and 12 of 20 control, against 85% and 70%
+drc, lvs   PASS
+routing    PASS
+others     PASS    lock, size, placement, structure, design, grid, macros,
+                   crossings, coverage, equiv, bench, rtl, gatesim, corners,
+                   exceptions, constrained, sdc
+========== ======= ============================================================
+
+A second run, ``--only parasitics,power,ir`` on a copy of the routed
+partition with its four scan-out buffers renamed, passed all three: power
+37.9 mW, worst static drop 0.31% on VDD and 0.44% on VSS, with the supply
+taken over the partition's 23 M6 pin shapes of each rail. The partition's
+bench runs only the workload test, which is why its own mutant run catches
+fewer mutants than the top's run of the same bench with every test (29 of
+30 and 18 of 20).
+
+Top
+---
+
+``signoff run signoff/pcc_top.toml -j 8 --record`` on the top with the
+finishing run of commit 02afdab and the partition's views and GDS.
+
+========== ======= ============================================================
+check      verdict figure
+========== ======= ============================================================
+slack      FAIL    setup -17.3 ps at SS on the merge path (6 endpoints); hold
+                   -11.7 ps at FF (130 endpoints), -3.1 ps at SS
+electrical FAIL    slew over 0.32 ns on 29 pins at SS, worst 0.459 ns
+clocks     FAIL    clock slew 69.2 ps at TT on 4 of 16,713 pins (limit 60)
+structure  FAIL    22 unread inputs, ``command_data[31:10]``, which the
+                   interface reserves; allowed since, and a run of
+                   ``--only structure`` then passed (7 of 7)
+power, ir  PASS    supply taken over the M9 pin shapes, not the feed points
+                   under the pads
+mutants    PASS
+lvs        PASS
+others     PASS    lock, size, design, coverage, bench, crossings, equiv,
+                   placement, rtl, grid, gatesim, parasitics, corners, macros,
+                   exceptions, constrained, sdc
+========== ======= ============================================================
