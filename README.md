@@ -24,10 +24,9 @@ and its results, `doc/checks.rst` the project's own check scripts, and
 
 The design is not signed off, and RTL freeze is not declared. Both levels
 have been taken from RTL to GDS with 0 routing violations and no antenna
-violation, with their hand-off views. The partition has had a whole
-`signoff` run, and the top's whole run was in progress at the last commit
-of this pass; flat timing across both levels has its first figures. What is
-open:
+violation, with their hand-off views. Both have had a whole `signoff` run
+(`runs/signoff.rst`), which fails at each level, and flat timing across both
+levels has its first figures. What is open:
 
 * Partition setup misses by 132.0 ps at SS on the stream reader's head
   paths, through the bank arbiter to the bin manager's masks. An ECO stage
@@ -45,8 +44,9 @@ open:
   mutants, against 85% and 70%; its bench runs only the workload test.
 * Flat, the clock reaches its sinks at 499.2 to 622.0 ps (skew 122.8 ps)
   against 600 ps and 100 ps; flat setup is -131.3 ps at SS (the partitions'
-  stream reader paths) and hold -13.1 ps at SS and -12.0 ps at FF. The top's
-  own functional worst path is -17.3 ps at SS.
+  stream reader paths) and hold -13.1 ps at SS and -12.0 ps at FF. The top
+  misses setup by 17.3 ps at SS on the merge path and hold by 11.7 ps at FF,
+  with slew over its limit on 29 pins and clock slew on 4.
 * Stream throughput is 1,995.8 records per kcycle against 2,000, and the top
   is 1.09:1 against about 1.2:1.
 
