@@ -114,7 +114,11 @@ above), ``func`` mode::
 In ``shift`` mode at 100 MHz setup passes with 6.3 ns to spare and hold
 shows the same misses (-13.1 ps at SS, -12.0 ps at FF, 647 endpoints). The
 routed top's netlist with its partitions has no unknown control output after
-reset (0 of 11 outputs).
+reset (0 of 11 outputs). The scan shift simulation of the routed top with its
+four partitions traced all 8 chains (5,862 or 5,863 flops each) but timed out
+in Icarus after 3,600 s at shift 4,786 of about 5,930::
+
+   FAIL scan_shift_sim pcc_top vvp timed out after 3600 s, see build/checks/scan_shift_top/run.log
 
 The earliest sinks are the banks of the west partitions (499.2 ps), which the
 partition feeds about 35 ps ahead of its flops, and the latest the ungated
