@@ -90,8 +90,10 @@ A database is written out as Verilog first. A top's netlist needs the
 netlist of each block that it instantiates (``--extra``, here the
 partition's netlist from the database that the top's partition views came
 from), since the top chains run through the partitions. The cell models are
-those of the reset check. The partition's shift takes about two minutes, the
-top's about half an hour.
+those of the reset check. The placed partition's shift takes about two
+minutes and the placed top's about half an hour. The routed top with its
+four routed partitions (about 230,000 cells) did not finish within the
+one-hour limit of each tool run in Icarus.
 
 The cases come from ``tests/cases/scan_stitch.py``, which synthesizes
 ``tests/cases/scan_tiny.v`` with Yosys to the kit's RVT cells, swaps its 21
