@@ -13,3 +13,18 @@ pcc_partition,setup_slack_ns,-0.132017
 pcc_partition,synth_cells,33987
 pcc_partition,timed_endpoints,32370
 pcc_partition,wire_length_um,434478
+pcc_top,bench_first_record_cycles,9
+pcc_top,bench_migrations_per_kcycle,250
+pcc_top,bench_stream_records_per_kcycle,1995.8
+pcc_top,cell_area_um2,10971.8
+pcc_top,core_area_um2,126374
+pcc_top,die_area_um2,132204
+pcc_top,excepted_endpoints,0
+pcc_top,exceptions,4
+pcc_top,hold_slack_ns,-0.011741
+pcc_top,period_ns,1
+pcc_top,power_mw,26.8136
+pcc_top,setup_slack_ns,-0.017271
+pcc_top,synth_cells,40182
+pcc_top,timed_endpoints,71162
+pcc_top,wire_length_um,774575

@@ -42,7 +42,10 @@ Top
 ---
 
 ``signoff run signoff/pcc_top.toml -j 8 --record`` on the top with the
-finishing run of commit 02afdab and the partition's views and GDS.
+finishing run of commit 02afdab and the partition's views and GDS, 1 hour
+45 minutes, most of it drc (6,290 s, on 273 of the die's 1,365 windows)::
+
+   SIGNOFF FAIL pcc_top (not signed off): 23 passed; failed: structure, slack, clocks, electrical, levels; open: goals
 
 ========== ======= ============================================================
 check      verdict figure
@@ -54,10 +57,13 @@ clocks     FAIL    clock slew 69.2 ps at TT on 4 of 16,713 pins (limit 60)
 structure  FAIL    22 unread inputs, ``command_data[31:10]``, which the
                    interface reserves; allowed since, and a run of
                    ``--only structure`` then passed (7 of 7)
+levels     FAIL    the partition's own run says FAIL
+goals      OPEN    stream throughput 1,995.8 records per kcycle (pending)
 power, ir  PASS    supply taken over the M9 pin shapes, not the feed points
                    under the pads
 mutants    PASS
-lvs        PASS
+drc, lvs   PASS
+routing    PASS
 others     PASS    lock, size, design, coverage, bench, crossings, equiv,
                    placement, rtl, grid, gatesim, parasitics, corners, macros,
                    exceptions, constrained, sdc
