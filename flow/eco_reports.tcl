@@ -39,3 +39,44 @@ proc drc_nets {report} {
   close $handle
   return [lsort -unique $nets]
 }
+
+# hold endpoints that stay under the margin in either mode get a delay cell
+# in front of their own pin, pass by pass, while the pin's setup slack in
+# the functional mode leaves the room that the cell may take; a pin without
+# that room keeps its miss and is listed
+proc hold_endpoint_cells {cell margin_ps room_ps} {
+  set added 0
+  set refused {}
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set names {}
+    foreach mode {func shift} {
+      read_mode $mode
+      foreach path_end [find_timing_paths -path_delay min -slack_max $margin_ps \
+                          -group_path_count 1000 -endpoint_path_count 1] {
+        lappend names [get_full_name [$path_end pin]]
+      }
+    }
+    read_mode func
+    set names [lsort -unique $names]
+    set inserted 0
+    foreach name $names {
+      set pin [get_pins $name]
+      set setup [get_property $pin slack_max]
+      if {$setup < $room_ps} {
+        lappend refused $name
+        continue
+      }
+      insert_buffer -buffer_cell $cell -load_pins $pin \
+        -buffer_name ${::eco}_hold_$added -net_name ${::eco}_hold_${added}_net
+      incr added
+      incr inserted
+    }
+    puts [format "eco hold pass %d: %d endpoints under %s ps, %d delay cells" $pass [llength $names] $margin_ps $inserted]
+    if {!$inserted} {
+      break
+    }
+  }
+  foreach name [lsort -unique $refused] {
+    puts "eco hold: $name has no setup room for a delay cell"
+  }
+}

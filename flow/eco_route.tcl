@@ -2,7 +2,11 @@ set ::clock_tree_built 1
 source flow/common.tcl
 source flow/pcc_top/corners.tcl
 source flow/eco_reports.tcl
-open_design $results/7_route.odb
+# a round reads ECO_INPUT's database with ECO_SPEF's parasitics and saves
+# ECO_NAME; the first round starts from the routed database, a second one
+# from the first's cleaned result
+set eco $::env(ECO_NAME)
+open_design $results/$::env(ECO_INPUT).odb
 
 # each net's pins with the cell, place and orientation of their instances,
 # the threshold flavour left out, since a swap keeps the layout
@@ -42,10 +46,10 @@ global_route -congestion_iterations 50
 
 # extracted parasitics, each corner reading them for itself
 foreach corner [split $::env(TIMING_CORNERS)] {
-  read_spef -corner $corner $results/eco/7_route.spef
+  read_spef -corner $corner $results/$::env(ECO_SPEF)
 }
-report_stage 7_eco_before
-report_corners 7_eco_before
+report_stage ${eco}_before
+report_corners ${eco}_before
 
 set block [ord::get_db_block]
 set pins_before [net_pins]
@@ -54,7 +58,7 @@ foreach inst [$block getInsts] {
 }
 
 # setup in the functional mode by threshold swaps alone
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_buffering -skip_buffer_removal \
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffering -skip_buffer_removal \
   -skip_gate_cloning -skip_pin_swap -match_cell_footprint
 
 # slew and hold
@@ -78,6 +82,12 @@ foreach mode {func shift} {
 read_mode func
 foreach pattern $::env(HOLD_CELLS) {
   set_dont_use [get_lib_cells */$pattern]
+}
+
+# endpoints that repair_hold leaves get a delay cell at their own pin, where
+# their setup slack allows it (ECO_ENDPOINT_CELL, empty for none)
+if {$::env(ECO_ENDPOINT_CELL) ne ""} {
+  hold_endpoint_cells $::env(ECO_ENDPOINT_CELL) $::env(ECO_HOLD_MARGIN_PS) $::env(ECO_ENDPOINT_SETUP_ROOM_PS)
 }
 
 # legalize new and resized cells only
@@ -118,7 +128,7 @@ global_route -end_incremental
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
-    detailed_route -output_drc $results/reports/7_eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) \
+    detailed_route -output_drc $results/reports/${eco}_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) \
       -drc_report_iter_step 5 -verbose 1
   } message]
   set output [utl::teeStringEnd]
@@ -138,8 +148,8 @@ for {set attempt 1} {1} {incr attempt} {
     puts "eco: no access point on $pin, net [$net getName] rerouted"
   }
 }
-check_antennas -report_file $results/reports/7_eco_antennas.rpt
+check_antennas -report_file $results/reports/${eco}_antennas.rpt
 if {![design_is_routed -verbose]} {
   error "nets left unrouted"
 }
-save_stage 7_eco
+save_stage $eco

@@ -56,8 +56,14 @@ $(eval $(call openroad_stage,$(PARTITION_DIR),7_1_groute,flow/pcc_partition/rout
 # parasitics come from a session of their own
 PARTITION_ECO_ENV := \
   TIMING_CORNERS="ss tt ff" \
+  ECO_INPUT=7_route \
+  ECO_SPEF=eco/7_route.spef \
+  ECO_NAME=7_eco \
+  ECO_SETUP_MARGIN_PS=0 \
   ECO_SLEW_MARGIN_PCT=20 \
   ECO_HOLD_MARGIN_PS=6 \
+  ECO_ENDPOINT_CELL= \
+  ECO_ENDPOINT_SETUP_ROOM_PS=0 \
   ECO_ROUTE_ATTEMPTS=6
 PARTITION_ECO_SETTINGS := $(PARTITION_ROUTE_SETTINGS) PARTITION_ECO_ENV
 
@@ -65,6 +71,28 @@ $(PARTITION_DIR)/eco/7_route.spef: $(PARTITION_DIR)/7_route.odb flow/eco.tcl flo
 	$(call run_logged,env $(foreach v,$(PARTITION_ECO_SETTINGS),$($(v))) $(OPENROAD) flow/eco.tcl,$(PARTITION_DIR)/logs/7_eco_extract.log)
 $(eval $(call openroad_stage,$(PARTITION_DIR),7_eco,flow/eco_route.tcl,$(PARTITION_DIR)/7_route.odb,$(PARTITION_ECO_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl $(PARTITION_SDC) $(PARTITION_DIR)/eco/7_route.spef))
 $(eval $(call openroad_stage,$(PARTITION_DIR),7_eco_clean,flow/eco_clean.tcl,$(PARTITION_DIR)/7_eco.odb,$(PARTITION_ECO_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl $(PARTITION_SDC)))
+$(PARTITION_DIR)/eco/7_eco.spef: $(PARTITION_DIR)/7_eco_clean.odb ;
+
+# a second round on the first's extracted result
+# the first round's reroute left 2.9 ps of setup on the insertion unit and
+# 8.1 ps of hold at FF on scan_in[0], whose first flop is clocked 33 ps after
+# the budget's reference flop; its hold repair judged the nets that it
+# changed by estimates. This round swaps thresholds with 10 ps in hand and
+# puts a delay cell at each endpoint still under the hold margin where its
+# setup slack leaves 60 ps; the margin is 3 ps here, since some 20 endpoints
+# stand between 5 and 6 ps and each new cell costs a reroute
+PARTITION_FIX_ENV := \
+  ECO_INPUT=7_eco_clean \
+  ECO_SPEF=eco/7_eco.spef \
+  ECO_NAME=7_fix \
+  ECO_SETUP_MARGIN_PS=10 \
+  ECO_HOLD_MARGIN_PS=3 \
+  ECO_ENDPOINT_CELL=HB1xp67_ASAP7_75t_R \
+  ECO_ENDPOINT_SETUP_ROOM_PS=60
+PARTITION_FIX_SETTINGS := $(PARTITION_ECO_SETTINGS) PARTITION_FIX_ENV
+
+$(eval $(call openroad_stage,$(PARTITION_DIR),7_fix,flow/eco_route.tcl,$(PARTITION_DIR)/7_eco_clean.odb,$(PARTITION_FIX_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl $(PARTITION_SDC) $(PARTITION_DIR)/eco/7_eco.spef))
+$(eval $(call openroad_stage,$(PARTITION_DIR),7_fix_clean,flow/eco_clean.tcl,$(PARTITION_DIR)/7_fix.odb,$(PARTITION_FIX_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl $(PARTITION_SDC)))
 
 # finishing
 PARTITION_FINAL := $(PARTITION_DIR)/final
@@ -72,7 +100,7 @@ PARTITION_FINAL_ENV := \
   FILL_CELLS="$(foreach vt,$(call vt_tag,$(VT_FLAVOURS)),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))"
 PARTITION_FINAL_SETTINGS := $(PARTITION_ROUTE_SETTINGS) PARTITION_FINAL_ENV
 
-$(eval $(call openroad_stage,$(PARTITION_DIR),final/pcc_partition,flow/pcc_partition/final.tcl,$(PARTITION_DIR)/7_eco_clean.odb,$(PARTITION_FINAL_SETTINGS),flow/common.tcl flow/names.tcl $(PARTITION_SDC)))
+$(eval $(call openroad_stage,$(PARTITION_DIR),final/pcc_partition,flow/pcc_partition/final.tcl,$(PARTITION_DIR)/7_fix_clean.odb,$(PARTITION_FINAL_SETTINGS),flow/common.tcl flow/names.tcl $(PARTITION_SDC)))
 
 # the partition's insertion delay, for the top's clock tree
 $(PARTITION_DIR)/reports/8_final_clock.txt: $(PARTITION_FINAL)/pcc_partition.odb ;
@@ -119,7 +147,7 @@ partition-groute: $(PARTITION_DIR)/7_1_groute.odb
 
 .PHONY: partition-route partition-eco partition-final partition-gds partition-views partition-route-image
 partition-route: $(PARTITION_DIR)/7_route.odb
-partition-eco: $(PARTITION_DIR)/7_eco_clean.odb
+partition-eco: $(PARTITION_DIR)/7_fix_clean.odb
 partition-final: $(PARTITION_FINAL)/pcc_partition.gds
 partition-views: $(PARTITION_VIEWS)/pcc_partition.lef $(foreach corner,SS TT FF,$(PARTITION_VIEWS)/pcc_partition_$(corner).lib)
 partition-route-image: $(PARTITION_ROUTE_IMAGE)

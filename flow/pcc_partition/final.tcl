@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source flow/common.tcl
-open_design $results/7_eco_clean.odb
+open_design $results/7_fix_clean.odb
 set final $results/final
 file mkdir $final
 

@@ -1,7 +1,8 @@
 # clock tree
 # both corners loaded from here on, each with its own view of the partition;
 # the partitions' insertion delay comes from their routed run; leaves of up
-# to 87 um broke the clock slew limit, so clusters are kept to 25 um
+# to 87 um broke the clock slew limit, so clusters are kept to 25 um, and a
+# flop that the builder hangs more than 50 um from its leaf gets a buffer
 # trunk buffers every 90 um brought the east partitions' pins 10 ps earlier
 # than every 60 um; BUFx24 in their place was 14 ps later
 TOP_CTS_ENV := \
@@ -20,6 +21,7 @@ TOP_CTS_ENV := \
   CTS_CLUSTER_SIZE=12 \
   CTS_CLUSTER_DIAMETER_UM=25 \
   CTS_OPTIONS= \
+  CLOCK_SINK_REACH_UM=50 \
   CLOCK_GROUP_TOLERANCE_PS=10 \
   CLOCK_GROUP_PASSES=4 \
   TRUNK_STEP_UM=90 \
@@ -57,8 +59,14 @@ TOP_ECO_ENV := \
   TIMING_CORNERS="ss tt ff" \
   LIBS_TT="$(call top_corner_libs,TT)" \
   MACRO_LIBS_TT="$(TOP_LIB_DIR)/fakeram_256x128.lib $(TOP_VIEWS)/pcc_partition_TT.lib" \
+  ECO_INPUT=7_route \
+  ECO_SPEF=eco/7_route.spef \
+  ECO_NAME=7_eco \
+  ECO_SETUP_MARGIN_PS=0 \
   ECO_SLEW_MARGIN_PCT=20 \
   ECO_HOLD_MARGIN_PS=6 \
+  ECO_ENDPOINT_CELL= \
+  ECO_ENDPOINT_SETUP_ROOM_PS=0 \
   ECO_ROUTE_ATTEMPTS=12
 TOP_ECO_SETTINGS := $(TOP_BACK_ROUTE_SETTINGS) TOP_ECO_ENV
 

@@ -40,6 +40,58 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 set ::clock_tree_built 1
 read_timing_setup
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+
+# flops far from their leaf buffer
+# a clock gate's flop that stands apart from the gate's other flops joins
+# the nearest cluster: two skid flags and two stream flags of the stream
+# merge's output 1 hung on leaves 90 to 107 um away, at up to 75.6 ps of
+# clock slew. Each such flop gets a buffer beside it, fed from the net that
+# feeds its leaf buffer, so that it keeps its depth in the tree.
+proc split_far_sinks {max_um buffer_master} {
+  set block [ord::get_db_block]
+  set limit [expr {$max_um * $::dbu}]
+  set moves {}
+  foreach net [$block getNets] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+      continue
+    }
+    set feed [[$driver findITerm A] getNet]
+    lassign [$driver getLocation] x0 y0
+    foreach iterm [$net getITerms] {
+      set sink [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match {SDF*} [[$sink getMaster] getName]]} {
+        continue
+      }
+      lassign [$sink getLocation] x y
+      if {abs($x - $x0) + abs($y - $y0) > $limit} {
+        lappend moves [list $iterm $feed $x $y]
+      }
+    }
+  }
+  set count 0
+  foreach move $moves {
+    lassign $move iterm feed x y
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_near_$count]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_near_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm Y] connect $net
+    puts [format "clock leaves: %s fed beside it" [[$iterm getInst] getName]]
+    incr count
+  }
+  puts "clock leaves: $count flops over $max_um um from their leaf buffer"
+}
+split_far_sinks $::env(CLOCK_SINK_REACH_UM) [[ord::get_db] findMaster $::env(CTS_BUFFERS)]
 balance_ungated_flops
 estimate_parasitics -placement
 set register_loads [$clock_net getITerms]

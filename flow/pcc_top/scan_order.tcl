@@ -14,6 +14,15 @@ proc scan_driver {net} {
   return ""
 }
 
+# loads on a net: input pins and output ports
+proc signal_loads {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    incr loads [$iterm isInputSignal]
+  }
+  return $loads
+}
+
 proc is_scan_flop {inst} {
   return [string match SDF* [[$inst getMaster] getName]]
 }
@@ -61,8 +70,18 @@ proc reorder_scan_chains {} {
         error "scan_out\[$chain\]: no driver on [$net getName]"
       }
       if {[[$driver getMaster] isBlock]} break
+      # the chain's end is rejoined where the path to the port stops
+      # sharing a net with other loads: a repeater that repair put on the
+      # last flop's output may drive functional loads too, and moving its
+      # input would move theirs
+      if {![llength $flops] && $sink eq "" && [signal_loads $net] > 1} {
+        if {$came_from eq ""} {
+          error "scan_out\[$chain\]: the port's net [$net getName] has other loads"
+        }
+        set sink $came_from
+      }
       if {[is_scan_flop $driver]} {
-        if {![llength $flops]} {
+        if {![llength $flops] && $sink eq ""} {
           set sink $came_from
         }
         lappend flops $driver
@@ -116,6 +135,10 @@ proc reorder_scan_chains {} {
       }
       set previous $path
       incr links
+    }
+    set out [[[$sink getInst] findITerm Y] getNet]
+    if {[signal_loads $out] != 1} {
+      error "scan_out\[$chain\]: [$out getName] after the rejoin has loads besides the chain"
     }
     $sink disconnect
     $sink connect $net
