@@ -26,7 +26,7 @@ PARTITION_CTS_ENV := \
   SETUP_MARGIN_PS=40
 PARTITION_CTS_SETTINGS := $(PARTITION_PLACE_SETTINGS) PARTITION_CTS_ENV
 
-$(eval $(call openroad_stage,$(PARTITION_DIR),6_cts,flow/pcc_partition/cts.tcl,$(PARTITION_PLACED),$(PARTITION_CTS_SETTINGS),flow/common.tcl flow/clock_feed.tcl $(PARTITION_SDC)))
+$(eval $(call openroad_stage,$(PARTITION_DIR),6_cts,flow/pcc_partition/cts.tcl,$(PARTITION_PLACED),$(PARTITION_CTS_SETTINGS),flow/common.tcl flow/clock_feed.tcl flow/scan_order.tcl $(PARTITION_SDC)))
 
 .PHONY: partition-cts
 partition-cts: $(PARTITION_DIR)/6_cts.odb

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/clock_feed.tcl
+source flow/scan_order.tcl
 open_design $results/5_3_place.odb
 set block [ord::get_db_block]
 
@@ -51,6 +52,12 @@ puts [format "sram clock: flops' mean arrival %.1f ps" $target]
 set clock_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
 feed_macro_clocks [lmap sram $srams {lindex $sram 0}] $clock_net $target \
   [[ord::get_db] findMaster $::env(CTS_BUFFERS)] [expr {$::env(SRAM_HALO_UM) + 1.0}] clkbuf_sram
+
+# scan links within clock leaves
+# stitched by place, 3,846 scan inputs missed hold after the tree, by up to
+# 56 ps, and 3,743 of the routed partition's 5,320 delay cells stood on
+# scan inputs
+reorder_scan_chains
 
 # clock arrival at every register and bank clock pin, late at the slow
 # corner and early at the fast one, with the spread of each kind

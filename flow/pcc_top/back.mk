@@ -35,7 +35,7 @@ TOP_CTS_ENV := \
   HOLD_MAX_BUFFER_PCT=40
 TOP_CTS_SETTINGS := $(TOP_PLACE_SETTINGS) TOP_CTS_ENV
 
-$(eval $(call openroad_stage,$(TOP_DIR),6_cts,flow/pcc_top/cts.tcl,$(TOP_DIR)/5_3_place.odb $(PARTITION_DIR)/reports/8_final_clock.txt,$(TOP_CTS_SETTINGS),flow/common.tcl flow/clock_feed.tcl flow/pcc_top/corners.tcl flow/pcc_top/scan_order.tcl $(TOP_SDC) $(TOP_VIEW_FILES)))
+$(eval $(call openroad_stage,$(TOP_DIR),6_cts,flow/pcc_top/cts.tcl,$(TOP_DIR)/5_3_place.odb $(PARTITION_DIR)/reports/8_final_clock.txt,$(TOP_CTS_SETTINGS),flow/common.tcl flow/clock_feed.tcl flow/pcc_top/corners.tcl flow/scan_order.tcl $(TOP_SDC) $(TOP_VIEW_FILES)))
 
 # routing
 # the first global route's adjustments: M2 and M3 for pin access, 30% of

@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/pcc_top/corners.tcl
 source flow/clock_feed.tcl
-source flow/pcc_top/scan_order.tcl
+source flow/scan_order.tcl
 open_design $results/5_3_place.odb
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -1,9 +1,11 @@
 # scan chains in clock tree order
 # The chains are stitched by place before the tree exists, so most links
 # join flops under different leaf buffers, and each such link is a short
-# hold path whose clock paths part near the root. The top flops of each
-# chain are put back in the order of their clock leaves, leaves under one
-# parent next to each other, so that nearly every link shares its leaf.
+# hold path whose clock paths part near the root. The level's own flops of
+# each chain are put back in the order of their clock leaves, leaves under
+# one parent next to each other, so that nearly every link shares its leaf.
+# A chain starts at a scan input port (partition) or at a partition's scan
+# output pin (top).
 
 proc scan_driver {net} {
   foreach iterm [$net getITerms] {
@@ -56,7 +58,7 @@ proc reorder_scan_chains {} {
       error "scan port $::env(SCAN_OUT_PORT)\[$chain\] not found"
     }
 
-    # walk back from the port to the partition pin; the top flops are
+    # walk back from the port to the chain's start; the flops are
     # collected last first, with the repeaters between them
     set net [$bterm getNet]
     set sink ""
@@ -66,6 +68,7 @@ proc reorder_scan_chains {} {
     set pending {}
     while {1} {
       set driver [scan_driver $net]
+      if {$driver eq "" && [llength [$net getBTerms]]} break
       if {$driver eq ""} {
         error "scan_out\[$chain\]: no driver on [$net getName]"
       }
