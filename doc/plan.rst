@@ -740,6 +740,14 @@ register tree at its root, or both partition branches alike at their heads.
 The top's gate and leaf groups are then balanced to within 10 ps of the
 partitions' flops, and the halo SRAM branch is padded last (above).
 
+The builder puts a flop that stands apart from the other flops of its clock
+gate into the nearest cluster, however far that is: on the top of the
+revised budgets two skid flags and two stream flags of the stream merge's
+output 1 hung 90 to 107 um from their leaf buffers, at up to 75.6 ps of clock
+slew at TT. After the tree, every top flop more than 50 um from its leaf
+buffer gets a BUFx12 of its own beside it, fed from the net that feeds its
+leaf buffer, so that it keeps its depth in the tree.
+
 Clock gating and scan
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -754,13 +762,22 @@ chains 0 and 1 and chains 2 and 3 of partition i, together with an eighth of
 the top's own flops. Every join across the boundary is timed in shift mode as
 an ordinary hold path.
 
-The top's flops are stitched into the chains by place after global placement,
-before any clock tree exists, so most links would join flops under different
-leaf buffers and become short hold paths whose clock paths part near the root.
-After the tree, each chain's top flops are therefore put in the order of their
-clock leaves, leaves under one parent next to each other and each leaf's flops
-from west to east. Nearly every link then shares its leaf, and hold repair is
-left with the functional paths and the few links between leaves.
+Both levels stitch their flops into the chains by place after global
+placement, before any clock tree exists, so most links would join flops under
+different leaf buffers and become short hold paths whose clock paths part near
+the root. After the tree, each chain's own flops (a partition's, or the top's
+between the partitions' pins) are therefore put in the order of their clock
+leaves, leaves under one parent next to each other and each leaf's flops from
+west to east. Nearly every link then shares its leaf, and hold repair is left
+with the functional paths and the few links between leaves. In the partition
+this takes the links that share a leaf from 965 to 6,488 of 7,546; without it,
+3,743 of the routed partition's 5,320 delay cells stood on scan inputs.
+
+Repair can put a buffer on a flop's output that drives both the chain's next
+element and functional loads. Where the reorder rejoins the chain's end to the
+output port, it therefore moves the first input past the last net that other
+loads share, never a shared buffer's input; a shared buffer left between two
+moved links keeps its functional loads.
 
 Sizes and margins
 -----------------

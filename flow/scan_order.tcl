@@ -47,6 +47,7 @@ proc clock_path {inst} {
   return $path
 }
 
+set scan_repeaters {}
 proc reorder_scan_chains {} {
   set block [ord::get_db_block]
   set links 0
@@ -146,7 +147,11 @@ proc reorder_scan_chains {} {
     $sink disconnect
     $sink connect $net
 
-    # repeaters left between the old neighbours drive nothing now
+    # repeaters left between the old neighbours drive nothing now; they are
+    # taken off their nets here, and they and their output nets are removed
+    # by remove_scan_repeaters once the stage's timing work is done, since
+    # repair_design crashed (and remove_buffers stopped with EST-0104) after
+    # a removal in mid-stage
     foreach repeater $inner {
       set output [[$repeater findITerm Y] getNet]
       set loads 0
@@ -154,10 +159,22 @@ proc reorder_scan_chains {} {
         incr loads [$iterm isInputSignal]
       }
       if {$loads == 0 && [llength [$output getBTerms]] == 0} {
-        odb::dbInst_destroy $repeater
-        odb::dbNet_destroy $output
+        [$repeater findITerm A] disconnect
+        [$repeater findITerm Y] disconnect
+        lappend ::scan_repeaters [list $repeater $output]
       }
     }
   }
   puts [format "scan order: %d links, %d share a clock leaf (%d before)" $links $shared_after $shared_before]
+}
+
+# the repeaters that reorder_scan_chains took off the chains
+proc remove_scan_repeaters {} {
+  foreach pair $::scan_repeaters {
+    lassign $pair repeater net
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $net
+  }
+  puts "scan order: [llength $::scan_repeaters] repeaters removed"
+  set ::scan_repeaters {}
 }

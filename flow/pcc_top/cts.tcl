@@ -370,4 +370,5 @@ global_connect
 estimate_parasitics -placement
 report_top_clock 6_cts
 report_stage 6_cts
+remove_scan_repeaters
 save_stage 6_cts

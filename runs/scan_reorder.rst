@@ -1,0 +1,76 @@
+Scan reorder: the top's changed registers, and the partition's hold cells
+=========================================================================
+
+The top of the revised budgets (``runs/top_column.rst``) failed sign-off's
+equivalence check on 2 of 16,713 registers, ``stream1_data[48]`` and
+``u_stream_merge.g_output[1].u_output.skid_record[48]``, and 12 of its 24
+gate-level runs failed on stream1's data. The partition of the same budgets
+routed at 56.0% utilization against 53% within 3 points. Both come from the
+order of the scan chains.
+
+Where the top's logic changed
+-----------------------------
+
+Both registers take ``u_stream_merge.g_output[1].east_record[48]``. Its cone
+in the exported final netlist was compared gate by gate with the
+synthesized netlist by a random simulation of every register's next state
+(4,096 patterns, ``scan_en`` at 0), a diagnostic written for this search and
+not kept in the repository; sign-off's equivalence check stays the proof.
+The first differing gate is ``_41857_`` (OA222), whose input C1 the
+synthesized netlist drives from ``entry_data[723]`` of the stream buffer,
+while the final netlist drives it through the long-wire buffer
+``wire13419`` from ``u_stream_merge.g_output[0].g_partition[1].owed[3]``.
+
+The net on that pin was then read from every saved database of the run:
+
+============== ===================================================
+database       driver of ``_41857_/C1`` (through buffers)
+============== ===================================================
+2_scan to      ``entry_data[723]``
+5_1_global
+5_2_repair     ``wire13419`` from ``entry_data[723]``
+5_3_place      ``wire13419`` from ``entry_data[723]``
+6_cts and on   ``wire13419`` from ``owed[3]``
+============== ===================================================
+
+Placement repair put ``wire13419`` on ``entry_data[723]``'s output, where it
+drives both ``_41857_`` and the path to a ``scan_out`` port, since that flop
+ended a chain. In the tree stage the chains are put in clock leaf order, and
+the reorder then rejoined the port to the new last flop at the input of the
+repeater nearest the old last flop: ``wire13419``'s own input. Its functional
+load moved with it.
+
+The reorder (``flow/scan_order.tcl``) now rejoins the chain's end past the
+last net that other loads share, and stops with an error if the rejoined
+input's buffer drives anything besides the chain. A trial on the globally
+routed database of that run, with each chain put in the reverse of its leaf order
+so that every chain's last flop changes, gave:
+
+========================= =========================================
+reorder                   registers whose next state changed
+========================= =========================================
+before the change         272 of 16,713
+after the change          0 of 16,713
+========================= =========================================
+
+The first column top passed the equivalence check with the same flow only
+because none of its chains ended on a flop whose output buffer repair had
+shared.
+
+The partition's hold cells
+--------------------------
+
+The partition stitched its chains by place before the tree and was never
+reordered. After the tree, 3,846 scan inputs missed hold by up to 56 ps, and
+of the routed partition's 5,320 delay cells (543 um2, 2.5% of the core),
+3,743 drove a scan input directly. The partition now runs the same reorder
+after its tree, before repair. On the tree stage's database of the last run
+it makes 6,488
+of 7,546 links share their leaf (965 before), and the same simulation finds
+every register's next state unchanged (also with the chains reversed).
+
+Results
+-------
+
+The rebuild of both levels with these changes is recorded below once it has
+run.
