@@ -34,6 +34,9 @@ partition, new budgets    final  -2.9     -4.9     -6.0      0         0   179.9
 top, new partition        cts    -7.4     -9.2     --        --        --  413.64 x 344.52 top_column.rst
 top, new partition        groute +0.8     0        --        0         --  413.64 x 344.52 top_column.rst
 top, new partition        final  +11.4    0        +5.9      0         0   413.64 x 344.52 top_column.rst
+partition, scan reorder   cts    +40.4    0        --        --        --  179.98 x 124.47 scan_reorder.rst
+partition, scan reorder   groute +10.0    0        --        0         --  179.98 x 124.47 scan_reorder.rst
+partition, scan reorder   final  +7.9     0        +5.7      0         0   179.98 x 124.47 scan_reorder.rst
 ========================= ====== ======== ======== ========= ========= === =============== ===================
 
 The routed rows are sign-off's figures, except the column floorplan's top

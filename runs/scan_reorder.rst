@@ -69,8 +69,45 @@ it makes 6,488
 of 7,546 links share their leaf (965 before), and the same simulation finds
 every register's next state unchanged (also with the chains reversed).
 
-Results
--------
+Partition
+---------
 
-The rebuild of both levels with these changes is recorded below once it has
-run.
+``make signoff`` from an empty build folder at commit fc96162 (eight
+threads), with the second ECO round on the routed partition
+(``flow/pcc_partition/back.mk``), then ``signoff run
+signoff/pcc_partition.toml -j 4 --record`` on that layout.
+
+================================== ===================== =====================
+figure                             revised budgets       with the reorder
+                                   (partition_rebudget)
+================================== ===================== =====================
+scan links sharing a clock leaf    965 of 7,546          6,488 of 7,546
+scan inputs short of hold after    3,846 (-56.3 ps)      818 (-45.1 ps)
+the tree
+tree at SS, after the tree stage   281.5 to 326.1 ps     281.5 to 326.1 ps
+routed, before the ECO             -12.7 ps setup,       -30.2 ps setup,
+                                   -7.1 ps hold at FF,   -10.4 ps hold at FF,
+                                   16 slew               55 slew
+first ECO round                    -2.9 ps, -8.1 ps FF   +2.5 ps, +6.1 ps FF
+second ECO round                   (none)                +8.3 ps, +6.1 ps FF;
+                                                         threshold swaps, 16
+                                                         nets rerouted, no
+                                                         delay cell
+delay cells in the final layout    5,320 (543 um2), 3,743 1,576 (161 um2), 20
+                                   on scan inputs        on scan inputs
+cells (without fill and taps)      43,165                39,484
+utilization in the fixed outline   56.0%                 54.3%
+setup at SS (sign-off)             -2.9 ps               +7.9 ps
+hold at FF (sign-off)              -6.0 ps               +5.7 ps
+================================== ===================== =====================
+
+The flow figures are from the stage reports of that build; the sign-off
+figures are from the ``--record`` run. Sign-off passes every check of the
+partition (SIGNOFF PASS, below), and the floorplan check
+(``scripts/check_floorplan.tcl``) passes with 54.3% utilization.
+
+Top
+---
+
+The top's results on this partition are in the README and
+``runs/signoff.rst``.

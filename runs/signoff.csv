@@ -2,18 +2,18 @@ name,figure,value
 pcc_partition,bench_first_record_cycles,9
 pcc_partition,bench_migrations_per_kcycle,250
 pcc_partition,bench_stream_records_per_kcycle,1995.8
-pcc_partition,cell_area_um2,6614.6
+pcc_partition,cell_area_um2,6285.44
 pcc_partition,core_area_um2,22074.7
 pcc_partition,die_area_um2,22402.4
 pcc_partition,excepted_endpoints,0
 pcc_partition,exceptions,4
-pcc_partition,hold_slack_ns,0.005549
+pcc_partition,hold_slack_ns,0.0057
 pcc_partition,period_ns,1
-pcc_partition,power_mw,37.9163
-pcc_partition,setup_slack_ns,-0.006517
+pcc_partition,power_mw,37.915
+pcc_partition,setup_slack_ns,0.007926
 pcc_partition,synth_cells,33585
 pcc_partition,timed_endpoints,32370
-pcc_partition,wire_length_um,413917
+pcc_partition,wire_length_um,441711
 pcc_top,bench_first_record_cycles,9
 pcc_top,bench_migrations_per_kcycle,250
 pcc_top,bench_stream_records_per_kcycle,1995.8

@@ -6,6 +6,39 @@ Each miss stands in ``signoff/pending`` with its figure. The runs of the
 first pass (partition of ``partition_back.rst``, top of ``top_back.rst``)
 are in the history of this file.
 
+Partition with the scan reorder
+-------------------------------
+
+The layout of ``make signoff`` from an empty build at commit fc96162
+(``runs/scan_reorder.rst``), run again with ``--record`` once the rows of
+``signoff/pending`` that nothing failed under were removed, 24 minutes::
+
+   SIGNOFF PASS pcc_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+========== ======= ============================================================
+check      verdict figure
+========== ======= ============================================================
+slack      PASS    setup +7.9 ps at SS, hold +5.7 ps at FF (output hold of
+                   ``stream1_data[67]``), +13.7 ps at TT, +23.8 ps at SS
+electrical PASS    slew 0.292 ns worst (limit 0.32), capacitance 10.1 fF
+clocks     PASS    clock slew 35.5 ps at TT (limit 60), port registers within
+                   24.1 ps of the mean at SS
+ir         PASS    0.450% VDD, 0.348% VSS (limit 0.5%)
+power      PASS    37.92 mW at TT on the workload
+mutants    PASS    30 of 30, 19 of 20 control
+coverage   PASS    341 of 341 lines, 174 of 174 branches
+goals      PASS    die area 22,402 um2 (at most 22,500)
+drc, lvs   PASS
+others     PASS    lock, size, structure, placement, design, crossings, equiv,
+                   grid, parasitics, corners, exceptions, constrained, sdc,
+                   macros, bench, rtl, routing, gatesim
+========== ======= ============================================================
+
+The same layout's first run, before the rows were removed, failed slack only
+because the row ``pcc_partition:slack`` had nothing left under it, and
+record because cell area and wire length differed from the figures then
+recorded.
+
 Partition, first port budgets
 -----------------------------
 

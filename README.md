@@ -29,44 +29,27 @@ levels.
 
 Closed since the previous status:
 
-* The top's outline is 413.64 x 344.52 um (1.20:1) with the halo SRAMs
-  upright in a column at the west end, taken to GDS (`runs/top_column.rst`).
-  A review of that floorplan from the requirements and the plan alone added
-  rows U1 to U14 to `doc/design_review.rst`.
-* The partition's clock tree spreads 46.4 ps routed (85.5 ps before), with
-  clock slew of 32.6 ps at TT (131.4 ps before). The bank read-data select
-  is split by a fanout limit (`runs/partition_clock.rst`).
-* Hold repair at the top inserts 857 buffers in all (797 on the first
-  column top), against 12,442 after the tree before the scan chains were
-  reordered by clock leaf.
-* Repair at both levels times the sign-off modes.
-* The partition built on the first port budgets passed every check of its
-  sign-off run. The port budgets were then revised once from flat slack
-  (`runs/port_budget.rst`, `doc/plan.rst` Port budgets).
+* `pcc_partition` is signed off: `signoff run signoff/pcc_partition.toml`
+  gives SIGNOFF PASS (28 checks) on the layout of a `make signoff` from an
+  empty build folder at commit fc96162, with setup +7.9 ps at SS and hold
+  +5.7 ps at FF (`runs/signoff.rst`). Its scan chains are now put in clock
+  leaf order after the tree, which took the scan inputs short of hold after
+  the tree from 3,846 to 818 and its delay cells from 5,320 to 1,576, and
+  its utilization from 56.0% to 54.3% (`runs/scan_reorder.rst`). A second
+  ECO round on the routed partition swaps thresholds with 10 ps in hand.
+* The cause of the final top's two changed registers is found: the scan
+  reorder at the top moved the input of a long-wire buffer that repair had
+  put on a chain's last flop and that also drove functional logic. The
+  reorder now rejoins the chain past such buffers (`runs/scan_reorder.rst`).
+* A top flop that the tree builder hangs more than 50 um from its leaf
+  buffer gets a buffer of its own (the 75.6 ps clock slew pins).
 
 Open:
 
-* The partition built on the revised port budgets misses setup by 2.9 ps
-  at SS on 2 endpoints (the insertion unit's import queue read pointer to
-  `insert_slot`) and hold by 6.0 ps at FF on `scan_in[0]`, whose larger
-  input budget leaves the routed ECO no setup room for hold delay
-  (`runs/partition_rebudget.rst`). Its other 28 sign-off checks pass. Its
-  utilization in the fixed outline is 56.0% after the tree and the ECO's
-  hold buffers, against 53% within 3 points (52.0% placed).
-* Flat, the same setup miss (-2.9 ps) stands in each of the four instances.
-  Flat hold, the clock and every port's slack pass (`runs/port_budget.rst`).
-* The top on that partition meets setup (+11.4 ps), hold (+5.9 ps at FF)
-  and slew in the flow's timing after its ECO (`runs/top_column.rst`). A
-  run of sign-off's layout checks on it passes slack, electrical, LVS and
-  parasitics, and leaves clock slew of 75.6 ps at TT on 3 pins. Its
-  equivalence check finds 2 of 16,713 registers (`stream1_data[48]` and the
-  skid register before it) whose logic differs from the synthesized
-  netlist, and its IR check stopped because the workload test failed on
-  stream1's data, which follows from that. The first column top passed both
-  checks with the same flow, and the stage that changed the logic is not
-  found yet. The
-  whole sign-off run of both levels in one `make signoff` has not been made
-  on these layouts (`runs/signoff.rst`).
+* The top is being rebuilt on this partition with these fixes; its sign-off
+  figures below are still those of the previous top until that run is
+  recorded. The first flat figures and the equivalence, gate-level and IR
+  results of the rebuilt top are not in yet.
 * Stream throughput is 1,995.8 records per kcycle against 2,000. Every lost
   cycle is traced to its cause and three changes were tried and not kept
   (`runs/stream_throughput.rst`).
