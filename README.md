@@ -57,35 +57,36 @@ Open:
   the spine's west end beside it (review row U1).
 
 Figures below come from the flow at commit c0ef2d4 on the RTL of the
-freeze, unless a row names another run. Testbench figures are from the
+freeze, unless a row names another run or commit (fc96162: the partition
+of `runs/scan_reorder.rst`). Testbench figures are from the
 sign-off runs of this status.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | partition -2.9 ps on 2 endpoints (sign-off); +0.16 ps on the first budgets | runs/partition_rebudget.rst, runs/partition_clock.rst |
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | partition +7.9 ps (sign-off, fc96162) | runs/signoff.rst |
 | | | top +11.4 ps (flow timing after the ECO); +12.6 ps (sign-off's layout checks) | runs/top_column.rst, runs/signoff.rst |
 | | | flat -2.9 ps on 8 endpoints, inside the partitions | runs/port_budget.rst |
-| hold at FF and TT | slack >= 0 | partition -6.0 ps at FF on 1 endpoint, +1.8 ps at TT (sign-off); +4.2 ps at FF on the first budgets | runs/partition_rebudget.rst |
+| hold at FF and TT | slack >= 0 | partition +5.7 ps at FF, +13.7 ps at TT (sign-off, fc96162) | runs/signoff.rst |
 | | | top +5.9 ps at FF, +13.0 ps at TT (flow timing); flat +0.2 ps at FF, +15.4 ps at SS | runs/top_column.rst, runs/port_budget.rst |
 | routing | no violation | partition 0 (sign-off); top 0 after the ECO's clean-up route | runs/signoff.rst, runs/top_column.rst |
 | clock insertion delay, skew (flat) | <= 600 ps, <= 100 ps | 470.5 to 548.6 ps, skew 78.1 ps, over 46,897 flops and 18 SRAM clock pins | runs/port_budget.rst |
-| partition clock window (plan) | 290 to 340 ps at SS | 288.8 to 335.2 ps routed | runs/partition_rebudget.rst |
-| clock slew at TT | <= 60 ps | partition 32.6 ps (sign-off); top 75.6 ps on 3 of 16,713 pins (open) | runs/signoff.rst |
+| partition clock window (plan) | 290 to 340 ps at SS | 281.5 to 326.1 ps after the tree stage (fc96162); 288.8 to 335.2 ps routed on the previous partition | runs/scan_reorder.rst, runs/partition_rebudget.rst |
+| clock slew at TT | <= 60 ps | partition 35.5 ps (sign-off, fc96162); previous top 75.6 ps on 3 of 16,713 pins | runs/signoff.rst |
 | partition port slack, flat | >= 0 | setup +37.7 ps at SS, hold +0.2 ps at FF, 779 of 786 ports timed, 7 with a reason | runs/port_budget.rst, runs/port_slack_after.txt |
 | SLVT share | <= 32% of cells | partition 6.4%, top 0% (routed netlists) | doc/checks.rst |
-| partition utilization | 53% | 52.0% placed in the fixed outline, 56.0% routed (open) | runs/partition_rebudget.rst |
+| partition utilization | 53% | 54.3% routed in the fixed outline (fc96162) | runs/scan_reorder.rst |
 | partition outline | at most 22,500 um2 | 22,402 um2, 179.98 x 124.47 um (1.45:1) | runs/signoff.rst |
 | channel between partitions | <= 12 um | 11.92 um | doc/plan.rst |
 | top outline | landscape, about 1.2:1 | 413.64 x 344.52 um, 1.20:1 | runs/top_column.rst |
 | spine cut use of M4 and M6 | <= 70% of free tracks | M4 64.8%, M6 50.6% at the worst cut, global route after the tree (first column top) | doc/checks.rst |
-| static IR drop | <= 0.5% partition, 2.5% top | partition 0.440% VDD, 0.332% VSS; top 2.30% VDD, 1.60% VSS on the first column top, worst at halo SRAM bank 1 (sign-off); not measured on the final top, whose workload run failed | runs/signoff.rst |
-| power | reported | partition 37.90 mW at TT (sign-off) | runs/signoff.rst |
+| static IR drop | <= 0.5% partition, 2.5% top | partition 0.450% VDD, 0.348% VSS (fc96162); top 2.30% VDD, 1.60% VSS on the first column top, worst at halo SRAM bank 1 (sign-off); not measured on the final top, whose workload run failed | runs/signoff.rst |
+| power | reported | partition 37.92 mW at TT (sign-off, fc96162) | runs/signoff.rst |
 | scan shift, reset | every chain shifts; no unknown control output | partition 4 chains, 0 of 262 bits wrong; top 8 chains, 0 of 527 bits wrong; no unknown control output after reset at either level (routed netlists) | doc/checks.rst |
 | command to first record | <= 9 cycles | 9 | runs/signoff.rst |
 | stream throughput | 2,000 records per kcycle | 1,995.8 (open) | runs/stream_throughput.rst |
 | migration absorption | 250 per kcycle per partition | 250.0 | runs/signoff.rst |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; partition 30 of 30, 19 of 20; top 29 of 30, 18 of 20 (sign-off of the first column top) | doc/testbench.rst, runs/signoff.rst |
-| size | 25,000 cells partition, 16,000 top (estimates) | 43,165 partition, 48,143 top (routed, without fill) | runs/README.rst |
+| size | 25,000 cells partition, 16,000 top (estimates) | 39,484 partition (fc96162), 48,143 previous top (routed, without fill) | runs/scan_reorder.rst, runs/README.rst |
 
 Open items stand in `signoff/pending` with their figures.
 
