@@ -1,0 +1,33 @@
+# detailed routing of an ECO that, when the router stops on a pin that it
+# finds no access point for (DRT-1231), takes the wires of that pin's net out
+# and routes again, up to ECO_ROUTE_ATTEMPTS times in all
+# flow/eco_route.tcl and flow/eco_clean.tcl keep their own copies of this
+# until the partition is next rebuilt, since a change to them would redo the
+# signed-off partition's ECO stages; flow/pcc_top/eco_clean.tcl is the top's
+# copy of flow/eco_clean.tcl with this retry
+proc detailed_route_retrying {report} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $report -droute_end_iter $::env(DROUTE_END_ITER) \
+        -drc_report_iter_step 5 -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
+      error "detailed route: $message after $attempt attempts"
+    }
+    foreach {line pin} $pins {
+      regexp {^(.*)/([^/]+)$} $pin whole inst_name term_name
+      set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+      if {[set wire [$net getWire]] ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "eco: no access point on $pin, net [$net getName] rerouted"
+    }
+  }
+}
