@@ -15,7 +15,20 @@ proc detailed_route_retrying {report} {
     } message]
     set output [utl::teeStringEnd]
     if {!$failed} {
-      return
+      # after a restart the router can leave violations against wires that
+      # it kept; those nets lose their wires and are routed once more
+      set nets [drc_nets $report]
+      if {![llength $nets] || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
+        return
+      }
+      foreach name $nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [set wire [$net getWire]] ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+      puts "eco: [llength $nets] nets in violations rerouted"
+      continue
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
     if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
