@@ -37,6 +37,9 @@ top, new partition        final  +11.4    0        +5.9      0         0   413.6
 partition, scan reorder   cts    +40.4    0        --        --        --  179.98 x 124.47 scan_reorder.rst
 partition, scan reorder   groute +10.0    0        --        0         --  179.98 x 124.47 scan_reorder.rst
 partition, scan reorder   final  +7.9     0        +5.7      0         0   179.98 x 124.47 scan_reorder.rst
+top, scan reorder         cts    -2.1     -2.1     --        --        --  413.64 x 344.52 scan_reorder.rst
+top, scan reorder         groute -7.4     -7.4     --        0         --  413.64 x 344.52 scan_reorder.rst
+top, scan reorder         eco    -4.5     -4.5     +6.0      --        --  413.64 x 344.52 scan_reorder.rst
 ========================= ====== ======== ======== ========= ========= === =============== ===================
 
 The routed rows are sign-off's figures, except the column floorplan's top

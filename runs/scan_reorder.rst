@@ -109,5 +109,37 @@ partition (SIGNOFF PASS, below), and the floorplan check
 Top
 ---
 
-The top's results on this partition are in the README and
-``runs/signoff.rst``.
+The same ``make signoff`` run built the top on that partition. Its stage
+reports give:
+
+================================== =============================================
+figure                             rebuilt top (fc96162)
+================================== =============================================
+scan links sharing a clock leaf    14,304 of 16,713 (1,867 before the reorder)
+flops over 50 um from their leaf   6, each given a buffer of its own
+clock at the top's flops, SS,      497.3 to 595.6 ps, 98.3 ps (the previous
+after the tree stage (estimate)    top: 497.7 to 544.7 ps, 46.9 ps)
+hold buffers after the tree        76
+setup after the tree, global route -2.1 ps, -7.4 ps
+routed, before the ECO             -4.5 ps setup, -9.8 ps hold at FF, 40 slew
+after the ECO's repair           -4.5 ps setup (network interface output
+                                   clock gate enable), hold +6.0 ps on its
+                                   estimates, 53 hold
+                                   and 12 slew buffers
+================================== =============================================
+
+The spread at the top's flops comes from the balancing of its gate and leaf
+groups: after four passes the worst group was still 57 ps from its target
+(55.6, 62.9, 58.5 and 57.0 ps before each pass), and a branch of the ungated
+register tree (``clkbuf_1_1_1_clk_regs``) ended 50 to 80 ps late. The
+passes move every group at once, and a group moved up the tree loads its new
+net, which makes the other groups on that net late; the procedure is the
+same as on the previous top, where it happened to end at 46.9 ps.
+
+The run stopped in the top's clean-up route after the ECO: the router found
+no access point on a scan enable pin (DRT-1231), which only the ECO's own
+route handled. The clean-up route of the top now takes that net's wires out
+and routes again, and then reroutes the nets that the restarted route leaves
+in violations (203 the first time). The random simulation above, on the
+rebuilt top's globally routed database, finds every register's next state
+equal to the synthesized netlist's.

@@ -46,15 +46,26 @@ Closed since the previous status:
 
 Open:
 
-* The top is being rebuilt on this partition with these fixes; its sign-off
-  figures below are still those of the previous top until that run is
-  recorded. The first flat figures and the equivalence, gate-level and IR
-  results of the rebuilt top are not in yet.
+* The top is rebuilt on the signed-off partition with these fixes, at
+  commits fc96162 to bcbe990, and has no sign-off run yet. After the tree,
+  its scan chains share a clock leaf on 14,304 of 16,713 links and 6 far
+  flops have their own leaf buffer. Its clock estimate at SS spreads over
+  497.3 to 595.6 ps at the top's flops (98.3 ps): the balancing of the
+  top's gate and leaf groups did not converge (worst group still 57 ps from
+  its target after four passes), so the flat skew limit is at risk. After
+  its ECO, setup misses by 4.5 ps in the flow's timing on the network
+  interface's output clock gate enable, which threshold swaps can't reach.
+  Its clean-up route after the ECO stopped on a pin without an access point
+  and then left 203 nets in violations; the stage now reroutes them.
 * Stream throughput is 1,995.8 records per kcycle against 2,000. Every lost
   cycle is traced to its cause and three changes were tried and not kept
   (`runs/stream_throughput.rst`).
 * The requirements place the halo SRAMs in the spine. The column stands at
   the spine's west end beside it (review row U1).
+* Release 1.0 is not recorded. A `make signoff` from an empty build folder
+  was started at commit fc96162; it stopped in the top's clean-up route
+  (above) after 3 h 15 min, before its sign-off step. The partition's
+  sign-off runs above were made by hand on the layout that it built.
 
 Figures below come from the flow at commit c0ef2d4 on the RTL of the
 freeze, unless a row names another run or commit (fc96162: the partition
