@@ -122,10 +122,9 @@ after the tree stage (estimate)    top: 497.7 to 544.7 ps, 46.9 ps)
 hold buffers after the tree        76
 setup after the tree, global route -2.1 ps, -7.4 ps
 routed, before the ECO             -4.5 ps setup, -9.8 ps hold at FF, 40 slew
-after the ECO's repair           -4.5 ps setup (network interface output
+after the ECO's repair             -4.5 ps setup (network interface output
                                    clock gate enable), hold +6.0 ps on its
-                                   estimates, 53 hold
-                                   and 12 slew buffers
+                                   estimates, 53 hold and 12 slew buffers
 ================================== =============================================
 
 The spread at the top's flops comes from the balancing of its gate and leaf
