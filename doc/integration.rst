@@ -379,7 +379,7 @@ outside these budgets. Each of the 18 SRAMs is taken at 5 mW.
 ========== ================ ======================== ===================================
 level      share            measured                 run
 ========== ================ ======================== ===================================
-partition  0.5% (3.5 mV)    0.457% VDD, 0.442% VSS   "Partition clock tree and sign-off"
+partition  0.5% (3.5 mV)    0.450% VDD, 0.348% VSS   "Scan reorder: the top's changed ..."
 top        2.5% (17.5 mV)   README results table     final run of the top
 ========== ================ ======================== ===================================
 

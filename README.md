@@ -37,12 +37,16 @@ Closed since the previous status:
   the tree from 3,846 to 818 and its delay cells from 5,320 to 1,576, and
   its utilization from 56.0% to 54.3% (`runs/scan_reorder.rst`). A second
   ECO round on the routed partition swaps thresholds with 10 ps in hand.
-* The cause of the final top's two changed registers is found: the scan
+* The cause of the previous top's two changed registers is found: the scan
   reorder at the top moved the input of a long-wire buffer that repair had
   put on a chain's last flop and that also drove functional logic. The
   reorder now rejoins the chain past such buffers (`runs/scan_reorder.rst`).
+  Sign-off's equivalence check has not yet run on a top built with the fix;
+  a random simulation of every register's next state on the rebuilt top's
+  globally routed database finds no difference from synthesis.
 * A top flop that the tree builder hangs more than 50 um from its leaf
-  buffer gets a buffer of its own (the 75.6 ps clock slew pins).
+  buffer now gets a buffer of its own (the previous top's 75.6 ps clock
+  slew pins); not yet judged by sign-off on a routed top.
 
 Open:
 
@@ -56,7 +60,9 @@ Open:
   its ECO, setup misses by 4.5 ps in the flow's timing on the network
   interface's output clock gate enable, which threshold swaps can't reach.
   Its clean-up route after the ECO stopped on a pin without an access point
-  and then left 203 nets in violations; the stage now reroutes them.
+  and then left 203 nets in violations; the stage now reroutes them, but its
+  route after the restart began with 1,308 violations and had not ended when
+  this status was written. These stand in `signoff/pending`.
 * Stream throughput is 1,995.8 records per kcycle against 2,000. Every lost
   cycle is traced to its cause and three changes were tried and not kept
   (`runs/stream_throughput.rst`).
@@ -69,8 +75,9 @@ Open:
 
 Figures below come from the flow at commit c0ef2d4 on the RTL of the
 freeze, unless a row names another run or commit (fc96162: the partition
-of `runs/scan_reorder.rst`). Testbench figures are from the
-sign-off runs of this status.
+of `runs/scan_reorder.rst`). Top rows are those of the previous top (on the
+partition of the revised budgets), since the rebuilt top has no routed
+result yet. Testbench figures are from the sign-off runs of this status.
 
 | target | specification | measured | run |
 |---|---|---|---|
