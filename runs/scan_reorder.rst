@@ -139,6 +139,10 @@ The run stopped in the top's clean-up route after the ECO: the router found
 no access point on a scan enable pin (DRT-1231), which only the ECO's own
 route handled. The clean-up route of the top now takes that net's wires out
 and routes again, and then reroutes the nets that the restarted route leaves
-in violations (203 the first time). The random simulation above, on the
+in violations. The restarted route began with 1,308 violations and ended its
+64 iterations with 331 on 203 nets, most of them shorts on M2 to M4 of
+``partition_import_data`` and ``partition_export_data`` nets in the 4 um
+strip between the die's south edge and the south-west partition (x 120 to
+200 um), where the previous top routed clean. The random simulation above, on the
 rebuilt top's globally routed database, finds every register's next state
 equal to the synthesized netlist's.

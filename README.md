@@ -60,9 +60,11 @@ Open:
   its ECO, setup misses by 4.5 ps in the flow's timing on the network
   interface's output clock gate enable, which threshold swaps can't reach.
   Its clean-up route after the ECO stopped on a pin without an access point
-  and then left 203 nets in violations; the stage now reroutes them, but its
-  route after the restart began with 1,308 violations and had not ended when
-  this status was written. These stand in `signoff/pending`.
+  and its restarted route left 331 violations after 64 iterations, most of
+  them shorts of partition import and export nets in the 4 um strip between
+  the die's south edge and the south-west partition. The stage now reroutes
+  such nets once more, and had not ended when this status was written.
+  These stand in `signoff/pending`.
 * Stream throughput is 1,995.8 records per kcycle against 2,000. Every lost
   cycle is traced to its cause and three changes were tried and not kept
   (`runs/stream_throughput.rst`).
