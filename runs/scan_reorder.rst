@@ -143,6 +143,8 @@ in violations. The restarted route began with 1,308 violations and ended its
 64 iterations with 331 on 203 nets, most of them shorts on M2 to M4 of
 ``partition_import_data`` and ``partition_export_data`` nets in the 4 um
 strip between the die's south edge and the south-west partition (x 120 to
-200 um), where the previous top routed clean. The random simulation above, on the
+200 um), where no cells stand and the previous top routed clean. A second
+restart of those 203 nets climbed past 900 violations in mid-route and was
+stopped. The top has no routed layout without violations yet. The random simulation above, on the
 rebuilt top's globally routed database, finds every register's next state
 equal to the synthesized netlist's.

@@ -62,8 +62,9 @@ Open:
   Its clean-up route after the ECO stopped on a pin without an access point
   and its restarted route left 331 violations after 64 iterations, most of
   them shorts of partition import and export nets in the 4 um strip between
-  the die's south edge and the south-west partition. The stage now reroutes
-  such nets once more, and had not ended when this status was written.
+  the die's south edge and the south-west partition. The stage then reroutes
+  such nets once more; that second restart climbed past 900 violations in
+  mid-route and was stopped, so the top has no clean routed layout yet.
   These stand in `signoff/pending`.
 * Stream throughput is 1,995.8 records per kcycle against 2,000. Every lost
   cycle is traced to its cause and three changes were tried and not kept
