@@ -5,6 +5,11 @@
 # flop that the builder hangs more than 50 um from its leaf gets a buffer
 # trunk buffers every 90 um brought the east partitions' pins 10 ps earlier
 # than every 60 um; BUFx24 in their place was 14 ps later
+# a clock group (a gate's flops, or a leaf of ungated flops) is brought
+# within 25 ps of the partitions' mean flop arrival: the routed partition's
+# flops lie 21 ps before to 29 ps after their mean, so groups within 25 ps,
+# with about 10 ps of spread inside a group, span some 70 ps of the flat
+# skew limit of 100 ps with the partitions' flops
 TOP_CTS_ENV := \
   TIMING_CORNERS="ss ff" \
   LIBS_FF="$(call top_corner_libs,FF)" \
@@ -22,8 +27,11 @@ TOP_CTS_ENV := \
   CTS_CLUSTER_DIAMETER_UM=25 \
   CTS_OPTIONS= \
   CLOCK_SINK_REACH_UM=50 \
-  CLOCK_GROUP_TOLERANCE_PS=10 \
+  CLOCK_GROUP_TOLERANCE_PS=25 \
   CLOCK_GROUP_PASSES=4 \
+  CLOCK_DELAY_BUFFERS="$(foreach size,2 3 4f 6f 12,BUFx$(size)_ASAP7_75t_$(TOP_PRIMARY_TAG))" \
+  CLOCK_GATE_TAG=$(TOP_PRIMARY_TAG) \
+  GATE_ENABLE_MARGIN_PS=10 \
   TRUNK_STEP_UM=90 \
   TRUNK_BUFFER=BUFx16f_ASAP7_75t_$(TOP_PRIMARY_TAG) \
   CLOCK_BALANCE_PS=15 \
@@ -35,7 +43,7 @@ TOP_CTS_ENV := \
   HOLD_MAX_BUFFER_PCT=40
 TOP_CTS_SETTINGS := $(TOP_PLACE_SETTINGS) TOP_CTS_ENV
 
-$(eval $(call openroad_stage,$(TOP_DIR),6_cts,flow/pcc_top/cts.tcl,$(TOP_DIR)/5_3_place.odb $(PARTITION_DIR)/reports/8_final_clock.txt,$(TOP_CTS_SETTINGS),flow/common.tcl flow/clock_feed.tcl flow/pcc_top/corners.tcl flow/scan_order.tcl $(TOP_SDC) $(TOP_VIEW_FILES)))
+$(eval $(call openroad_stage,$(TOP_DIR),6_cts,flow/pcc_top/cts.tcl,$(TOP_DIR)/5_3_place.odb $(PARTITION_DIR)/reports/8_final_clock.txt,$(TOP_CTS_SETTINGS),flow/common.tcl flow/clock_feed.tcl flow/pcc_top/clock_groups.tcl flow/pcc_top/corners.tcl flow/scan_order.tcl $(TOP_SDC) $(TOP_VIEW_FILES)))
 
 # routing
 # the first global route's adjustments: M2 and M3 for pin access, 30% of

@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/pcc_top/corners.tcl
 source flow/clock_feed.tcl
 source flow/scan_order.tcl
+source flow/pcc_top/clock_groups.tcl
 open_design $results/5_3_place.odb
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -30,6 +31,22 @@ if {[llength $partition_pins] != 4 || [llength $sram_pins] != 2} {
 foreach iterm [concat $partition_pins $sram_pins] {
   $iterm disconnect
 }
+
+# clock gates in the tree's flavour
+# the RTL instantiates the kit's clock gate in RVT; at the top the network
+# interface's output gate stands about 165 ps ahead of its flops in the
+# tree, and its enable, from the reset input, missed setup at SS by 4.5 ps
+# after the ECO of the first rebuilt top. The LVT gate's enable setup time
+# at SS is 14 to 17 ps shorter (41 against 57 ps at the smallest slew).
+set gates 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(ICG.*_75t_)([A-Z]+)$} $name - stem tag] && $tag ne $::env(CLOCK_GATE_TAG)} {
+    $inst swapMaster [[ord::get_db] findMaster $stem$::env(CLOCK_GATE_TAG)]
+    incr gates
+  }
+}
+puts "clock gates: $gates swapped to $::env(CLOCK_GATE_TAG)"
 
 # register tree
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
@@ -265,7 +282,9 @@ while {abs($partitions_at - $registers_at) > $::env(CLOCK_BALANCE_PS) && $step <
 }
 
 # each gate's flops and each leaf buffer's towards the partitions' flops
-balance_clock_groups $partitions_at $::env(CLOCK_GROUP_TOLERANCE_PS) $::env(CLOCK_GROUP_PASSES) $buffer_master
+balance_clock_groups_judged $partitions_at $::env(CLOCK_GROUP_TOLERANCE_PS) $::env(CLOCK_GROUP_PASSES) \
+  $::env(CLOCK_DELAY_BUFFERS)
+delay_failing_gates $partitions_at $::env(CLOCK_GROUP_TOLERANCE_PS) $::env(GATE_ENABLE_MARGIN_PS)
 set registers_at [mean_flop_arrival]
 puts [format "clock balance: partitions' flops %.1f, top flops %.1f" [partition_flops_arrival] $registers_at]
 
@@ -371,4 +390,5 @@ estimate_parasitics -placement
 report_top_clock 6_cts
 report_stage 6_cts
 remove_scan_repeaters
+remove_clock_group_spares
 save_stage 6_cts

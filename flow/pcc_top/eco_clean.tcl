@@ -7,19 +7,24 @@ set eco $::env(ECO_NAME)
 open_design $results/$eco.odb
 set block [ord::get_db_block]
 
-# violations left by the ECO's route
-# in the session that routed them the router keeps them against wires that
-# it does not rip up; in a new one, with the wires of every net that they
-# name taken out, it clears them
+# every signal net routed again from the ECO's guides
+# The ECO's route at the top stops on a pin without an access point
+# (DRT-1231) and, restarted in the same session, kept 409 violations for 60
+# iterations on the first rebuilt top; in a new session, with only the nets
+# in violations taken out, the router stopped on the same pin again, and its
+# restart kept 331. The router raises that error when a pin's shape reaches
+# into a worker's box but none of its access points lie inside; a route of
+# every net from the guides, as the first detailed route is, met no such
+# pin on that ECO's database and ended with no violations in 23 minutes on
+# 8 threads.
 set destroyed 0
-foreach name [drc_nets $results/reports/${eco}_drc.rpt] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && ![$net isSpecial] && [set wire [$net getWire]] ne "NULL"} {
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [set wire [$net getWire]] ne "NULL"} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
-puts "eco clean: $destroyed nets rerouted"
+puts "eco clean: $destroyed nets routed again"
 # the top's clean-up route can stop on a pin without an access point
 # (DRT-1231), as the ECO's own route does
 detailed_route_retrying $results/reports/${eco}_clean_drc.rpt
