@@ -184,11 +184,23 @@ In ``shift`` mode OpenSTA lets no rising edge through a clock gate whose
 test input is held at 1, so the session sets the gates' held inputs to
 unknown, which keeps the gated flops timed.
 
+The kit's scan flops check SI only while SE is 1 (the ``when`` conditions of
+their Liberty), and OpenSTA does not apply those conditions under case
+analysis. Where constant propagation gives a scan flop's SE the value 0 (the
+``func`` mode, which holds ``scan_en`` at 0), the session disables that
+flop's SI checks and does not count its SI pin as an unconstrained endpoint;
+the report says how many flops that covers. Before this, the ``func`` session
+at SS on the rebuilt top's global routes timed the scan input port into a
+partition's first chain flop, through the partition's hold cell, at
+-84.7 ps, on a pin that the held SE keeps from the flop.
+
 ``scripts/flat_timing_cases.sh`` runs the SS ``func`` session on bad
 inputs in ``tests/cases/flat_timing_*``: a missing partition SPEF, a copy of
 the partition's SPEF with a net renamed, one with every other net dropped, a
 copy of the partition's netlist with a port renamed, the clock at 2.5 GHz,
-every late clock delay 40% longer, and a skew limit of 20 ps. Each must fail
+every late clock delay 40% longer, a skew limit of 20 ps, and the ``func``
+constraints with ``scan_en`` left free (every SI is then checked, and the
+scan input path above fails setup). Each must fail
 with the text on its first line. The damaged copies are made at run time in
 the case folder from the real files.
 

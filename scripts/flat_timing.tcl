@@ -216,6 +216,32 @@ foreach pin $held_pins {
   dict set held_names [get_full_name $pin] 1
 }
 
+# scan inputs under a held scan enable
+# the kit's scan flops check SI only when SE is 1 (the when conditions of
+# their Liberty), which OpenSTA does not apply under case analysis: in the
+# functional mode it timed the scan input port into a partition's first
+# chain flop through the partition's hold cell, 84.7 ps short, on a pin that
+# the held SE keeps from the flop. Where constant propagation gives SE the
+# value 0, the flop's SI checks are disabled.
+set scan_held {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*" *] {
+  set enable [get_pins -of_objects $cell -filter "lib_pin_name == SE"]
+  if {[llength $enable] != 1} {
+    error "scan flop [get_full_name $cell] has no single SE pin"
+  }
+  if {[sta::pin_sim_logic_value $enable] eq "0"} {
+    lappend scan_held $cell
+  }
+}
+if {[llength $scan_held]} {
+  set_disable_timing -from CLK -to SI $scan_held
+}
+# their SI pins are not counted as unconstrained endpoints
+foreach cell $scan_held {
+  dict set held_names [get_full_name $cell]/SI 1
+}
+set scan_line [format "scan inputs: %d scan flops with SE held at 0, their SI checks off" [llength $scan_held]]
+
 # slack
 set setup_worst [sta::worst_slack_cmd max]
 set hold_worst [sta::worst_slack_cmd min]
@@ -247,6 +273,7 @@ foreach line $clock_lines {
   say $line
 }
 say "clock gates: [llength $held_pins] inputs held at 1 set to X"
+say $scan_line
 judge {$unconstrained == 0} unconstrained "flat unconstrained endpoints: $unconstrained"
 foreach name [lrange $unconstrained_pins 0 9] {
   say "  unconstrained $name"
