@@ -89,13 +89,20 @@ $(TOP_DIR)/eco/7_route.spef: $(TOP_DIR)/7_route.odb flow/eco.tcl flow/common.tcl
 $(eval $(call openroad_stage,$(TOP_DIR),7_eco,flow/eco_route.tcl,$(TOP_DIR)/7_route.odb,$(TOP_ECO_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl $(TOP_SDC) $(TOP_DIR)/eco/7_route.spef))
 $(eval $(call openroad_stage,$(TOP_DIR),7_eco_clean,flow/pcc_top/eco_clean.tcl,$(TOP_DIR)/7_eco.odb,$(TOP_ECO_CLEAN_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl flow/eco_retry.tcl $(TOP_SDC)))
 
+# threshold swaps on the routed database: drivers over the slew limit in
+# LVT, and the end buffer of a trunk branch whose partitions come more than
+# 8 ps before the other branch's in RVT
+TOP_TRIM_ENV := SLOW_TAG=R FAST_TAG=L TRUNK_SKEW_PS=8
+TOP_TRIM_SETTINGS := $(TOP_ECO_SETTINGS) TOP_TRIM_ENV
+$(eval $(call openroad_stage,$(TOP_DIR),7_trim,flow/pcc_top/trim.tcl,$(TOP_DIR)/7_eco_clean.odb,$(TOP_TRIM_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl $(TOP_SDC)))
+
 # finishing
 TOP_FINAL := $(TOP_DIR)/final
 TOP_FINAL_ENV := \
   FILL_CELLS="$(foreach vt,$(call vt_tag,$(TOP_VT_FLAVOURS)),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))"
 TOP_FINAL_SETTINGS := $(TOP_BACK_ROUTE_SETTINGS) TOP_FINAL_ENV
 
-$(eval $(call openroad_stage,$(TOP_DIR),final/pcc_top,flow/pcc_top/final.tcl,$(TOP_DIR)/7_eco_clean.odb,$(TOP_FINAL_SETTINGS),flow/common.tcl flow/names.tcl flow/pcc_top/corners.tcl $(TOP_SDC)))
+$(eval $(call openroad_stage,$(TOP_DIR),final/pcc_top,flow/pcc_top/final.tcl,$(TOP_DIR)/7_trim.odb,$(TOP_FINAL_SETTINGS),flow/common.tcl flow/names.tcl flow/pcc_top/corners.tcl $(TOP_SDC)))
 
 # stream, with the partition's own GDS; the kit's SRAMs have no layout
 TOP_CELL_GDS := $(foreach vt,$(call vt_tag,$(TOP_VT_FLAVOURS)),$(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -136,7 +143,7 @@ $(TOP_ROUTE_IMAGE): flow/pcc_top/image.py $(TOP_FINAL)/pcc_top.odb
 top-cts: $(TOP_DIR)/6_cts.odb
 top-groute: $(TOP_DIR)/7_1_groute.odb
 top-route: $(TOP_DIR)/7_route.odb
-top-eco: $(TOP_DIR)/7_eco_clean.odb
+top-eco: $(TOP_DIR)/7_trim.odb
 top-final: $(TOP_FINAL)/pcc_top.gds
 top-own-views: $(TOP_OWN_VIEWS)/pcc_top.lef $(foreach corner,SS TT FF,$(TOP_OWN_VIEWS)/pcc_top_$(corner).lib)
 top-route-image: $(TOP_ROUTE_IMAGE)

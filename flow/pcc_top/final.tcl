@@ -1,7 +1,7 @@
 set ::clock_tree_built 1
 source flow/common.tcl
 source flow/pcc_top/corners.tcl
-open_design $results/7_eco_clean.odb
+open_design $results/7_trim.odb
 set final $results/final
 file mkdir $final
 
