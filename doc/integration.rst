@@ -297,10 +297,18 @@ This leaves 60 ps to the insertion limit and 30 ps to the skew limit.
    * - every sink, flat, top parasitics from global routes (estimate)
      - 493.9 to 603.6 ps, skew 109.7 ps
      - "Port budget revision"
+   * - every sink, flat, both levels routed and extracted (46,897 flops,
+       18 SRAM clock pins)
+     - 461.2 to 550.9 ps, skew 89.7 ps; partitions 461.2 to 537.9 ps, top
+       472.1 to 550.9 ps
+     - "Top: clock groups, clock gate enables and the clean-up route"
 
-The flat figures were taken before the top was routed, and the latest sinks
-are top flops on that estimate. The final insertion delay and skew come from
-the final flat run and are given in the README's results table. The chip's
+The first flat row was taken before the top was routed, on an earlier top.
+The routed row is the final flat run of the top rebuilt on the signed-off
+partition. Routed, the trunk reaches the partitions' clock pins about 30 ps
+sooner than the tree stage's estimate, so the partitions' sinks lie below
+the window above; a threshold swap on the routed top brings the east
+branch's partitions level with the west's. The chip's
 clock tree delivers ``clk`` to the tile pin so that the cache's registers,
 the pair pipelines and the router port see the same arrival within the skew
 limit.

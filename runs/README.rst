@@ -40,6 +40,10 @@ partition, scan reorder   final  +7.9     0        +5.7      0         0   179.9
 top, scan reorder         cts    -2.1     -2.1     --        --        --  413.64 x 344.52 scan_reorder.rst
 top, scan reorder         groute -7.4     -7.4     --        0         --  413.64 x 344.52 scan_reorder.rst
 top, scan reorder         eco    -4.5     -4.5     +6.0      --        --  413.64 x 344.52 scan_reorder.rst
+top, clock groups         cts    +18.1    0        --        --        --  413.64 x 344.52 top_clock_route.rst
+top, clock groups         groute +8.1     0        --        0         --  413.64 x 344.52 top_clock_route.rst
+top, full clean-up route  eco    +6.1     0        +4.3      --        0   413.64 x 344.52 top_clock_route.rst
+top, threshold trim       final  +6.1     0        +4.3      --        0   413.64 x 344.52 top_clock_route.rst
 ========================= ====== ======== ======== ========= ========= === =============== ===================
 
 The routed rows are sign-off's figures, except the column floorplan's top

@@ -1,0 +1,200 @@
+Top: clock groups, clock gate enables and the clean-up route
+=============================================================
+
+The top rebuilt on the signed-off partition (``runs/scan_reorder.rst``) had
+three misses: its flops spread over 497.3 to 595.6 ps at SS after the tree
+stage, setup missed by 4.5 ps on the network interface's output clock gate
+enable after the ECO, and the clean-up route after the ECO did not end
+without violations. Each is traced here to its cause, and the top is rebuilt
+from the tree stage on with the fixes (commits 4fa334b and e9b8cd3).
+
+Clock groups
+------------
+
+A clock group is a clock gate with its flops, or a leaf buffer with its
+ungated flops; its handle is the gate's or buffer's input pin. The group
+arrivals below are the mean of each group's flops at SS on the tree stage's
+estimates, read by a diagnostic session on the stage's databases:
+
+=================================== ==========================================
+point in the tree stage             group means
+=================================== ==========================================
+after the tree builder              441.0 to 509.7 ps over 221 groups
+after the trunk balance             488.0 to 558.1 ps (the register tree's root
+                                    got two delay buffers to meet the
+                                    partitions' flops at 514.9 ps)
+after the four all-at-once passes   top flops 497.3 to 595.6 ps
+=================================== ==========================================
+
+The passes of ``balance_clock_groups`` move every group of a pass at once. A
+late group moved up the tree loads its new net, and every other group below
+that net comes later; the delay buffers that a pass adds to early groups
+become new nets that later passes move groups onto. The worst group error
+was 55.6, 62.9, 58.5 and 57.0 ps before each pass.
+
+``flow/pcc_top/clock_groups.tcl`` now takes one change at a time, worst group
+first: a late group's handle moves to the ancestor net that brings it
+nearest the target, an early group gets the one of five buffers (BUFx2 to
+BUFx12, 15.3 to 23.7 ps ahead of one handle) whose delay is nearest what it
+lacks. A change stays when it lowers the worst group's error, or keeps it and
+lowers the sum of squared errors over all groups (each group read at eight of
+its flops); otherwise it is undone. A buffer that drives more than its
+group's flops (a flop hung on a branch buffer) gets no delay, since on the
+first trial one such delay made nine leaves of ungated flops 25 to 35 ps
+late. The partition keeps ``balance_clock_groups``, which converges there.
+
+The tolerance follows from the flat budget: the routed partition's flops lie
+21 ps before to 29 ps after their mean, so top groups within 25 ps of that
+mean, with about 10 ps of spread inside a group, keep the flat skew near
+70 ps of its 100 ps limit. A first trial at 10 ps judged 112 groups in 17
+minutes for one pass and took the worst error from 44.0 to 34.5 ps only.
+
+At 25 ps, 33 groups were outside; 17 changes were kept and 15 undone in the
+first pass, none kept in the second. The worst group stays 44.0 ps late: a
+leaf of ungated flops under ``clknet_1_1_1_clk_regs``, half of whose leaves
+the tree builder left about 35 ps later than the other half's, and which no
+single move brings nearer without making other groups later.
+
+Clock gate enables
+------------------
+
+The enable of ``u_network_interface.u_out_gate.u_icg`` comes from ``rst_n``
+through about 390 ps of logic and is checked against the gate's own clock,
+which comes a subtree before the gate's flops. On the first rebuilt top a
+delay buffer of the old balancing stood ahead of that gate, and setup still
+missed by 4.5 ps after the ECO. With the new balancing, whose tolerance the
+gate's group met without a delay, it missed by 19.0 ps after the tree stage:
+the gate's clock came 20 ps down a wire from its leaf buffer at 75 ps of
+slew, which lengthens the gate's setup time (59.1 ps).
+
+Two changes, both in ``flow/pcc_top/cts.tcl``:
+
+* the clock gates, which the RTL instantiates in RVT, take the LVT flavour
+  of the tree's buffers and flops before the tree is built (139 gates); the
+  LVT gate's enable setup time at SS is 14 to 17 ps shorter (41 against
+  57 ps at the smallest slews of the Liberty table);
+* after the balancing, a gate whose enable misses by more than 10 ps and
+  whose group is early gets the delay buffer beside it with the longest
+  delay that keeps its flops within the tolerance. The check runs before the
+  tree stage's timing repair, on its unrepaired paths, and delayed 5 gates,
+  among them this one (from -106.8 to -71.8 ps on those paths, which the
+  repair then shortens).
+
+Clean-up route
+--------------
+
+The ECO's route on the top stops on a scan enable pin without an access
+point (DRT-1231), on both rebuilt tops, on a pin whose cell and neighbours
+the ECO did not touch. Restarted in the same session after the pin's net
+lost its wires, the first rebuilt top's ECO route kept 409 violations for
+60 iterations. Its clean-up stage, in a new session with only the nets in
+violation taken out, stopped on the same pin, and its own restart kept 331.
+The router raises this error when a pin's shape reaches into a worker's box
+but none of the pin's access points lie inside it.
+
+The violations were written before as lying in a strip along the die's
+south edge; the DRC reports of both routes place them in the spine and along
+the north edges of the south partitions, where those partitions' pins are
+(y 120 to 135 um, x 150 to 330 um), on ``partition_import_data`` and
+``partition_export_data`` nets.
+
+Trials on the first rebuilt top's ECO database (diagnostic sessions, not
+kept):
+
+=========================================== ==================================
+trial                                       result
+=========================================== ==================================
+nets in violation rerouted (165)            DRT-1231 on the same pin, 30% into
+                                            the first iteration
+the same, with every stored access point    the same
+cleared from the database first
+every signal net rerouted from the ECO's    no DRT-1231; 20,635 violations
+guides (48,934 nets)                        after the first iteration, none
+                                            after 23 minutes on 8 threads
+=========================================== ==================================
+
+``flow/pcc_top/eco_clean.tcl`` now takes every signal net's wires out and
+routes them again from the ECO's guides, as the first detailed route does.
+The ECO's own route at the top stops after its first iteration
+(``DROUTE_END_ITER=1`` for that stage alone), since the clean-up route
+discards its wires.
+
+The rebuilt top
+---------------
+
+Stage reports of the top rebuilt from the tree stage at commit e9b8cd3, on
+the partition of fc96162:
+
+================================== =============== ============================
+figure                             first rebuilt   rebuilt with the fixes
+================================== =============== ============================
+top flops after the tree, SS       497.3 to 595.6  471.3 to 551.5 ps (80.2 ps)
+(estimate)                         ps (98.3 ps)
+halo SRAM clock pins               535.7 ps        535.7 ps
+setup after the tree stage         -2.1 ps         +18.1 ps
+setup after global route           -7.4 ps         +8.1 ps
+routed, before the ECO             -4.5 ps setup,  +2.0 ps setup, -0.9 ps hold
+                                   -9.8 ps hold    at FF, 44 slew pins at the
+                                   at FF           20% margin
+================================== =============== ============================
+
+Flat timing on the global routes
+--------------------------------
+
+``scripts/flat_timing.tcl`` on the top's global-route parasitics
+(``build/top_estimate``) with the signed-off partition, before the top's ECO:
+
+============ ===================================================================
+session      result
+============ ===================================================================
+SS func      setup +8.3 ps (inside the partition), hold +22.0 ps; clock 480.2 to
+             577.4 ps, skew 97.3 ps; port slack +175.1 ps
+SS shift     PASS
+FF func      hold -54.1 ps on 224 endpoints: network interface flops into the
+and shift    halo SRAMs' write data, left to the ECO's hold repair
+============ ===================================================================
+
+Before the script's change for held scan enables (``doc/checks.rst``), the
+SS func session timed the scan input port into a partition's first chain
+flop at -84.7 ps.
+
+At the global routes the top's own flops come 22 to 24 ps later than the
+tree stage's estimate (495.1 to 573.3 ps), while the partitions' flops stay
+within 2 to 5 ps of theirs, and the halo SRAMs' clock pins come 42 ps later
+(577.4 ps). That leaves the flat skew 2.7 ps inside its limit.
+
+A trial from a separate working tree aimed the top's flops 23 ps before the
+partitions' flops and the halo SRAMs a further 19 ps earlier (both the
+shifts measured above); at its global routes the flat clock spread over
+471.6 to 551.6 ps (79.9 ps), and SS func setup read -3.6 ps on the same
+clock gate enable. That change is not in the flow.
+
+Threshold swaps on the routed top
+---------------------------------
+
+The first sign-off run on the top built above (stopped once this was seen)
+failed ``electrical`` on three pins at SS: RVT inverters in the middle of
+the spine drive ``partition_import_data`` nets to the south-east
+partition's pins 155 um away, 42 to 44 fF, at 339.5 to 365.7 ps against the
+320 ps limit. The ECO had repaired slew on its own routes; the clean-up
+route, which routes every net again, left these three longer. Its
+``slack`` (36 items) and every other check that had ended passed, the
+equivalence check among them.
+
+Flat timing on that layout (``build/flat_timing``) passed setup (+6.1 ps
+inside the partition at SS) and hold (+1.3 ps at FF, on the south-west
+partition's ``export_data[37]``) in both modes, but the flat clock spread
+over 446.7 to 550.9 ps, 104.3 ps against the limit of 100. The routed trunk
+reaches the partitions' clock pins about 30 ps sooner than the tree stage
+estimated (187.0 to 204.4 ps against 229 to 232 ps), the east branch 10.8 ps
+sooner than the west on average, and the north-east partition's SRAMs set
+the earliest sink.
+
+A stage after the clean-up route, ``flow/pcc_top/trim.tcl`` (``7_trim``),
+swaps flavours, which keeps every footprint and wire: the drivers of pins
+over the slew limit at SS take LVT, and the end buffer of a trunk branch
+whose partitions come more than 8 ps before the other branch's takes RVT.
+On the layout above it swapped the three inverters (no pin over the limit
+after) and ``clkbuf_trunk_3``, which brought the east partitions' pins from
+192.0 to 207.8 ps on average against the west's 202.7 ps. Setup at SS stayed
++6.1 ps and hold at FF +4.3 ps in the flow's timing.

@@ -32,68 +32,69 @@ Closed since the previous status:
 * `pcc_partition` is signed off: `signoff run signoff/pcc_partition.toml`
   gives SIGNOFF PASS (28 checks) on the layout of a `make signoff` from an
   empty build folder at commit fc96162, with setup +7.9 ps at SS and hold
-  +5.7 ps at FF (`runs/signoff.rst`). Its scan chains are now put in clock
-  leaf order after the tree, which took the scan inputs short of hold after
-  the tree from 3,846 to 818 and its delay cells from 5,320 to 1,576, and
-  its utilization from 56.0% to 54.3% (`runs/scan_reorder.rst`). A second
-  ECO round on the routed partition swaps thresholds with 10 ps in hand.
-* The cause of the previous top's two changed registers is found: the scan
-  reorder at the top moved the input of a long-wire buffer that repair had
-  put on a chain's last flop and that also drove functional logic. The
-  reorder now rejoins the chain past such buffers (`runs/scan_reorder.rst`).
-  Sign-off's equivalence check has not yet run on a top built with the fix;
-  a random simulation of every register's next state on the rebuilt top's
-  globally routed database finds no difference from synthesis.
-* A top flop that the tree builder hangs more than 50 um from its leaf
-  buffer now gets a buffer of its own (the previous top's 75.6 ps clock
-  slew pins); not yet judged by sign-off on a routed top.
+  +5.7 ps at FF (`runs/signoff.rst`, `runs/scan_reorder.rst`).
+* The top is rebuilt on that partition from its tree stage on, with three
+  fixes found at their causes (`runs/top_clock_route.rst`):
+  * the top's clock groups are balanced one judged change at a time within
+    25 ps of the partitions' flops (the passes that moved every group at
+    once did not converge: 497.3 to 595.6 ps at the top's flops after the
+    tree; now 471.3 to 551.5 ps);
+  * the clock gates take LVT, and an early gate whose enable misses gets a
+    delay buffer beside it (the network interface's output gate enable,
+    -4.5 ps after the ECO before);
+  * the clean-up route after the ECO routes every net again from the ECO's
+    guides: rerouting only the nets in violation stopped on a pin without
+    an access point and, restarted, kept 331 violations; the full reroute
+    ends with none. A threshold swap stage on the routed top then takes
+    three slew pins under the limit and brings the east trunk branch level
+    with the west.
+* On that final layout, flow timing gives setup +6.1 ps at SS and hold
+  +4.3 ps at FF, and flat timing (`scripts/flat_timing.tcl`) passes in both
+  modes at SS and FF: setup +6.1 ps, hold +1.2 ps at FF, clock 461.2 to
+  550.9 ps with 89.7 ps of skew over 46,897 flops and 18 SRAM clock pins,
+  and every partition port timed with positive slack.
+* The flat timing script no longer checks a scan flop's SI where the mode
+  holds its SE at 0, as the kit's Liberty conditions say (`doc/checks.rst`).
+* Sign-off's equivalence check passes on the rebuilt top: the scan reorder
+  fix of the previous status holds.
 
 Open:
 
-* The top is rebuilt on the signed-off partition with these fixes, at
-  commits fc96162 to bcbe990, and has no sign-off run yet. After the tree,
-  its scan chains share a clock leaf on 14,304 of 16,713 links and 6 far
-  flops have their own leaf buffer. Its clock estimate at SS spreads over
-  497.3 to 595.6 ps at the top's flops (98.3 ps): the balancing of the
-  top's gate and leaf groups did not converge (worst group still 57 ps from
-  its target after four passes), so the flat skew limit is at risk. After
-  its ECO, setup misses by 4.5 ps in the flow's timing on the network
-  interface's output clock gate enable, which threshold swaps can't reach.
-  Its clean-up route after the ECO stopped on a pin without an access point
-  and its restarted route left 331 violations after 64 iterations, most of
-  them shorts of partition import and export nets in the 4 um strip between
-  the die's south edge and the south-west partition. The stage then reroutes
-  such nets once more; that second restart climbed past 900 violations in
-  mid-route and was stopped, so the top has no clean routed layout yet.
-  These stand in `signoff/pending`.
+* The top's sign-off run with `--record` on the final layout at commit
+  e423b17 had not ended at this commit (its first run on the layout before
+  the threshold swap stage failed `electrical` on the three slew pins that
+  the stage now fixes; every check that had ended besides it passed).
 * Stream throughput is 1,995.8 records per kcycle against 2,000. Every lost
   cycle is traced to its cause and three changes were tried and not kept
-  (`runs/stream_throughput.rst`).
+  (`runs/stream_throughput.rst`). With this goal open, the top's best
+  verdict is SIGNOFF OPEN.
 * The requirements place the halo SRAMs in the spine. The column stands at
   the spine's west end beside it (review row U1).
+* The top's clock group balancing leaves one leaf of ungated flops 44 ps
+  late: the tree builder put half of the ungated tree about 35 ps after the
+  other half (`runs/top_clock_route.rst`).
 * Release 1.0 is not recorded. A `make signoff` from an empty build folder
-  was started at commit fc96162; it stopped in the top's clean-up route
-  (above) after 3 h 15 min, before its sign-off step. The partition's
-  sign-off runs above were made by hand on the layout that it built.
+  takes over six hours; none has run on the current flow.
 
 Figures below come from the flow at commit c0ef2d4 on the RTL of the
 freeze, unless a row names another run or commit (fc96162: the partition
-of `runs/scan_reorder.rst`). Top rows are those of the previous top (on the
-partition of the revised budgets), since the rebuilt top has no routed
-result yet. Testbench figures are from the sign-off runs of this status.
+of `runs/scan_reorder.rst`; e423b17: the top rebuilt on that partition, of
+`runs/top_clock_route.rst`, and the flat runs on both). Rows that name the
+previous top are figures that the rebuilt top has not yet produced.
+Testbench figures are from the sign-off runs of this status.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | partition +7.9 ps (sign-off, fc96162) | runs/signoff.rst |
-| | | top +11.4 ps (flow timing after the ECO); +12.6 ps (sign-off's layout checks) | runs/top_column.rst, runs/signoff.rst |
-| | | flat -2.9 ps on 8 endpoints, inside the partitions | runs/port_budget.rst |
+| | | top +6.1 ps (flow timing, final layout, e423b17) | runs/top_clock_route.rst |
+| | | flat +6.1 ps, inside the partitions (e423b17) | runs/top_clock_route.rst |
 | hold at FF and TT | slack >= 0 | partition +5.7 ps at FF, +13.7 ps at TT (sign-off, fc96162) | runs/signoff.rst |
-| | | top +5.9 ps at FF, +13.0 ps at TT (flow timing); flat +0.2 ps at FF, +15.4 ps at SS | runs/top_column.rst, runs/port_budget.rst |
-| routing | no violation | partition 0 (sign-off); top 0 after the ECO's clean-up route | runs/signoff.rst, runs/top_column.rst |
-| clock insertion delay, skew (flat) | <= 600 ps, <= 100 ps | 470.5 to 548.6 ps, skew 78.1 ps, over 46,897 flops and 18 SRAM clock pins | runs/port_budget.rst |
+| | | top +4.3 ps at FF, +12.6 ps at TT (flow timing, e423b17); flat +1.2 ps at FF, +23.8 ps at SS | runs/top_clock_route.rst |
+| routing | no violation | partition 0 (sign-off); top 0 after the clean-up route (e423b17) | runs/signoff.rst, runs/top_clock_route.rst |
+| clock insertion delay, skew (flat) | <= 600 ps, <= 100 ps | 461.2 to 550.9 ps, skew 89.7 ps, over 46,897 flops and 18 SRAM clock pins (e423b17) | runs/top_clock_route.rst |
 | partition clock window (plan) | 290 to 340 ps at SS | 281.5 to 326.1 ps after the tree stage (fc96162); 288.8 to 335.2 ps routed on the previous partition | runs/scan_reorder.rst, runs/partition_rebudget.rst |
 | clock slew at TT | <= 60 ps | partition 35.5 ps (sign-off, fc96162); previous top 75.6 ps on 3 of 16,713 pins | runs/signoff.rst |
-| partition port slack, flat | >= 0 | setup +37.7 ps at SS, hold +0.2 ps at FF, 779 of 786 ports timed, 7 with a reason | runs/port_budget.rst, runs/port_slack_after.txt |
+| partition port slack, flat | >= 0 | setup +158.4 ps at SS, hold +1.2 ps at FF, 773 of 786 ports timed, 13 with a reason (4 constant, 1 clock, 8 scan) (e423b17) | runs/top_clock_route.rst |
 | SLVT share | <= 32% of cells | partition 6.4%, top 0% (routed netlists) | doc/checks.rst |
 | partition utilization | 53% | 54.3% routed in the fixed outline (fc96162) | runs/scan_reorder.rst |
 | partition outline | at most 22,500 um2 | 22,402 um2, 179.98 x 124.47 um (1.45:1) | runs/signoff.rst |
