@@ -153,7 +153,11 @@ pass. With ``--damage open`` a flop's ``SI`` is tied low, with ``enable`` a
 flop's ``SE`` is tied low (the chain traces but shifts wrong), with
 ``crossed`` the two chains swap outputs, and with ``floating`` a flop's
 ``SE`` is left unconnected. Each must fail. The good netlist must also fail
-without Verilator on the path, and with a limit of 5 s on each tool run.
+without Verilator on the path, and with a limit of 2 s on each tool run
+and a stand-in ``verilator`` that never ends. That case used a real build
+against 5 s before; a CI run on an idle machine built in 4 s, and the case
+passed the check it was meant to fail, so its time-out no longer rests on a
+build's length.
 The cases write to ``build/checks/scan_shift_sim_cases`` unless another
 folder is given.
 

@@ -54,9 +54,16 @@ name=scan_tiny_no_verilator
 env PATH="$tools" "$(python3 -c "import sys; print(sys.executable)")" scripts/scan_shift_sim.py "$out/scan_tiny_none.v" --out "$out/$name" \
   > "$out/$name.log" 2>&1
 judge "$name" $? "verilator not found" "$out/$name.log"
+# a stand-in verilator that never ends, so that the time-out does not rest
+# on how long a real build takes (one took 4 s against a limit of 5)
+slow="$out/tools_slow_verilator"
+mkdir -p "$slow"
+printf '#!/bin/sh\nsleep 60\n' > "$slow/verilator"
+chmod +x "$slow/verilator"
 name=scan_tiny_timeout
-python3 scripts/scan_shift_sim.py "$out/scan_tiny_none.v" --timeout 5 --out "$out/$name" > "$out/$name.log" 2>&1
-judge "$name" $? "timed out after 5 s" "$out/$name.log"
+env PATH="$slow:$PATH" python3 scripts/scan_shift_sim.py "$out/scan_tiny_none.v" --timeout 2 --out "$out/$name" \
+  > "$out/$name.log" 2>&1
+judge "$name" $? "timed out after 2 s" "$out/$name.log"
 
 echo "$caught passed, $missed failed"
 [ "$missed" -eq 0 ]
