@@ -64,6 +64,11 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 # merge's output 1 hung on leaves 90 to 107 um away, at up to 75.6 ps of
 # clock slew. Each such flop gets a buffer beside it, fed from the net that
 # feeds its leaf buffer, so that it keeps its depth in the tree.
+# A flop that the builder hangs on a branch net, beside leaf buffers, gets
+# the branch's slow edge: one such flop, on a net with 15 leaf buffers 42 um
+# from its buffer, had 101.8 ps of clock slew at TT on the routed top. Such a
+# flop gets a buffer beside it fed from that branch net, which puts it at
+# the depth of the leaves' flops.
 proc split_far_sinks {max_um buffer_master} {
   set block [ord::get_db_block]
   set limit [expr {$max_um * $::dbu}]
@@ -80,13 +85,21 @@ proc split_far_sinks {max_um buffer_master} {
     }
     set feed [[$driver findITerm A] getNet]
     lassign [$driver getLocation] x0 y0
+    set branch 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
+        set branch 1
+      }
+    }
     foreach iterm [$net getITerms] {
       set sink [$iterm getInst]
       if {![$iterm isInputSignal] || ![string match {SDF*} [[$sink getMaster] getName]]} {
         continue
       }
       lassign [$sink getLocation] x y
-      if {abs($x - $x0) + abs($y - $y0) > $limit} {
+      if {$branch} {
+        lappend moves [list $iterm $net $x $y]
+      } elseif {abs($x - $x0) + abs($y - $y0) > $limit} {
         lappend moves [list $iterm $feed $x $y]
       }
     }
@@ -106,7 +119,7 @@ proc split_far_sinks {max_um buffer_master} {
     puts [format "clock leaves: %s fed beside it" [[$iterm getInst] getName]]
     incr count
   }
-  puts "clock leaves: $count flops over $max_um um from their leaf buffer"
+  puts "clock leaves: $count flops over $max_um um from their leaf buffer or on a branch net"
 }
 split_far_sinks $::env(CLOCK_SINK_REACH_UM) [[ord::get_db] findMaster $::env(CTS_BUFFERS)]
 balance_ungated_flops
