@@ -198,3 +198,53 @@ On the layout above it swapped the three inverters (no pin over the limit
 after) and ``clkbuf_trunk_3``, which brought the east partitions' pins from
 192.0 to 207.8 ps on average against the west's 202.7 ps. Setup at SS stayed
 +6.1 ps and hold at FF +4.3 ps in the flow's timing.
+
+Own checks on the final layouts
+-------------------------------
+
+Every own check of ``make signoff`` on the final layouts of commit e423b17
+(the partition of fc96162 and this top), run as their ``build/checks``
+targets:
+
+========================== ====== ============================================
+check                      result figure
+========================== ====== ============================================
+flat timing                PASS   SS and FF, func and shift: setup +6.1 ps,
+                                  hold +1.2 ps at FF; clock 461.2 to 550.9 ps,
+                                  skew 89.7 ps; port slack setup +158.4 ps at
+                                  SS, hold +1.2 ps at FF
+partition floorplan        PASS   utilization and channels
+SLVT share                 PASS   partition 7.86%, top 0.00% (limit 32%)
+scan shift                 PASS   partition 4 chains, 0 of 262 bits wrong; top
+                                  8 chains of 5,862 to 5,863 flops, 0 of 527
+reset (four-state)         PASS   no unknown control output after reset at
+                                  either level
+hand-off read-back         PASS   both levels, func and shift: setup +7.9 ps
+                                  (partition) and +6.1 ps (top) at SS, as the
+                                  source constraints give
+========================== ====== ============================================
+
+The partition's utilization and channel figures are in the check's log
+(``build/checks/partition_floorplan.log``); the floorplan is that of
+``runs/scan_reorder.rst``.
+
+A flop on a branch net
+----------------------
+
+The sign-off run on the final layout failed ``clocks`` on one pin: the clock
+of ``u_stream_merge.g_output[1].g_partition[0].u_buffer.filled[2]`` has
+101.8 ps of slew at TT against 60 ps. Right after the tree builder (a dump
+of the groups from a diagnostic copy of the tree stage), that flop already
+hung on ``clknet_3_6_0_clk_regs``, a branch net of the ungated tree that
+also drives 15 leaf buffers, 42 um from the branch buffer: inside the 50 um
+at which a flop far from its leaf gets a buffer of its own. The clock group
+balancing had left that net alone, since a delay there would have moved the
+whole branch.
+
+Commit 187b00d gives every flop on a branch net a buffer beside it, fed
+from that net, which puts it at the depth of the leaves' flops. Its tree
+stage, run from the same placement in a separate working tree, buffered
+7 flops (the 6 far ones and this one); the top's flops spread over 485.6 to
+551.5 ps at SS (471.3 to 551.5 ps without it, the earliest being this
+flop), and setup stayed +18.1 ps. The top has not been routed and signed
+off with it at that commit.

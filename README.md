@@ -61,9 +61,13 @@ Closed since the previous status:
 Open:
 
 * The top's sign-off run with `--record` on the final layout at commit
-  e423b17 had not ended at this commit (its first run on the layout before
-  the threshold swap stage failed `electrical` on the three slew pins that
-  the stage now fixes; every check that had ended besides it passed).
+  e423b17 had not ended at this commit. Its checks that had ended passed
+  except `clocks`: one top flop's clock pin has 101.8 ps of slew at TT
+  against 60 ps. The tree builder hung that flop directly on a branch net
+  that also drives 15 leaf buffers. Commit 187b00d gives such a flop a
+  buffer of its own (run through the tree stage only: 7 flops buffered, the
+  top's flops at 485.6 to 551.5 ps); the top has not been rebuilt and signed
+  off with it (pending `pcc_top:clocks`).
 * Stream throughput is 1,995.8 records per kcycle against 2,000. Every lost
   cycle is traced to its cause and three changes were tried and not kept
   (`runs/stream_throughput.rst`). With this goal open, the top's best
@@ -93,9 +97,9 @@ Testbench figures are from the sign-off runs of this status.
 | routing | no violation | partition 0 (sign-off); top 0 after the clean-up route (e423b17) | runs/signoff.rst, runs/top_clock_route.rst |
 | clock insertion delay, skew (flat) | <= 600 ps, <= 100 ps | 461.2 to 550.9 ps, skew 89.7 ps, over 46,897 flops and 18 SRAM clock pins (e423b17) | runs/top_clock_route.rst |
 | partition clock window (plan) | 290 to 340 ps at SS | 281.5 to 326.1 ps after the tree stage (fc96162); 288.8 to 335.2 ps routed on the previous partition | runs/scan_reorder.rst, runs/partition_rebudget.rst |
-| clock slew at TT | <= 60 ps | partition 35.5 ps (sign-off, fc96162); previous top 75.6 ps on 3 of 16,713 pins | runs/signoff.rst |
+| clock slew at TT | <= 60 ps | partition 35.5 ps (sign-off, fc96162); top 101.8 ps on 1 of 16,713 pins (sign-off, e423b17; open) | runs/signoff.rst |
 | partition port slack, flat | >= 0 | setup +158.4 ps at SS, hold +1.2 ps at FF, 773 of 786 ports timed, 13 with a reason (4 constant, 1 clock, 8 scan) (e423b17) | runs/top_clock_route.rst |
-| SLVT share | <= 32% of cells | partition 6.4%, top 0% (routed netlists) | doc/checks.rst |
+| SLVT share | <= 32% of cells | partition 7.86%, top 0% (routed netlists, e423b17) | runs/top_clock_route.rst |
 | partition utilization | 53% | 54.3% routed in the fixed outline (fc96162) | runs/scan_reorder.rst |
 | partition outline | at most 22,500 um2 | 22,402 um2, 179.98 x 124.47 um (1.45:1) | runs/signoff.rst |
 | channel between partitions | <= 12 um | 11.92 um | doc/plan.rst |
@@ -103,12 +107,12 @@ Testbench figures are from the sign-off runs of this status.
 | spine cut use of M4 and M6 | <= 70% of free tracks | M4 64.8%, M6 50.6% at the worst cut, global route after the tree (first column top) | doc/checks.rst |
 | static IR drop | <= 0.5% partition, 2.5% top | partition 0.450% VDD, 0.348% VSS (fc96162); top 2.30% VDD, 1.60% VSS on the first column top, worst at halo SRAM bank 1 (sign-off); not measured on the final top, whose workload run failed | runs/signoff.rst |
 | power | reported | partition 37.92 mW at TT (sign-off, fc96162) | runs/signoff.rst |
-| scan shift, reset | every chain shifts; no unknown control output | partition 4 chains, 0 of 262 bits wrong; top 8 chains, 0 of 527 bits wrong; no unknown control output after reset at either level (routed netlists) | doc/checks.rst |
+| scan shift, reset | every chain shifts; no unknown control output | partition 4 chains, 0 of 262 bits wrong; top 8 chains, 0 of 527 bits wrong; no unknown control output after reset at either level (routed netlists, e423b17) | runs/top_clock_route.rst |
 | command to first record | <= 9 cycles | 9 | runs/signoff.rst |
 | stream throughput | 2,000 records per kcycle | 1,995.8 (open) | runs/stream_throughput.rst |
 | migration absorption | 250 per kcycle per partition | 250.0 | runs/signoff.rst |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; partition 30 of 30, 19 of 20; top 29 of 30, 18 of 20 (sign-off of the first column top) | doc/testbench.rst, runs/signoff.rst |
-| size | 25,000 cells partition, 16,000 top (estimates) | 39,484 partition (fc96162), 48,143 previous top (routed, without fill) | runs/scan_reorder.rst, runs/README.rst |
+| size | 25,000 cells partition, 16,000 top (estimates) | 39,484 partition (fc96162), 47,968 top (routed, without fill, e423b17) | runs/scan_reorder.rst, runs/top_clock_route.rst |
 
 Open items stand in `signoff/pending` with their figures.
 
