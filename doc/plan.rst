@@ -737,8 +737,18 @@ partition's flops follow its clock pin by its own insertion delay, taken from
 its routed run. The earlier side then gets BUFx12 buffers until the top's
 flops and the partitions' flops arrive within 15 ps of each other: the
 register tree at its root, or both partition branches alike at their heads.
-The top's gate and leaf groups are then balanced to within 10 ps of the
-partitions' flops, and the halo SRAM branch is padded last (above).
+The top's gate and leaf groups are then balanced to within 25 ps of the
+partitions' flops, one judged change at a time (the partitions' flops lie
+21 ps before to 29 ps after their mean, so this keeps the flat skew near
+70 ps); a gate whose enable misses setup and whose group is early gets a
+delay buffer beside it, and the halo SRAM branch is padded last (above). The
+top's clock gates take LVT, whose enable setup time is 14 to 17 ps shorter.
+
+Routed, the trunk reaches the partitions' clock pins about 30 ps sooner than
+these estimates, and the two branches differ: after the clean-up route a
+threshold swap stage puts the end buffer of a branch whose partitions come
+more than 8 ps early in RVT. On the final layout the flat clock spreads over
+461.2 to 550.9 ps at SS (89.7 ps), ``runs/top_clock_route.rst``.
 
 The builder puts a flop that stands apart from the other flops of its clock
 gate into the nearest cluster, however far that is: on the top of the
@@ -746,7 +756,10 @@ revised budgets two skid flags and two stream flags of the stream merge's
 output 1 hung 90 to 107 um from their leaf buffers, at up to 75.6 ps of clock
 slew at TT. After the tree, every top flop more than 50 um from its leaf
 buffer gets a BUFx12 of its own beside it, fed from the net that feeds its
-leaf buffer, so that it keeps its depth in the tree.
+leaf buffer, so that it keeps its depth in the tree. A flop that the
+builder hangs on a branch net, beside leaf buffers, gets a BUFx12 beside it
+fed from that net (commit 187b00d; one such flop had 101.8 ps of clock slew
+at TT on the final layout of e423b17).
 
 Clock gating and scan
 ~~~~~~~~~~~~~~~~~~~~~
