@@ -6,6 +6,44 @@ Each miss stands in ``signoff/pending`` with its figure. The runs of the
 first pass (partition of ``partition_back.rst``, top of ``top_back.rst``)
 are in the history of this file.
 
+Top rebuilt on the signed-off partition
+---------------------------------------
+
+The final layout of commit e423b17 (``runs/top_clock_route.rst``), with
+``--record``, 68 minutes at six jobs::
+
+   SIGNOFF FAIL pcc_top (not signed off): 26 passed; failed: clocks, levels; open: goals
+
+========== ======= ============================================================
+check      verdict figure
+========== ======= ============================================================
+clocks     FAIL    clock slew 101.8 ps at TT (limit 60) on 1 of 16,713 pins,
+                   ``u_stream_merge.g_output[1].g_partition[0].u_buffer.
+                   filled[2]``, a flop on a branch net (pending
+                   ``pcc_top:clocks``, added while the run went on, so the run
+                   did not take it as open); port registers within 38.2 ps of
+                   the mean at SS (limit 50)
+levels     FAIL    no run of the partition's own had judged its GDS in this
+                   build folder: the partition's PASS run of fc96162 was made
+                   in the build folder of that ``make signoff``
+goals      OPEN    stream throughput 1,995.8 per kcycle (pending)
+slack      PASS    setup +6.1 ps at SS, hold +4.3 ps at FF, +12.6 ps at TT,
+                   +26.0 ps at SS; shift mode the same hold
+electrical PASS    slew 0.300 ns worst at SS (limit 0.32), capacitance 15.3 fF
+ir         PASS    2.30% VDD, 1.60% VSS (limit 2.5%), worst at halo SRAM bank 1
+power      PASS    26.84 mW at TT on the workload
+mutants    PASS    29 of 30, 18 of 20 control
+coverage   PASS    750 of 750 lines, 354 of 354 branches
+drc, lvs   PASS    DRC in 48 minutes
+others     PASS    lock, size, design, structure, bench, equiv, crossings, rtl,
+                   placement, gatesim, grid, parasitics, corners, macros,
+                   exceptions, constrained, sdc, routing
+========== ======= ============================================================
+
+The first run on the same top before the threshold swap stage was stopped
+in its DRC: it had failed ``electrical`` on three slew pins (0.3657 ns
+worst), which that stage now fixes, and ``clocks`` on the same pin as above.
+
 Partition with the scan reorder
 -------------------------------
 

@@ -60,14 +60,17 @@ Closed since the previous status:
 
 Open:
 
-* The top's sign-off run with `--record` on the final layout at commit
-  e423b17 had not ended at this commit. Its checks that had ended passed
-  except `clocks`: one top flop's clock pin has 101.8 ps of slew at TT
-  against 60 ps. The tree builder hung that flop directly on a branch net
-  that also drives 15 leaf buffers. Commit 187b00d gives such a flop a
-  buffer of its own (run through the tree stage only: 7 flops buffered, the
-  top's flops at 485.6 to 551.5 ps); the top has not been rebuilt and signed
-  off with it (pending `pcc_top:clocks`).
+* The top is not signed off. `signoff run signoff/pcc_top.toml --record` on
+  the final layout of commit e423b17 gives SIGNOFF FAIL with 26 checks
+  passed (`runs/signoff.rst`): `clocks` fails on one top flop whose clock
+  pin has 101.8 ps of slew at TT against 60 ps, and `levels` because no
+  partition run had judged the partition's GDS in that build folder (the
+  partition's PASS run was made in the folder of the `make signoff` of
+  fc96162); `goals` is open (throughput, below). The tree builder hung that
+  flop directly on a branch net that also drives 15 leaf buffers. Commit
+  187b00d gives such a flop a buffer of its own (run through the tree stage:
+  7 flops buffered, the top's flops at 485.6 to 551.5 ps); the top rebuilt
+  with it has no sign-off run at this commit (pending `pcc_top:clocks`).
 * Stream throughput is 1,995.8 records per kcycle against 2,000. Every lost
   cycle is traced to its cause and three changes were tried and not kept
   (`runs/stream_throughput.rst`). With this goal open, the top's best
@@ -90,11 +93,11 @@ Testbench figures are from the sign-off runs of this status.
 | target | specification | measured | run |
 |---|---|---|---|
 | setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | partition +7.9 ps (sign-off, fc96162) | runs/signoff.rst |
-| | | top +6.1 ps (flow timing, final layout, e423b17) | runs/top_clock_route.rst |
+| | | top +6.1 ps (sign-off and flow timing, e423b17) | runs/signoff.rst |
 | | | flat +6.1 ps, inside the partitions (e423b17) | runs/top_clock_route.rst |
 | hold at FF and TT | slack >= 0 | partition +5.7 ps at FF, +13.7 ps at TT (sign-off, fc96162) | runs/signoff.rst |
-| | | top +4.3 ps at FF, +12.6 ps at TT (flow timing, e423b17); flat +1.2 ps at FF, +23.8 ps at SS | runs/top_clock_route.rst |
-| routing | no violation | partition 0 (sign-off); top 0 after the clean-up route (e423b17) | runs/signoff.rst, runs/top_clock_route.rst |
+| | | top +4.3 ps at FF, +12.6 ps at TT (sign-off, e423b17); flat +1.2 ps at FF, +23.8 ps at SS | runs/signoff.rst, runs/top_clock_route.rst |
+| routing | no violation | partition 0 (sign-off); top 0 after the clean-up route, DRC and LVS pass (sign-off, e423b17) | runs/signoff.rst, runs/top_clock_route.rst |
 | clock insertion delay, skew (flat) | <= 600 ps, <= 100 ps | 461.2 to 550.9 ps, skew 89.7 ps, over 46,897 flops and 18 SRAM clock pins (e423b17) | runs/top_clock_route.rst |
 | partition clock window (plan) | 290 to 340 ps at SS | 281.5 to 326.1 ps after the tree stage (fc96162); 288.8 to 335.2 ps routed on the previous partition | runs/scan_reorder.rst, runs/partition_rebudget.rst |
 | clock slew at TT | <= 60 ps | partition 35.5 ps (sign-off, fc96162); top 101.8 ps on 1 of 16,713 pins (sign-off, e423b17; open) | runs/signoff.rst |
@@ -105,13 +108,13 @@ Testbench figures are from the sign-off runs of this status.
 | channel between partitions | <= 12 um | 11.92 um | doc/plan.rst |
 | top outline | landscape, about 1.2:1 | 413.64 x 344.52 um, 1.20:1 | runs/top_column.rst |
 | spine cut use of M4 and M6 | <= 70% of free tracks | M4 64.8%, M6 50.6% at the worst cut, global route after the tree (first column top) | doc/checks.rst |
-| static IR drop | <= 0.5% partition, 2.5% top | partition 0.450% VDD, 0.348% VSS (fc96162); top 2.30% VDD, 1.60% VSS on the first column top, worst at halo SRAM bank 1 (sign-off); not measured on the final top, whose workload run failed | runs/signoff.rst |
-| power | reported | partition 37.92 mW at TT (sign-off, fc96162) | runs/signoff.rst |
+| static IR drop | <= 0.5% partition, 2.5% top | partition 0.450% VDD, 0.348% VSS (fc96162); top 2.30% VDD, 1.60% VSS, worst at halo SRAM bank 1 (sign-off, e423b17) | runs/signoff.rst |
+| power | reported | partition 37.92 mW at TT (sign-off, fc96162); top 26.84 mW at TT, with the partitions and halo SRAMs only as far as their Liberty views and the SRAM power limit give (sign-off, e423b17) | runs/signoff.rst |
 | scan shift, reset | every chain shifts; no unknown control output | partition 4 chains, 0 of 262 bits wrong; top 8 chains, 0 of 527 bits wrong; no unknown control output after reset at either level (routed netlists, e423b17) | runs/top_clock_route.rst |
 | command to first record | <= 9 cycles | 9 | runs/signoff.rst |
 | stream throughput | 2,000 records per kcycle | 1,995.8 (open) | runs/stream_throughput.rst |
 | migration absorption | 250 per kcycle per partition | 250.0 | runs/signoff.rst |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; partition 30 of 30, 19 of 20; top 29 of 30, 18 of 20 (sign-off of the first column top) | doc/testbench.rst, runs/signoff.rst |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; partition 30 of 30, 19 of 20; top 100%, 100%, 29 of 30, 18 of 20 (sign-off, e423b17) | doc/testbench.rst, runs/signoff.rst |
 | size | 25,000 cells partition, 16,000 top (estimates) | 39,484 partition (fc96162), 47,968 top (routed, without fill, e423b17) | runs/scan_reorder.rst, runs/top_clock_route.rst |
 
 Open items stand in `signoff/pending` with their figures.
