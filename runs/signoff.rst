@@ -40,6 +40,14 @@ others     PASS    lock, size, design, structure, bench, equiv, crossings, rtl,
                    exceptions, constrained, sdc, routing
 ========== ======= ============================================================
 
+The partition's layout of fc96162, copied into the build folder of these top
+runs, was then judged there again without ``--record``, 14 minutes at four
+jobs, so that the top's ``levels`` check finds a run of its own::
+
+   SIGNOFF PASS pcc_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal the recorded ones (``record`` passes, 17 of 17 items).
+
 The first run on the same top before the threshold swap stage was stopped
 in its DRC: it had failed ``electrical`` on three slew pins (0.3657 ns
 worst), which that stage now fixes, and ``clocks`` on the same pin as above.
