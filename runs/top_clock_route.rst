@@ -248,3 +248,34 @@ stage, run from the same placement in a separate working tree, buffered
 551.5 ps at SS (471.3 to 551.5 ps without it, the earliest being this
 flop), and setup stayed +18.1 ps. The top has not been routed and signed
 off with it at that commit.
+
+The top rebuilt at 187b00d
+--------------------------
+
+From the same placement, in a separate working tree at commit 187b00d, the
+top was taken through its back end once more (tree stage as above):
+
+================================== ============================================
+stage                              figure
+================================== ============================================
+global route                       setup +11.7 ps
+routed, before the ECO             setup +8.6 ps, hold -8.1 ps at FF, 49 slew
+                                   pins at the 20% margin
+after the clean-up route           setup -36.8 ps at SS (rst_n to the network
+                                   interface's output gate enable and to its
+                                   credit counters), hold +2.3 ps at FF
+threshold trim                     one slew driver in LVT; this time the west
+                                   branch came 15.5 ps early and its end
+                                   buffer took RVT (199.1 to 207.5 ps against
+                                   214.6 ps)
+================================== ============================================
+
+The setup miss comes from the clean-up route: the wire from ``rst_n``'s
+input buffer to the first buffer of its tree came out at 31.6 fF with
+94.9 ps of wire delay and 287 ps of slew at its end, against 22.6 fF and
+64.1 ps on the global routes of e423b17. The ECO repairs on its own routes,
+which the clean-up route then discards, so a net that the clean-up route
+makes longer is not repaired. The run was stopped there and has no final
+layout. A repair round on the clean-up route's extracted parasitics, as the
+partition's second ECO round does, is the next step; that round itself
+routes, and at the top its route meets the pin access error above.

@@ -68,9 +68,14 @@ Open:
   partition's PASS run was made in the folder of the `make signoff` of
   fc96162); `goals` is open (throughput, below). The tree builder hung that
   flop directly on a branch net that also drives 15 leaf buffers. Commit
-  187b00d gives such a flop a buffer of its own (run through the tree stage:
-  7 flops buffered, the top's flops at 485.6 to 551.5 ps); the top rebuilt
-  with it has no sign-off run at this commit (pending `pcc_top:clocks`).
+  187b00d gives such a flop a buffer of its own (7 flops buffered, the top's
+  flops at 485.6 to 551.5 ps after the tree). The top rebuilt with it missed
+  setup by 36.8 ps at SS after its clean-up route, on `rst_n` paths whose
+  input wire that route made longer after the ECO's repair, and has no final
+  layout or sign-off run (pending `pcc_top:clocks`,
+  `runs/top_clock_route.rst`). The flow at this commit therefore does not
+  yet rebuild a top that meets timing: the clean-up route needs a repair
+  round after it.
 * Stream throughput is 1,995.8 records per kcycle against 2,000. Every lost
   cycle is traced to its cause and three changes were tried and not kept
   (`runs/stream_throughput.rst`). With this goal open, the top's best
