@@ -273,7 +273,7 @@ threshold trim                     one slew driver in LVT; this time the west
 The setup miss comes from the clean-up route: the wire from ``rst_n``'s
 input buffer to the first buffer of its tree came out at 31.6 fF with
 94.9 ps of wire delay and 287 ps of slew at its end, against 22.6 fF and
-64.1 ps on the global routes of e423b17. The ECO repairs on its own routes,
+64.1 ps on the first rebuilt top's detailed routes before its ECO. The ECO repairs on its own routes,
 which the clean-up route then discards, so a net that the clean-up route
 makes longer is not repaired. The run was stopped there and has no final
 layout. A repair round on the clean-up route's extracted parasitics, as the
