@@ -57,6 +57,10 @@ Closed since the previous status:
   holds its SE at 0, as the kit's Liberty conditions say (`doc/checks.rst`).
 * Sign-off's equivalence check passes on the rebuilt top: the scan reorder
   fix of the previous status holds.
+* The hand-off views of both levels (`make handoff`: GDS, LEF, Liberty at
+  SS, TT and FF, netlists, SPEF, stand-alone SDC by mode) are built from
+  the final layouts of e423b17 and read back in OpenROAD in both modes with
+  the source constraints' slacks (`runs/top_clock_route.rst`).
 
 Open:
 
@@ -66,7 +70,8 @@ Open:
   pin has 101.8 ps of slew at TT against 60 ps, and `levels` because no
   partition run had judged the partition's GDS in that build folder (the
   partition's PASS run was made in the folder of the `make signoff` of
-  fc96162); `goals` is open (throughput, below). The tree builder hung that
+  fc96162; it has since been judged again there, SIGNOFF PASS with 29
+  checks); `goals` is open (throughput, below). The tree builder hung that
   flop directly on a branch net that also drives 15 leaf buffers. Commit
   187b00d gives such a flop a buffer of its own (7 flops buffered, the top's
   flops at 485.6 to 551.5 ps after the tree). The top rebuilt with it missed
