@@ -105,11 +105,13 @@ handoff-readback-cases:
 # sign-off
 # each level's run and each own check leaves its verdict in build/checks;
 # the summary fails when any of them did
+# the partition's run and checks need only its own hand-off files, so
+# with make -j they run while the top is built
 CHECKS := build/checks
 SIGNOFF_RUNS := $(CHECKS)/signoff_pcc_partition.status $(CHECKS)/signoff_pcc_top.status
 verdict = { $(1); } > $(2:.status=.log) 2>&1 && echo PASS > $(2) || echo FAIL > $(2); tail -n 3 $(2:.status=.log)
 
-$(CHECKS)/signoff_pcc_partition.status: $(HANDOFF_FILES)
+$(CHECKS)/signoff_pcc_partition.status: $(call handoff_files,pcc_partition)
 	@mkdir -p $(@D)
 	@$(call verdict,signoff run signoff/pcc_partition.toml -j $(THREADS) --record,$@)
 $(CHECKS)/signoff_pcc_top.status: $(HANDOFF_FILES) $(CHECKS)/signoff_pcc_partition.status
@@ -124,20 +126,20 @@ $(CHECKS)/flat_timing.status: $(HANDOFF_FILES)
 $(CHECKS)/partition_floorplan.status: $(PARTITION_FINAL)/pcc_partition.odb scripts/check_floorplan.tcl
 	@mkdir -p $(@D)
 	@$(call verdict,env $(PARTITION_CHECK_ENV) CHECK_DB=$< CHECK_LEGAL=1 $(OPENROAD) scripts/check_floorplan.tcl,$@)
-$(CHECKS)/slvt_partition.status: $(HANDOFF_FILES) scripts/slvt_share.py
+$(CHECKS)/slvt_partition.status: $(call handoff_files,pcc_partition) scripts/slvt_share.py
 	@mkdir -p $(@D)
 	@$(call verdict,$(PYTHON) scripts/slvt_share.py $(HANDOFF)/pcc_partition/pcc_partition.v --out $(CHECKS)/slvt_partition,$@)
 $(CHECKS)/slvt_top.status: $(HANDOFF_FILES) scripts/slvt_share.py
 	@mkdir -p $(@D)
 	@$(call verdict,$(PYTHON) scripts/slvt_share.py $(HANDOFF)/pcc_top/pcc_top.v --top pcc_top --out $(CHECKS)/slvt_top,$@)
-$(CHECKS)/scan_shift_partition.status: $(HANDOFF_FILES) scripts/scan_shift_sim.py
+$(CHECKS)/scan_shift_partition.status: $(call handoff_files,pcc_partition) scripts/scan_shift_sim.py
 	@mkdir -p $(@D)
 	@$(call verdict,$(PYTHON) scripts/scan_shift_sim.py $(HANDOFF)/pcc_partition/pcc_partition.v --top pcc_partition --out $(CHECKS)/scan_shift_partition,$@)
 $(CHECKS)/scan_shift_top.status: $(HANDOFF_FILES) scripts/scan_shift_sim.py
 	@mkdir -p $(@D)
 	@$(call verdict,$(PYTHON) scripts/scan_shift_sim.py $(HANDOFF)/pcc_top/pcc_top.v --top pcc_top \
 	  --extra $(HANDOFF)/pcc_partition/pcc_partition.v --out $(CHECKS)/scan_shift_top,$@)
-$(CHECKS)/reset_xcheck_partition.status: $(HANDOFF_FILES) scripts/reset_xcheck.py
+$(CHECKS)/reset_xcheck_partition.status: $(call handoff_files,pcc_partition) scripts/reset_xcheck.py
 	@mkdir -p $(@D)
 	@$(call verdict,$(PYTHON) scripts/reset_xcheck.py --top pcc_partition \
 	  --netlist $(HANDOFF)/pcc_partition/pcc_partition.v --out $(CHECKS)/reset_xcheck_partition,$@)
@@ -146,7 +148,7 @@ $(CHECKS)/reset_xcheck_top.status: $(HANDOFF_FILES) scripts/reset_xcheck.py
 	@$(call verdict,$(PYTHON) scripts/reset_xcheck.py --top pcc_top \
 	  --netlist $(HANDOFF)/pcc_top/pcc_top.v $(HANDOFF)/pcc_partition/pcc_partition.v --out $(CHECKS)/reset_xcheck_top,$@)
 
-$(CHECKS)/handoff_readback_partition.status: $(HANDOFF_FILES) scripts/handoff_readback.tcl
+$(CHECKS)/handoff_readback_partition.status: $(call handoff_files,pcc_partition) scripts/handoff_readback.tcl
 	@mkdir -p $(@D)
 	@$(call verdict,$(MAKE) --no-print-directory handoff-readback-partition,$@)
 $(CHECKS)/handoff_readback_top.status: $(HANDOFF_FILES) scripts/handoff_readback.tcl
