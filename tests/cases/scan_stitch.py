@@ -38,16 +38,17 @@ def main():
     work = os.path.splitext(args.out)[0]
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     read_libs = "; ".join(f"read_liberty -lib {lib}" for lib in LIBS)
-    # ABC of this Yosys crashes in its mapper on the RVT libraries of the TT
-    # corner and on the buffer and simple libraries alone, so the cases map
-    # to the flow's four at SS without the fractional drives
+    # the default ABC script's &nf mapper segfaults on this small netlist with
+    # some builds of yosys-abc, whichever libraries it gets, so the cases map
+    # with the classic mapper to the flow's four libraries at SS without the
+    # fractional drives
     abc_libs = " ".join(f"-liberty {lib}" for lib in LIBS[1:]) + " -dont_use *xp*_ASAP7* -dont_use *x1p*_ASAP7*"
 
     # plain synthesis to the kit's flops
     with open(work + ".constr", "w") as constraints:
         constraints.write("set_driving_cell BUFx2_ASAP7_75t_R\nset_load 4.0\n")
     yosys(f"{read_libs}; read_verilog -sv {args.rtl}; synth -flatten -top {args.top}; "
-          f"dfflibmap -liberty {LIBS[0]} {FLOP_DONT_USE}; opt; abc -D 10000 -constr {work}.constr {abc_libs}; "
+          f"dfflibmap -liberty {LIBS[0]} {FLOP_DONT_USE}; opt; abc -constr {work}.constr -script +strash;dch,-f;map,-D,10000;topo {abc_libs}; "
           f"opt_clean -purge; hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L; "
           f"opt_clean -purge; write_json {work}.plain.json", work + ".synth.log")
     design = json.load(open(work + ".plain.json"))
