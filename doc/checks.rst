@@ -6,15 +6,15 @@ Unknown outputs after reset
 
 ``scripts/reset_xcheck.py`` simulates a level in Icarus with four-state
 values. Every flop and SRAM word starts unknown. ``rst_n`` is held low for 8
-cycles with every other input at 0, then released, and the level runs 200
-more cycles at 1 GHz with the inputs unchanged.
+cycles with all other inputs at 0 and then released, and the level runs for
+200 more cycles at 1 GHz with the inputs unchanged.
 
-It judges every output whose name ends in ``_valid``, ``_ready``,
+The check judges each output whose name ends in ``_valid``, ``_ready``,
 ``_credit``, ``_last``, ``_empty`` or ``idle``. ``scan_out`` is listed but not
 judged.
 
-Pass rule: none of these outputs has an unknown or floating bit at any
-falling clock edge of the 200 cycles after release.
+The check passes when none of these outputs has an unknown or floating bit
+at any falling clock edge of the 200 cycles after release.
 
 .. code-block:: sh
 
@@ -26,11 +26,11 @@ falling clock edge of the 200 cycles after release.
 
 The RTL run reads ``rtl/*.v`` with the kit's model of the clock gate. A
 netlist run reads the kit's cell models instead, and the netlists of the
-blocks that the top instantiates follow the top's netlist. The kit models
-only the RVT cells, so LVT and SLVT cells get renamed copies of those models
-in the work folder. The SRAM model is read without its specify block, which
-Icarus cannot parse. ``--set PORT=VALUE`` gives an input another value,
-``--cycles`` and ``--reset-cycles`` change the run.
+blocks that the top instantiates follow the top's netlist. Because the kit
+models only the RVT cells, the LVT and SLVT cells get renamed copies of those
+models in the work folder. The SRAM model is read without its specify block,
+which Icarus cannot parse. ``--set PORT=VALUE`` gives an input another value,
+and ``--cycles`` and ``--reset-cycles`` change the run.
 
 The cases are ``tests/cases/xcheck_*.v``: one RTL module and one gate netlist
 whose valid register has no reset term.
@@ -45,9 +45,9 @@ the module, or a database through OpenROAD. Taps, fillers and decaps are left
 out, and so are macros and blocks that the netlist does not define, such as
 the SRAMs and the top's partitions.
 
-Pass rule: SLVT cells are at most 32% of the counted cells. The LVT and RVT
-shares are printed beside it. A netlist statement that is neither a
-declaration nor a cell instance fails the check.
+The check passes when SLVT cells are at most 32% of the counted cells. The
+LVT and RVT shares are printed beside it. A netlist statement that is neither
+a declaration nor a cell instance fails the check.
 
 .. code-block:: sh
 
@@ -55,32 +55,32 @@ declaration nor a cell instance fails the check.
    scripts/slvt_share.py build/pcc_partition/5_3_place.odb
    scripts/slvt_share_cases.sh
 
-``--limit`` sets another bar in percent, ``--top`` picks the top of a netlist
-with several modules. The cases are ``tests/cases/slvt_*.v``: a two-level
-netlist at 40% SLVT, of which a flat count of module definitions would give
-29%, and a netlist with a behavioural block.
+``--limit`` sets another limit in percent, and ``--top`` picks the top of a
+netlist with several modules. The cases are ``tests/cases/slvt_*.v``: a
+two-level netlist at 40% SLVT, of which a flat count of module definitions
+would give 29%, and a netlist with a behavioural block.
 
 Scan shift
 ----------
 
 ``scripts/scan_shift_sim.py`` takes a scan-stitched netlist or database. It
-first follows each chain in the netlist, flattened by Yosys, from
-``scan_in[i]``: to the next scan flop's ``SI``, through buffers and inverters,
-and from each flop's ``QN`` or ``Q`` on, until it reaches ``scan_out[i]``.
-This gives each chain's length and its inversion parity (SDFH flops have
-only ``QN``, so a chain with an odd number of flops and inverters inverts).
-A chain that stops, forks, loops or ends on another chain's output fails,
-and so does a scan flop on no chain.
+first traces each chain in the netlist, flattened by Yosys, from
+``scan_in[i]`` through buffers and inverters to the next scan flop's ``SI``,
+and on from each flop's ``QN`` or ``Q``, until it reaches ``scan_out[i]``.
+This gives the length of each chain and its inversion parity. SDFH flops have
+only ``QN``, so a chain with an odd number of flops and inverters inverts.
+The check fails on a chain that stops, forks, loops or ends on another
+chain's output, and on a scan flop that is on no chain.
 
-Then Verilator shifts a random pattern into every chain at once, with
-``scan_en`` and ``test_mode`` at 1, every other input at 0 and a 100 MHz
-clock, for the longest chain's length plus 64 cycles. Every flop starts at a
-random value drawn from the seed. Every bit that has passed through a whole
-chain is compared with the bit shifted in, the chain's length earlier,
+Verilator then shifts a random pattern into all chains at once, with
+``scan_en`` and ``test_mode`` at 1, all other inputs at 0 and a 100 MHz
+clock, for the length of the longest chain plus 64 cycles. Each flop starts
+at a random value drawn from the seed. Each bit that has passed through a
+whole chain is compared with the bit shifted in one chain length earlier,
 inverted if the chain inverts.
 
-Pass rule: every chain traced, every cell input driven, and no compared bit
-wrong.
+The check passes when all chains are traced, all cell inputs are driven and
+no compared bit is wrong.
 
 .. code-block:: sh
 
@@ -88,35 +88,35 @@ wrong.
    scripts/scan_shift_sim.py build/pcc_top/5_1_global.odb --extra PARTITION_NETLIST
    scripts/scan_shift_sim_cases.sh [OUTPUT_FOLDER]
 
-A database is written out as Verilog first. A top's netlist needs the
-netlist of each block that it instantiates (``--extra``, here the
-partition's netlist from the database that the top's partition views came
-from), since the top chains run through the partitions. Taps, fillers and
+A database is written out as Verilog first. Because the top chains run
+through the partitions, a top netlist needs the netlist of each block that it
+instantiates. These are given with ``--extra`` (here the partition's netlist
+from the database that the top's partition views came from). Taps, fillers and
 decaps are removed before Yosys reads the netlists, because they are three
 quarters of a routed netlist's instances. Yosys writes the remaining
 hierarchy back out for Verilator.
 
-The cell models are generated in the work folder from the TT Liberty files
-of the flavours that the netlist uses. Each output pin's ``function``, each
+The cell models are generated in the work folder from the TT Liberty files of
+the flavours that the netlist uses. Each output pin's ``function``, each
 ``ff`` group's ``clocked_on`` and ``next_state`` and each ``latch`` group's
-``enable`` and ``data_in`` become Verilog, and a product term that a
-function does not need is dropped. The kit writes the scan flop's mux with
-its redundant consensus term, which would otherwise keep the functional
-input's logic in the model. Liberty state tables are not read, so the clock
-gates (``ICGx*``) share one written model: a latch that is open while
-``CLK`` is low and holds ``ENA`` or ``SE``, and ``GCLK`` is ``CLK`` and the
-latch. A cell with an asynchronous clear or preset, a bus pin, a three-state
-output or another state table is not modelled and fails the check. The SRAM
-keeps the kit's behavioural model without its specify block.
+``enable`` and ``data_in`` become Verilog, and a product term that a function
+does not need is dropped. The kit writes the scan flop's mux with its
+redundant consensus term, which would otherwise keep the functional input's
+logic in the model. Liberty state tables are not read, and the clock gates
+(``ICGx*``) share one written model instead. In it, a latch that is open while
+``CLK`` is low holds ``ENA`` or ``SE``, and ``GCLK`` is ``CLK`` and the latch.
+A cell with an asynchronous clear or preset, a bus pin, a three-state output
+or another state table is not modelled and fails the check. The SRAM keeps the
+kit's behavioural model without its specify block.
 
-Verilator has no unknown value, so an undriven input would shift as 0 or 1
+Verilator has no unknown value, and an undriven input would shift as 0 or 1
 where a four-state simulator shows x. To make up for this, a cell input that
 is unconnected or has no driver fails the check before the build, and a flop
 that never loads its chain's bits keeps its random start value and shows as
-wrong bits. The bench holds every input other than the clock and
-``scan_in`` constant, and every module is inlined, so the constant scan
-enable removes the functional logic from the model. Verilator builds with 4
-jobs at ``-O2``, and the model runs on one thread.
+wrong bits. Because the bench holds all inputs other than the clock and
+``scan_in`` constant and all modules are inlined, the constant scan enable
+removes the functional logic from the model. Verilator builds with 4 jobs at
+``-O2``, and the model runs on one thread.
 
 .. list-table:: Run times on the routed netlists
    :header-rows: 1
@@ -151,62 +151,62 @@ flops to ``SDFHx1`` and stitches two chains of 10 and 11 in name order, so
 that one chain inverts and one does not. Built as it is, the netlist must
 pass. With ``--damage open`` a flop's ``SI`` is tied low, with ``enable`` a
 flop's ``SE`` is tied low (the chain traces but shifts wrong), with
-``crossed`` the two chains swap outputs, and with ``floating`` a flop's
-``SE`` is left unconnected. Each must fail. The good netlist must also fail
-without Verilator on the path, and with a limit of 2 s on each tool run
-and a stand-in ``verilator`` that never ends. That case used a real build
-against 5 s before; a CI run on an idle machine built in 4 s, and the case
-passed the check it was meant to fail, so its time-out no longer rests on a
-build's length.
-The cases write to ``build/checks/scan_shift_sim_cases`` unless another
-folder is given.
+``crossed`` the two chains swap outputs, and with ``floating`` a flop's ``SE``
+is left unconnected. Each must fail. The good netlist must also fail without
+Verilator on the path, and with a limit of 2 s on each tool run and a stand-in
+``verilator`` that never ends. That case used to run a real build against a
+limit of 5 s. A CI run on an idle machine built in 4 s, and the case passed the
+check it was meant to fail, which is why its time-out no longer depends on the
+length of a build. The cases write to ``build/checks/scan_shift_sim_cases``
+unless another folder is given.
 
 Flat timing
 -----------
 
 ``scripts/flat_timing.tcl`` times the top with its four partitions in
 OpenSTA, one corner and one mode a session (``make flat-timing`` runs SS and
-FF in ``func`` and ``shift``). It reads both levels' final netlists, links
-``pcc_top``, reads the top's SPEF and the partition's SPEF once for each
-instance (``read_spef -path``), and the top's constraints with the clock
-propagated. A warning while reading a SPEF, a driver with loads but no
+FF in ``func`` and ``shift``). It reads the final netlists of both levels
+and links ``pcc_top``. It then reads the top's SPEF, the partition's SPEF once
+for each instance (``read_spef -path``), and the top's constraints with the
+clock propagated. A warning while reading a SPEF, a driver with loads but no
 parasitics, a link warning other than empty tap or fill cells, or a clock
 that is not propagated stops the session with an error.
 
 Each session writes setup and hold WNS and TNS with the five worst paths of
-each. The ``func`` session at SS also writes the clock's late arrival at
-every flop and SRAM clock pin of the whole design, with the limits of 600 ps
-insertion and 100 ps skew. The ``func`` sessions write the port slack table:
-for each partition port, its worst setup slack at SS or hold slack at FF over
-the four instances, measured at the partition's pin with clock reconvergence
-credit off (with it on, a pin's slack takes the credit of its endpoint's
-worst path). A port with no path is listed as unconstrained. Each report ends
-on ``flat check: PASS`` or ``flat check: FAIL`` with the reasons, and the
-make target fails unless all four pass.
+each. The ``func`` session at SS also writes the clock's late arrival at every
+flop and SRAM clock pin of the whole design, with the limits of 600 ps
+insertion and 100 ps skew. The ``func`` sessions also write the port slack
+table. For each partition port, it gives the worst setup slack at SS or hold
+slack at FF over the four instances, measured at the partition's pin with
+clock reconvergence credit off. With the credit on, a pin's slack takes the
+credit of its endpoint's worst path. A port with no path is listed as
+unconstrained. Each report ends on ``flat check: PASS`` or ``flat check:
+FAIL`` with the reasons, and the make target fails unless all four pass.
 
-In ``shift`` mode OpenSTA lets no rising edge through a clock gate whose
-test input is held at 1, so the session sets the gates' held inputs to
-unknown, which keeps the gated flops timed.
+In ``shift`` mode, OpenSTA lets no rising edge through a clock gate whose
+test input is held at 1. The session therefore sets the held inputs of the
+gates to unknown, which keeps the gated flops timed.
 
 The kit's scan flops check SI only while SE is 1 (the ``when`` conditions of
 their Liberty), and OpenSTA does not apply those conditions under case
 analysis. Where constant propagation gives a scan flop's SE the value 0 (the
 ``func`` mode, which holds ``scan_en`` at 0), the session disables that
-flop's SI checks and does not count its SI pin as an unconstrained endpoint;
-the report says how many flops that covers. Before this, the ``func`` session
-at SS on the rebuilt top's global routes timed the scan input port into a
-partition's first chain flop, through the partition's hold cell, at
--84.7 ps, on a pin that the held SE keeps from the flop.
+flop's SI checks and does not count its SI pin as an unconstrained
+endpoint. The report states how many flops this applies to. Before this
+change, the ``func`` session at SS on the global routes of the rebuilt top
+timed the path from the scan input port through the partition's hold cell
+into the partition's first chain flop at -84.7 ps, on a pin that the held SE
+keeps from the flop.
 
-``scripts/flat_timing_cases.sh`` runs the SS ``func`` session on bad
-inputs in ``tests/cases/flat_timing_*``: a missing partition SPEF, a copy of
-the partition's SPEF with a net renamed, one with every other net dropped, a
-copy of the partition's netlist with a port renamed, the clock at 2.5 GHz,
-every late clock delay 40% longer, a skew limit of 20 ps, and the ``func``
-constraints with ``scan_en`` left free (every SI is then checked, and the
-scan input path above fails setup). Each must fail
-with the text on its first line. The damaged copies are made at run time in
-the case folder from the real files.
+``scripts/flat_timing_cases.sh`` runs the SS ``func`` session on bad inputs in
+``tests/cases/flat_timing_*``: a missing partition SPEF, a copy of the
+partition's SPEF with a net renamed, one with every other net dropped, a copy
+of the partition's netlist with a port renamed, the clock at 2.5 GHz, every
+late clock delay 40% longer, a skew limit of 20 ps, and the ``func``
+constraints with ``scan_en`` left free (every SI is then checked, and the scan
+input path above fails setup). Each must fail with the text on its first line.
+The damaged copies are made at run time in the case folder from the real
+files.
 
 Port budget split
 -----------------
@@ -219,32 +219,32 @@ and the flat sessions read them in place of the routed top's. Global-route
 parasitics are estimates, and a table made from them says so.
 
 ``scripts/port_split.tcl`` times the partition alone in OpenSTA against its
-own constraints, one corner a session, and lists for each port the worst
-slack of the paths that start at it (an input) or end at it (an output):
-setup at SS, hold at FF. ``scripts/port_budget.py`` sets this beside the
-flat port slack of the same port. Because the port delay splits one path
-between the two sides, the flat slack is the sum of the partition's slack
-and the spine's, so the spine's is the difference. For each interface and
-direction the script gives the worst of the three and the port delay that
-would leave both sides the same slack (``make port-budget``). A table that
-can't be read, has fewer than 700 timed ports, or names a port of no
-interface stops the script. ``scripts/port_budget_cases.sh`` runs three such
-tables from ``tests/cases/port_budget_*.txt``, each of which must fail with
-the text on its first line.
+constraints, one corner a session. For each port it lists the worst slack of
+the paths that start at it (an input) or end at it (an output), setup at SS
+and hold at FF. ``scripts/port_budget.py`` sets this beside the flat port
+slack of the same port. Because the port delay splits one path between the two
+sides, the flat slack is the sum of the partition's slack and the spine's. The
+spine's slack is therefore the difference. For each interface and direction
+the script gives the worst of the three and the port delay that would leave
+both sides the same slack (``make port-budget``). A table that cannot be read,
+has fewer than 700 timed ports, or names a port of no interface stops the
+script. ``scripts/port_budget_cases.sh`` runs three such tables from
+``tests/cases/port_budget_*.txt``, each of which must fail with the text on
+its first line.
 
 Stream trace
 ------------
 
 ``scripts/stream_trace.py`` explains the stream throughput figure of the
 testbench's workload run. It builds the testbench in Verilator with a probe
-that logs both outputs, the stream merge's buffers and credits, the command
-decoder and each partition's bank grants every cycle, runs the workload for
-the given seeds and gives every cycle of the window without a transfer its
-cause (a refill or a full write queue holding the bank, the other output,
-no credit, or a command that arrived late and why). ``--rtl`` traces another
-copy of ``rtl/`` with the same testbench. The script fails when a lost cycle
-has no cause or when its count of lost cycles differs from the figure in the
-bench's log. ``--cases`` runs two short traces from ``tests/cases/`` (one
+that logs, each cycle, both outputs, the stream merge's buffers and credits,
+the command decoder and each partition's bank grants. It then runs the
+workload for the given seeds and assigns a cause to each cycle of the window
+without a transfer (a refill or a full write queue holding the bank, the other
+output, no credit, or a command that arrived late and why). ``--rtl`` traces
+another copy of ``rtl/`` with the same testbench. The script fails when a lost
+cycle has no cause or when its count of lost cycles differs from the figure in
+the bench's log. ``--cases`` runs two short traces from ``tests/cases/`` (one
 with a cycle that nothing explains, one whose count differs from its log),
 each of which must fail.
 
@@ -254,16 +254,16 @@ Hand-off read-back
 The SDC files of the hand-off are written by ``flow/handoff_sdc.tcl``, not
 copied from ``constraints/``. The session reads the level's hand-off netlist
 with the LEF of its cells and macros, loads SS, TT and FF with the hand-off
-SPEF at each, and reads the source constraints with the installed port
-budget procedures. ``write_sdc`` then writes the constraints as the timer
-holds them. Every value is a number in the kit's units, which a
-``set_units`` line at the head of the file states. A port delay that counts
-from the mean clock arrival names the register that the procedure chose
-with ``-reference_pin``. With all three corners loaded, that register is
-the one nearest the mean at every corner, so the file holds at each. Exact
-repeats are dropped, since the SRAM library is read once a corner and its
-derates come three times. The same session writes the worst setup and hold
-slack at SS and the unconstrained endpoints under the source constraints to
+SPEF at each, and reads the source constraints with the installed port budget
+procedures. ``write_sdc`` then writes the constraints as the timer holds them.
+Every value is a number in the kit's units, which a ``set_units`` line at the
+head of the file states. A port delay that counts from the mean clock arrival
+names the register that the procedure chose with ``-reference_pin``. With all
+three corners loaded, that register is the one nearest the mean at every
+corner, so the file holds at each. Duplicates are dropped, because the SRAM
+library is read once a corner and its derates come three times. The same
+session writes the worst setup and hold slack at SS and the unconstrained
+endpoints under the source constraints to
 ``build/handoff_check/LEVEL_MODE.reference``.
 
 ``scripts/handoff_readback.tcl`` then reads each level in OpenROAD, one mode
@@ -312,11 +312,12 @@ non-zero exit.
        netlist's ports. The models list the abstract's supply pins as plain
        inputs, and these are left out.
 
-The LEF and Liberty checks run in the ``func`` session. Each timing step
-needs the one before, so the first that fails ends the timing checks, and
-the view checks run once the netlist links. The level's own LEF and Liberty are read
-after the timing, because their cell has the linked design's name. Read
-first, they took the wire delay off the nets of the tiny level's ports.
+The LEF and Liberty checks run in the ``func`` session. Each timing step needs
+the one before it, and the first that fails ends the timing checks. The view
+checks run once the netlist links. The level's LEF and Liberty are read after
+the timing, because their cell has the same name as the linked design. When
+they were read first, they took the wire delay off the nets of the tiny
+level's ports.
 
 ``make handoff`` ends with ``handoff-readback``, both levels in both modes,
 and ``make signoff`` runs the two levels as ``handoff_readback_partition``
@@ -329,8 +330,8 @@ written.
 
 No routed database was at hand for the runs below. The partition's views
 came from its placed database (``make ci-flow top-views top-synth
-TOP_VIEWS_FROM=placed``), the top's from its placed database (``make
-top-place TOP_VIEWS_FROM=placed``), each with ``flow/views.tcl`` for the LEF
+TOP_VIEWS_FROM=placed``), and the top's from its placed database (``make
+top-place TOP_VIEWS_FROM=placed``). In both, ``flow/views.tcl`` wrote the LEF
 and Liberty. The netlists and SPEF (placement estimates) were written from
 the same databases after the finishing stage's renaming. The check was run
 at commit 5b2bbe6 with ``HANDOFF_CLOCK_TREE=0`` and 4 threads, and the four
@@ -370,13 +371,13 @@ sessions took 3.0 min with their SDC writing.
      - 19,449
      - PASS
 
-Every slack equals that of the source constraints to the 0.1 ps printed,
-and every unconstrained endpoint is one of the source constraints' own. These are
-figures of placed databases with ideal clocks, not sign-off figures. The
-abstracts had 786 signal pins (partition) and 740 (top), as many as the
-netlists' ports, with the supply pins on M6 and M9. The top's SPEF leaves 22
-nets without parasitics, the reserved inputs ``command_data[31:10]``, which
-have no load.
+Each slack equals that under the source constraints to the 0.1 ps printed,
+and each unconstrained endpoint is also unconstrained under the source
+constraints. These are figures of placed databases with ideal clocks, not
+sign-off figures. The abstracts had 786 signal pins (partition) and 740
+(top), as many as the netlists' ports, with the supply pins on M6 and M9. The
+top's SPEF leaves 22 nets without parasitics. These are the reserved inputs
+``command_data[31:10]``, which have no load.
 
 Three more runs were made at commit 5a48deb. The former hand-off copy of
 ``constraints/pcc_partition_func.sdc`` fails ``sdc stands alone`` with 49
@@ -391,17 +392,17 @@ reference pin, and both modes read back with the slack of the source
 constraints (without a tree these slacks mean nothing).
 
 ``scripts/handoff_readback_cases.sh`` (``make handoff-readback-cases``, a CI
-step) builds a tiny level from ``tests/cases/handoff_tiny.v``, 9 scan flops
-and a clock gate. ``tests/cases/handoff_tiny_place.tcl`` places it in a
-21.6 um square with supply pins on M6, and
+step) builds a tiny level of 9 scan flops and a clock gate from
+``tests/cases/handoff_tiny.v``. ``tests/cases/handoff_tiny_place.tcl`` places
+it in a 21.6 um square with supply pins on M6, and
 ``tests/cases/handoff_tiny_final.tcl`` writes its netlist and SPEF from the
 saved database. ``flow/views.tcl`` writes its LEF and Liberty at three
 corners, and ``flow/handoff_sdc.tcl`` its SDC from
-``tests/cases/handoff_tiny_func.sdc`` and ``handoff_tiny_shift.sdc`` with
-the clock propagated, so that the port delays take a reference pin. Both
-modes must pass. Each ``tests/cases/handoff_*.sed`` then damages one file
-of the set and each ``.env`` changes a setting, and each must fail with the
-text on its first line.
+``tests/cases/handoff_tiny_func.sdc`` and ``handoff_tiny_shift.sdc`` with the
+clock propagated, so that the port delays take a reference pin. Both modes
+must pass. Each ``tests/cases/handoff_*.sed`` then damages one file of the set
+and each ``.env`` changes a setting, and each must fail with the text on its
+first line.
 
 .. list-table:: Cases
    :header-rows: 1
@@ -441,8 +442,8 @@ All 15 runs came out as expected in 45 s at a machine load of about 7
 
 ``make handoff`` on the routed partition with the revised port budgets and
 the top built on it (flow of commit c0ef2d4) read back the partition in both
-modes and the top in ``func`` with every line PASS, the top's abstract and
-Liberty with 740 pins against 740 ports. The top's ``shift`` session was
+modes and the top in ``func`` with all lines PASS. The top's abstract and
+Liberty had 740 pins against 740 ports. The top's ``shift`` session was
 still running when this was written.
 
 Spine cut
@@ -454,8 +455,8 @@ spine is the band between the top edge of the south partitions and the bottom
 edge of the north partitions. The check reads a global-routed top database
 (``TOP_ROUTED``, by default the first global route) and cuts the spine
 vertically at gcell centres inside the core, at least ``SPINE_CUT_STEP_UM``
-(5.4 um) apart. For every cut and every layer of ``SPINE_LAYERS`` (M4 and M6)
-it counts:
+(5.4 um) apart. For each cut and each layer of ``SPINE_LAYERS`` (M4 and M6)
+it counts the following:
 
 .. list-table::
    :header-rows: 1
@@ -485,13 +486,13 @@ beside a minimum-width pad. The shape's length is widened by the same spacing,
 so a cut just beside a via pad loses the pad's tracks. A track that a macro
 and a supply shape both take counts as the macro's.
 
-Pass rule: at every cut, the guides of each layer are at most
+The check passes when, at each cut, the guides of each layer are at most
 ``SPINE_TRACK_BUDGET`` (70%) of that layer's free tracks. M4 and M6 are judged
-apart, so a full M4 cannot hide behind a light M6. The check also fails when
-the database has not exactly four partitions, no gcell grid or no guides,
-when a layer is not a horizontal routing layer or has no track across the
-spine, and when a layer of ``SPINE_STRAP_LAYERS`` (M6) has no supply shape in
-the spine. M4 need not carry supply shapes, and the report states how many
+separately, so that a full M4 cannot hide behind a light M6. The check also
+fails when the database has not exactly four partitions, no gcell grid or no
+guides, when a layer is not a horizontal routing layer or has no track across
+the spine, and when a layer of ``SPINE_STRAP_LAYERS`` (M6) has no supply shape
+in the spine. M4 need not carry supply shapes, and the report states how many
 it found on each layer and how many tracks they take at a cut.
 
 .. code-block:: sh
@@ -526,7 +527,7 @@ commit cabdc52 it read:
      - 637 of 1,260 (50.6%)
 
 The M4 pads belong to the via stacks from the M2 rails up to the M5 straps,
-so they stand at every rail under every strap. The cuts step 5.70 um (ten
+and therefore stand at each rail under each strap. The cuts step 5.70 um (ten
 gcells of 0.57 um) and the straps 5.4 um, so 8 of the 72 cuts fall within a
 strap's pads and their spacing, and the worst M4 cut is one of them. It lies
 1 nm inside the spacing of the 0.104 um pads of the strap at x = 312.09 to
@@ -536,9 +537,10 @@ guides on 1,821 free tracks (54.3%).
 Two weaknesses remain. Cuts that miss a strap's pads read the free tracks
 between straps, so the check sees most straps only where the cut step happens
 to meet them. A cut at every strap would close that. The count is also made
-at one x, while an M4 wire that runs past a strap pair must clear the VDD and
-the VSS pads, about 590 tracks together by the same spacing rule, so the
-per-cut share understates what long M4 wires lose at the straps.
+at a single x. An M4 wire that runs past a strap pair must clear both the VDD
+and the VSS pads, which take about 590 tracks together by the same spacing
+rule. The per-cut share therefore understates what long M4 wires lose at the
+straps.
 
 ``scripts/spine_cuts_cases.sh`` (``make top-spine-cuts-cases``) runs the
 check on the same database with each case of ``tests/cases/spine_cuts_*``.

@@ -1,15 +1,15 @@
 Natoma-PCC design review
 ========================
 
-Rows R1 to R13 come from the review of the first plan, which was made
-before design work from the requirements and the plan alone. Rows S1 to S5
-come from a second reading of the plan against the requirements, in which
+Each fault below is shown with a concrete case worked through step by step.
+Rows R1 to R13 come from the review of the first plan, which was made from
+the requirements and the plan alone, before design work started. Rows S1 to
+S5 come from a second reading of the plan against the requirements, in which
 nothing was run. Rows T1 to T14 come from working cases through the
 specification as written ("Natoma-PCC design plan" and "Natoma-PCC
-interface"). Rows U1 to U14 come from a review of the plan with the halo
-SRAMs in a west column, made from the requirements, the plan and the kit's
-LEF and Liberty files alone, in which nothing was run. Each fault is shown with a concrete case worked through step by
-step.
+interface"). Rows U1 to U14 come from a review of the plan with the halo SRAMs
+in a west column. That review was made from the requirements, the plan and
+the kit's LEF and Liberty files alone, and nothing was run in it.
 
 Severity is high for lost or wrong data, a deadlock or a floorplan that cannot
 be routed, medium for a throughput or margin loss in a case the specification
@@ -561,11 +561,18 @@ Review of the column floorplan
 Checked without a fault
 -----------------------
 
-The cell-to-partition mapping (a cell and its 26 neighbors never share a
-partition and bank), the 9-stage latency chain (no spare stage), the stream
-buffer depth against its 7-cycle credit loop, the export, writeback and import
-credits against the required rates, the spine's middle cut (about 67% of its
-M4 and M6 tracks with the sparse M6 straps), the top's edge pins against
-tracks, the clock budget (450 ps planned against 600 ps) and the IR split were
-worked through and hold. The derivations are in "Natoma-PCC design plan",
-section "Sizes and margins".
+The following were worked through and hold:
+
+* the cell-to-partition mapping (a cell and its 26 neighbors never share a
+  partition and bank)
+* the 9-stage latency chain (no spare stage)
+* the stream buffer depth against its 7-cycle credit loop
+* the export, writeback and import credits against the required rates
+* the spine's middle cut (about 67% of its M4 and M6 tracks with the sparse
+  M6 straps)
+* the top's edge pins against tracks
+* the clock budget (450 ps planned against 600 ps)
+* the IR split
+
+The derivations are in "Natoma-PCC design plan", section "Sizes and
+margins".

@@ -3,9 +3,9 @@ Natoma-PCC interface
 
 Natoma-PCC holds the atoms of one accelerator tile, binned by spatial cell,
 and streams whole cells to the tile's two pair pipelines while the integrator
-writes updated positions back. This page gives every port, register and
-transfer rule of the two levels, ``pcc_top`` and ``pcc_partition``, fully
-enough to verify from. Every port is synchronous to ``clk`` (rising edge).
+writes updated positions back. It is built as two levels, ``pcc_top`` and
+``pcc_partition``. All ports of both levels are synchronous to the rising
+edge of ``clk``.
 
 Records and cells
 -----------------
@@ -46,7 +46,7 @@ occupancy at once.
 Cell bounds are the boundary registers ``x_bound[0..8]``, ``y_bound[0..4]``
 and ``z_bound[0..4]``. A position lies in cell (ix, iy, iz) when
 ``x_bound[ix] <= x < x_bound[ix+1]`` and likewise for y and z. All
-comparisons are unsigned. The reset value of every boundary ``k`` is
+comparisons are unsigned. The reset value of each boundary ``k`` is
 ``k * 0x1000_0000``.
 
 Top ports
@@ -93,9 +93,9 @@ stream1_*                  --  --     same as stream0 for output 1
 cache_idle                 out 1      no accepted work is still in flight
 ========================== === ====== ======================================
 
-Class 0 of network in carries atoms and configuration packets, class 1 halo
-atoms. Kind 0 and 2 use class 0 credits, kind 1 class 1 credits. A packet of
-kind 3 uses a class 0 credit, is dropped and counted.
+Class 0 of network in carries atoms and configuration packets, and class 1
+carries halo atoms. Kinds 0 and 2 use class 0 credits, and kind 1 uses class 1
+credits. A packet of kind 3 uses a class 0 credit and is dropped and counted.
 
 Stream command
 ~~~~~~~~~~~~~~
@@ -116,8 +116,8 @@ Partition ports
 Every partition input goes straight to a register and every output comes
 straight from a register, so each boundary path is register to register.
 The top registers its end of each port in the spine. Transfers across the
-boundary use credits: a sender starts with none after reset, the receiver
-returns one pulse for each entry of its buffer once it is out of reset and
+boundary use credits. A sender starts with none after reset. The receiver
+returns one pulse for each entry of its buffer once it is out of reset, and
 one more each time it frees an entry.
 
 ========================== === ===== ========================================
@@ -178,7 +178,8 @@ at a time and waits for its reply. Writes to read-only or unused addresses
 are ignored.
 
 Each partition input and output has a budget from the mean clock arrival,
-set for each interface: 500 to 665 ps in ``func`` and 3 ns in ``shift``.
+set for each interface. It is 500 to 665 ps in ``func`` and 3 ns in
+``shift``.
 The spine's register, wire and repeaters take that share of the cycle, and
 the partition the rest after 30 ps of uncertainty. Outputs have a minimum
 delay of -35 to -55 ps, so the partition holds them that long after its
@@ -193,12 +194,12 @@ its slot. It returns exactly once every record that is in the cell from the
 cycle its command is accepted to the cycle it ends. A record that leaves or
 arrives during the stream is returned at most once for each stay in the
 cell, so an atom that leaves and comes back during one stream can be
-returned twice. The partition fixes the records that a stream owes when its
-command register acts: the live records then, less a vacate in that same
-cycle. A refill moves an owed record together with the debt. The last transfer of a
-stream has ``last`` set. A stream that has no record left to return, because
-the cell is empty or its unread records left, ends with one transfer that has
-``last`` and ``empty`` set, slot 0 and data 0.
+returned twice. The records that a stream owes are fixed when its command
+register in the partition acts. They are the live records in that cycle, less
+a vacate in the same cycle. A refill moves an owed record together with the
+debt. The last transfer of a stream has ``last`` set. A stream that has no
+record left to return, because the cell is empty or its unread records left,
+ends with one transfer that has ``last`` and ``empty`` set, slot 0 and data 0.
 
 Each output returns whole cells in the order of its commands, whatever
 partitions or halo cells they come from. The two outputs are independent.
@@ -242,7 +243,7 @@ A record that leaves its cell moves one cell along each axis where it
 crossed a bound (dx, dy, dz each -1, 0 or +1). When the new cell lies inside
 the tile the record goes through the crossbar to that cell's partition,
 otherwise to network out with direction ``(dx+1)*9 + (dy+1)*3 + (dz+1)``.
-The record itself is never changed.
+The record itself is not changed.
 
 An atom that arrives on network in (kind 0) is placed in the cell that its
 position lies in, by the top's copy of the boundary registers. A coordinate
@@ -253,10 +254,10 @@ occupancy. A cell with 32 live records drops the record and counts an
 insertion error. Insertion never waits on a stream.
 
 A vacate only marks its slot as a hole, so it never waits. Refill runs in
-the background: when no stream head that holds a credit is on a bank and
-the bank's write queue is empty, the
-cell's highest live record is moved to its lowest hole in one bank
-transaction (read, then write, the bank held for three cycles). The occupancy
+the background. When no stream head that holds a credit is on a bank and the
+bank's write queue is empty, the cell's highest live record is moved to its
+lowest hole in one bank transaction (read, then write, with the bank held for
+three cycles). The occupancy
 and hole mask change when the read is granted. A refill is held back while
 either of these holds:
 
@@ -326,19 +327,21 @@ Halo cells
 The halo buffer holds 16 halo cells of 32 slots in two banks (halo cells 0
 to 7 in bank 0, 8 to 15 in bank 1). Halo atoms (kind 1) fill halo cells in
 index order, 0 to 15 and round again. A halo atom whose type is 8'hFF is an
-end marker: it closes the halo cell being filled and is not stored. The next
+end marker. It closes the halo cell being filled and is not stored. The next
 halo atom opens the next index, and waits in the class 1 buffer until that
-halo cell is free. A halo cell that already holds 32 atoms drops further
-atoms and counts a halo error. A stream command with the halo bit set streams
-the halo cell's atoms from its highest slot down; with release set, the halo
-cell is freed when its stream ends. The network must deliver the atoms of
-one halo cell and its end marker without another source's halo atoms in
-between. A stream of a halo cell that is not yet
-closed returns the atoms it holds when the command is accepted. A stream of
-a free halo cell returns one transfer with ``last`` and ``empty``.
-An end marker that arrives with no halo cell being filled claims the next
-index and closes it empty. A release of a halo cell that is still being
-filled, or while another stream of it runs, is not allowed.
+halo cell is free. The network must deliver the atoms of one halo cell and
+its end marker without another source's halo atoms in between. A stream
+command with the halo bit set streams the atoms of the halo cell from its
+highest slot down. With release set, the halo cell is freed when its stream
+ends.
+
+A halo cell that already holds 32 atoms drops further atoms and counts a halo
+error. A stream of a halo cell that is not yet closed returns the atoms it
+holds when the command is accepted. A stream of a free halo cell returns one
+transfer with ``last`` and ``empty``. An end marker that arrives with no halo
+cell being filled claims the next index and closes it empty. A release of a
+halo cell that is still being filled, or while another stream of it runs, is
+not allowed.
 
 Configuration
 -------------
@@ -358,12 +361,12 @@ bits     meaning
 
 Targets 5 and 6, and a read with target 4, are dropped and counted. At
 most one read may be outstanding at a tile. The top keeps the reply in a
-register of its own until network out has a credit for it, so a reply never
-blocks migrating atoms behind it for longer than one transfer. A read
-is answered on network out with kind 1: data [31:0] is the register value,
-[39:32], [42:40] and [63:56] repeat the request, other bits are 0, and the
-direction is the request's. Replies and migrating atoms share the output
-credits.
+separate register until network out has a credit for it, so a reply never
+blocks migrating atoms behind it for longer than one transfer. A read is
+answered on network out with kind 1. Data [31:0] is the register value,
+bits [39:32], [42:40] and [63:56] repeat the request, and the other bits
+are 0. The reply goes in the direction given by the request. Replies and
+migrating atoms share the output credits.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -382,7 +385,7 @@ address    name             acc   meaning
 0x60-0x7F  holes[n]         r     hole mask of local cell n
 ========== ================ ===== ==============================================
 
-``rc``: a write of any value clears it. Unused addresses read 0.
+A write of any value clears an ``rc`` register. Unused addresses read 0.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -402,24 +405,24 @@ Idle
 
 ``cache_idle`` is low from the cycle after a writeback or a network packet is
 accepted until every effect of it (in-place write, export, insertion, network
-output) has reached its bank or left the tile. A new step's first stream
-command must wait until ``cache_idle`` is high at every tile and the router
-holds no atom in flight between tiles (the router's own state, outside this
-design). Refills are not
-counted, because they change no stream's result.
+output) has reached its bank or left the tile. The first stream command of a
+new step must wait until ``cache_idle`` is high at every tile and the router
+holds no atom in flight between tiles. The router state is outside this
+design. Refills are not counted, because they do not change the result of
+any stream.
 
 Reset
 -----
 
-``rst_n`` resets the whole tile, the router's port included. The top
+``rst_n`` resets the whole tile, including the router's port. The top
 registers it once and each partition once more, so partitions leave reset one
 cycle after the top. Reset empties the cache (every occupancy 0, every halo
-cell free), clears every queue and counter, and restores every register to
-its reset value. Records in flight are lost. While any part is in reset,
+cell free), clears all queues and counters, and restores all registers to
+their reset values. Records in flight are lost. While any part is in reset,
 ``command_ready`` and ``writeback_ready`` are low, ``stream*_valid`` and
 ``network_out_valid`` are low, and no credit is returned. A partition returns
-its credits to the top once it is out of reset; the top returns network
-credits and raises its readies only once every partition is out of reset. Once every partition
-is out of reset, network in returns its whole buffer depth (4 for each class)
-as one credit pulse a cycle on each class, and the top's own credit counters
-start at 0.
+its credits to the top once it is out of reset. The top returns network
+credits and raises its readies only when all partitions are out of reset.
+Network in then returns its whole buffer depth (4 for each class) as one
+credit pulse a cycle on each class, and the top's credit counters start
+at 0.

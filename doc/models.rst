@@ -117,7 +117,7 @@ is taken at the end of the cycle and sees that cycle's updates, because its
 register starts reading only in the next cycle.
 
 The model leaves out the migration queue, the crossbar and the network,
-which the message model covers, and uses a write queue of 2 entries and
+which are in the message model, and uses a write queue of 2 entries and
 stream credits of 2 instead of 4 and 8. It allows three stream commands in a
 run.
 
@@ -143,7 +143,8 @@ choice that passes, and the specification should record it.
    while the bank write queue is full at the start of the cycle. A vacate
    needs no queue entry and is never held.
 #. A stream starts at the occupancy minus one, taken when the command
-   reaches the active stream register of its output. Records inserted above that slot are not returned.
+   reaches the active stream register of its output. Records inserted above
+   that slot are not returned.
 #. A record carries ``last`` when no live slot is below it when its read is
    issued. A record inserted below it later is not returned.
 #. The stream reader skips holes in the cycle of the read, choosing the
@@ -181,8 +182,9 @@ every rule on, an early run stopped on "stream returns a record twice".
    slot 0.
 #. Output 1 reads slot 0 and returns atom 1 a second time.
 
-The hardware cannot tell a returning atom from a new one at a reasonable
-cost, so the stream rule is read for each stay in the cell (decision 1).
+Because the hardware cannot tell a returning atom from a new one at a
+reasonable cost, the stream rule applies to each stay in the cell
+(decision 1).
 
 **Finding 2, vacate and insertion in one cycle (pipeline model).** With both
 working from the tables at the start of the cycle
@@ -313,8 +315,8 @@ Results
 -------
 
 The runs below were made with the command in the next section, with 4
-threads on one machine. The message model is near the five-minute limit, so
-it is the first to cut if the model grows.
+threads on one machine. The message model is near the five-minute limit and
+is the first to cut if the model grows.
 
 ================== ========== ========== ===========
 run                states     time (s)   result
@@ -324,7 +326,7 @@ messages, no reset 7,218,704  238        no error
 pipeline           767,426    50         no error
 ================== ========== ========== ===========
 
-Every fault run stopped with its expected error. The runs that end on a
+Each fault run stopped with its expected error. The runs that end on a
 liveness property explore the whole state space before they report, so
 they take about as long as the model itself.
 
@@ -352,7 +354,7 @@ The models are run from the repository root::
    make -f model/model.mk model-faults
 
 Rumur (Debian package ``rumur``, version 2025.02.02) generates C, which is
-compiled with ``cc -O2 -mcx16`` and run with 4 threads. Each run is stopped after five minutes, and a run that is stopped,
-crashes or reports an error fails. A fault run passes only when it stops
-with its expected error. The model copies, verifiers and logs go to
-``build/model``.
+compiled with ``cc -O2 -mcx16`` and run with 4 threads. Each run is stopped
+after five minutes, and a run that is stopped, crashes or reports an error
+fails. A fault run passes only when it stops with its expected error. The
+model copies, verifiers and logs go to ``build/model``.

@@ -6,8 +6,8 @@ accelerator. It holds the tile's atoms binned by spatial cell, streams whole
 cells to the tile's two pair pipelines and takes the integrator's updated
 positions back. An atom that has left its cell is moved to another cell of the
 tile or sent to a neighbor tile. The design is built in ASAP7 at 1.0 GHz as
-two hardened levels, and together with "Natoma-PCC interface", which gives
-every port, register and transfer rule, this plan is its specification.
+two hardened levels. This plan and "Natoma-PCC interface", which gives every
+port, register and transfer rule, form its specification.
 
 Design
 ------
@@ -52,9 +52,9 @@ shift 100 MHz 1         1
 The specification's timing limits apply at both levels. Setup is closed at
 the SS corner (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip
 variation, 30 ps setup and 10 ps hold uncertainty. Power and IR drop are
-taken at TT (0.7 V). The SRAM model has a typical view only, so its
-arcs carry a 10% derate in place of 5%, and every figure that rests on it is
-an estimate.
+taken at TT (0.7 V). Because the SRAM model has a typical view only, its
+arcs carry a 10% derate in place of 5%, and any figure that rests on it is an
+estimate.
 
 Cells and banks
 ~~~~~~~~~~~~~~~
@@ -106,7 +106,7 @@ streams read the same bank.
 
 Writebacks enter the writeback queue. The filter takes one a cycle and checks
 it against the occupancy and hole mask of its cell, then against the cell's
-bounds. A record within bounds is queued as a write to its own slot. A record
+bounds. A record within bounds is queued as a write to its slot. A record
 outside them gets its destination cell or neighbor tile, enters the migration
 queue, and its slot is vacated in the same cycle. Records from the crossbar
 enter the import queue, and the insertion unit queues each as a write to the
@@ -205,9 +205,9 @@ Writeback order and writeback pointer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Streams return a cell in descending slot order and the integrator writes it
-back in the same order. A refill moves only the highest live record, so it
-moves a record whose writeback is already done, and a writeback's cell and
-slot still name its record when it arrives.
+back in the same order. A refill moves only the highest live record, which
+is one whose writeback is already done. The cell and slot of a writeback
+therefore still name its record when it arrives.
 
 The writeback pointer of a cell makes this hold across steps. It is set to 32
 when a stream command for the cell is accepted at the partition, and to the
@@ -221,7 +221,7 @@ Bank write queues
 ~~~~~~~~~~~~~~~~~
 
 Each bank has a write queue of ``WRITE_QUEUE_DEPTH`` entries (word address and
-record) for in-place and insertion writes. Every stream and refill read compares
+record) for in-place and insertion writes. Each stream and refill read compares
 its word address with the queued entries of its bank and takes the newest
 match in place of the SRAM data. The bank access order is given in
 "Natoma-PCC interface", section "Writeback, migration and insertion".
@@ -232,11 +232,12 @@ Links
 Top ports
 ~~~~~~~~~
 
-The command, writeback and stream ports at the top use valid and ready. Every
-input is registered and every output comes from a register, so each port has a
-two-entry buffer that can take the transfer that arrives in the cycle after its
-ready falls. Budgets are input and output delays from the mean clock arrival at
-the registers. The minimum (hold) delay is 0 ps on every port.
+The command, writeback and stream ports at the top use valid and ready.
+Because every input is registered and every output comes from a register, each
+port has a two-entry buffer that can take the transfer that arrives in the
+cycle after its ready falls. Budgets are input and output delays from the mean
+clock arrival at the registers. The minimum (hold) delay is 0 ps on every
+port.
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +273,7 @@ Partition boundary
 ~~~~~~~~~~~~~~~~~~
 
 Every partition port goes straight to or comes straight from a register next
-to its pin, and the top registers its end of every port in the spine. Each
+to its pin, and the top registers its end of each port in the spine. Each
 boundary path is thus register to register through wire and buffers only.
 Transfers across the boundary carry a valid and are paced by credits. The
 credit counts are given in "Natoma-PCC interface", section "Partition ports",
@@ -282,15 +283,14 @@ Network credit classes
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Network in has two credit classes with a buffer each. Class 0 carries atoms
-and configuration packets, class 1 halo atoms. A full halo buffer stops only
-class 1, and class 0 always drains because insertion never waits and an atom
-from the network is always placed in a tile cell. A configuration read is the
-one class 0 packet whose reply needs network out. The decoder takes a read
-from the class 0 buffer into its reply register at once, which holds as long
-as each tile has at most one read outstanding (row T6 of "Natoma-PCC design
-review"). Network out carries
-migrating atoms and configuration replies on one credit counter, which counts
-the router's credit pulses.
+and configuration packets, and class 1 carries halo atoms. A full halo buffer
+stops only class 1. Class 0 always drains, because insertion never waits and
+an atom from the network is always placed in a tile cell. A configuration read
+is the one class 0 packet whose reply needs network out. The decoder takes a
+read from the class 0 buffer into its reply register at once. This holds as
+long as each tile has at most one read outstanding (row T6 of "Natoma-PCC
+design review"). Network out carries migrating atoms and configuration
+replies on one credit counter, which counts the router's credit pulses.
 
 Migration and insertion
 -----------------------
@@ -305,7 +305,7 @@ set and the direction.
 Nothing on the migration path waits on a stream output. The filter stops only
 when the migration queue is full, the migration queue only when the export
 port has no credit, and the crossbar only when a destination has no credit.
-Imports never wait on a stream: an insertion into a full cell is dropped and
+Imports never wait on a stream. An insertion into a full cell is dropped and
 counted, and an insertion whose bank write queue is full takes the bank for
 one cycle.
 
@@ -353,7 +353,7 @@ Idle
 ``cache_idle`` follows the rule in "Natoma-PCC interface", section "Idle".
 Each partition drives ``status_idle`` high when its writeback queue, filter,
 migration queue, import queue and write queues are empty. The top drives
-``cache_idle`` high when every partition's ``status_idle`` is high, its own
+``cache_idle`` high when ``status_idle`` is high from all four partitions, its
 network buffers, crossbar, writeback router and halo writer are empty, and no
 transfer that it has sent to a partition is still on its way there. Because
 ``status_idle`` reaches the top through the partition's output register and
@@ -368,11 +368,10 @@ There is one clock domain and one reset. What a reset does is given in
 "Natoma-PCC interface", section "Reset". It is built as follows.
 
 ``rst_n`` is registered once at the top and once more in each partition. The
-top keeps a second register of its own, which copies the partitions' reset
-stage. While that copy is asserted, the top ignores every partition output,
-returns no credit and holds ``command_ready``, ``writeback_ready`` and every
-valid output low. Taking cycle 0 as the first cycle in which ``rst_n`` is high
-at the pin:
+top keeps a second register that copies the partitions' reset stage. While
+that copy is asserted, the top ignores every partition output, returns no
+credit and holds ``command_ready``, ``writeback_ready`` and every valid output
+low. Taking cycle 0 as the first cycle in which ``rst_n`` is high at the pin:
 
 ===== ==========================================================================
 cycle state
@@ -400,10 +399,10 @@ Stream rate
 
 Each partition has a stream port for each output and each bank gives one read
 a cycle, so the two outputs give two records a cycle unless both read the same
-bank of the same partition. A home cell never shares a partition and bank with
-its neighbors, so the pair-pipeline pattern (home cell on output 0, neighbors
-on output 1) runs at two records a cycle. A cell time is the time one output
-takes for one cell, at most 32 cycles.
+bank of the same partition. Because a home cell never shares a partition and
+bank with its neighbors, the pair-pipeline pattern (home cell on output 0,
+neighbors on output 1) runs at two records a cycle. A cell time is the time
+one output takes for one cell, at most 32 cycles.
 
 Command interleaving
 ~~~~~~~~~~~~~~~~~~~~
@@ -417,8 +416,8 @@ cells in different banks, and each neighbor on output 1 avoids both banks of
 the cell time before. Every bank then has at least one cell time without
 stream reads in every two, and its queued writes drain there. The throughput
 figures hold for command sequences that follow this rule. A sequence that
-breaks it still returns correct streams. The testbench's workload run
-(planned) measures both figures with the pair-pipeline pattern under this
+breaks it still returns correct streams. The planned workload run of the
+testbench measures both figures with the pair-pipeline pattern under this
 rule.
 
 Writeback and bank writes
@@ -426,8 +425,8 @@ Writeback and bank writes
 
 Writeback accepts one record a cycle. Spread over the four partitions this is
 one written-back record per partition every four cycles (250 in 1,000 cycles),
-which the design must absorb while the outputs run at two records a cycle. Each
-written-back record costs one bank write somewhere: in place, or as an
+which the design must absorb while the outputs run at two records a cycle.
+Each written-back record costs one bank write, either in place or as an
 insertion in its new cell.
 
 Spread over a partition's four banks, one write every four cycles gives about
@@ -435,7 +434,7 @@ one write every 16 cycles to each bank. A 32-cycle cell time in which the bank
 is streamed therefore brings about 2 writes, and a write queue of 4 entries
 holds them with a factor of two in hand until the next cell time without
 stream reads. A full queue takes the bank for one cycle (the stream loses that
-cycle), so the queue depth sets throughput and never correctness. Refills use
+cycle), so the queue depth affects throughput but not correctness. Refills use
 only bank cycles that reads and queued writes leave free.
 
 The spread over banks is an assumption. A cell lies in one bank, and when the
@@ -473,8 +472,8 @@ partitions hold wires, the clock trunk and repeaters only, and a soft
 placement blockage keeps other logic out of them. All other top logic lies in
 the spine and in the column.
 
-Each partition and SRAM is then moved by at most 0.04 um, so that every
-signal pin lies on a track of its own layer and of the layer above. The
+Each partition and SRAM is then moved by at most 0.04 um, so that each
+signal pin lies on a track of its layer and of the layer above. The
 floorplan stage (``flow/pcc_top/floorplan.tcl``) places them as follows:
 
 ==================== =================== =================== ===========
@@ -515,9 +514,10 @@ x (um)          contents
 
 The halo SRAMs stand against the core's west edge, bank 0 north of the spine
 at MY and bank 1 south of it at R180, each about 1.1 um clear of the spine
-(the macro halo of 1.08 um above and below, on the row grid). Both pin edges face east into the SRAM pin channel, which holds the
-halo read registers and the write data and address registers next to the
-pins, and both read data ends face the spine. The clock pins lie at the
+(the macro halo of 1.08 um above and below, on the row grid). Both pin edges
+face east into the SRAM pin channel, which holds the halo read registers and
+the write data and address registers next to the pins. Both read data ends
+face the spine. The clock pins lie at the
 column's far ends (y = 300.68 and 43.88 um). The spine's band of the column
 holds no macro and is left to the network pins and the network interface.
 
@@ -533,16 +533,16 @@ run on the column, where bank 1 stands at R180.
 Partition
 ~~~~~~~~~
 
-The partition is 179.98 x 124.47 um (1.45:1) after the first synthesis. In its own frame the spine edge
-is the south edge. The four banks stand upright (84 um tall) against the north
-edge, in two pairs at the west and east ends. The two banks of a pair face
-each other across a pin channel of 20 um that holds their read registers,
-write data and write queues. From west to east the banks are at MY, R0, MY
-and R0. Their clock and address pins lie at the north end of the pin edge and
-their read data at the south end. The rest of the partition, between the pairs and along the
-spine edge, holds the bin manager, stream reader, filter, queues, insertion
-unit and port registers. In the south instances the banks appear at R180 and
-MX.
+The partition is 179.98 x 124.47 um (1.45:1) after the first synthesis. In
+its own frame the spine edge is the south edge. The four banks stand upright
+(84 um tall) against the north edge, in two pairs at the west and east ends.
+The two banks of a pair face each other across a pin channel of 20 um that
+holds their read registers, write data and write queues. From west to east the
+banks are at MY, R0, MY and R0. Their clock and address pins lie at the north
+end of the pin edge and their read data at the south end. The rest of the
+partition, between the pairs and along the spine edge, holds the bin manager,
+stream reader, filter, queues, insertion unit and port registers. In the south
+instances the banks appear at R180 and MX.
 
 Pins
 ~~~~
@@ -627,40 +627,40 @@ top       M1 to M7, M7     M1 and M2 rails, M5 straps, M6 strap pairs every
                            straps over each halo SRAM onto its M4 stripes
 ========= ================ ====================================================
 
-The top's M7 straps cross every M6 supply pin of every partition and drop onto
+The top's M7 straps cross each M6 supply pin of the partitions and drop onto
 it. M6 and M8 both run east-west, and the south instances are mirrored, so an
 M8 strap alone could not reach the pins of both rows. In the spine, M6 carries
 only sparse straps because its M4 and M6 tracks are kept for the signals that
 cross it. The halo SRAMs stand upright as the banks do, so their M4 supply
-stripes run across their width, and M5 straps every 2.7 um pick up every
-stripe and meet the top's M6 and M7 straps above.
+stripes run across their width. M5 straps every 2.7 um pick up each stripe
+and meet the top's M6 and M7 straps above.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The tile's bumps stand 40 um apart on each rail with 16 um pads, VSS offset
 from VDD by half a pitch in both directions. The pattern is centred on the
-die: 90 VSS pads in 10 columns of 9 from (16.82, 12.26) um, and 80 VDD pads in
-10 columns of 8 from (36.82, 32.26) um. Every M9 strap (4 um wide) runs under
-one column of pads, and the drop analysis is fed at three points on the strap
-under each pad, level with the pad's centre and 6 um above and below it.
+die, with 90 VSS pads in 10 columns of 9 from (16.82, 12.26) um and 80 VDD
+pads in 10 columns of 8 from (36.82, 32.26) um. Each M9 strap (4 um wide) runs
+under one column of pads, and the drop analysis is fed at three points on the
+strap under each pad, level with the pad's centre and 6 um above and below it.
 
-The drops of the two levels add, so the 3% limit is split: 0.5% (3.5 mV at
-0.7 V) inside a partition and 2.5% (17.5 mV) in the top. Each SRAM is taken at
-5 mW. The top gets the larger share because its mesh carries the current of
-all four partitions and because each halo SRAM draws 5 mW over its 16.72 x 84
-um, about 3.6 W/mm2, at the die's west edge. The first VSS strap on M9
-(x = 16.87 to 20.87 um) runs over the pin edges of both halo SRAMs, and the
+Because the drops of the two levels add, the 3% limit is split into 0.5%
+(3.5 mV at 0.7 V) inside a partition and 2.5% (17.5 mV) in the top. Each SRAM
+is taken at 5 mW. The top gets the larger share because its mesh carries the
+current of all four partitions and because each halo SRAM draws 5 mW over its
+16.72 x 84 um, about 3.6 W/mm2, at the die's west edge. The first VSS strap on
+M9 (x = 16.87 to 20.87 um) runs over the pin edges of both halo SRAMs, and the
 first VDD strap along the column's east edge (x = 36.87 to 40.87 um). A
 partition's grid is short by comparison, since its M6 pins are fed at every
 crossing of a top M7 strap.
 
-M8 straps (1.6 um) run every 10 um on each rail. Sign-off's drop analysis
+M8 straps (1.6 um) run every 10 um on each rail. The sign-off drop analysis
 draws a partition's current at the middle of each of its M6 supply pins, so
 a VSS and VDD strap pair on M7 runs over those middles in the west and in
 the east partitions, 0.448 um to each side of them. Without the pair the
 middles lay 10.8 um from the nearest M7 strap and the top read 4.04% of
-drop; with M8 every 20 um the pair's current ran up to 10 um along M7 to
+drop. With M8 every 20 um the pair's current ran up to 10 um along M7 to
 the next crossing (``runs/top_clock_route.rst``, "Power feed over the
 partitions").
 
@@ -672,12 +672,12 @@ Clocks, clock gating and scan
 the partition trunk, which runs down the channel to the centre of the spine
 (x = 223.43, y = 172.27 um) and then west and east along the spine's centre
 line. Trunk buffers are BUFx16f, spread evenly with at most 90 um of wire
-between them: two more down the channel, one on the 60 um west branch and two
-on the 132 um east branch. The last buffer of each branch stands between a
-north and a south partition's clock pins (x = 163.45 um for the west pair and
-355.36 um for the east pair, 43.7 um above and below it) and drives both.
-The branch that reaches its pins first gets BUFx12 buffers at its head until
-the two pairs are within 20 ps.
+between them. There are two more down the channel, one on the 60 um west
+branch and two on the 132 um east branch. The last buffer of each branch
+stands between a north and a south partition's clock pins (x = 163.45 um for
+the west pair and 355.36 um for the east pair, 43.7 um above and below it) and
+drives both. The branch that reaches its pins first gets BUFx12 buffers at its
+head until the two pairs are within 20 ps.
 
 The top's register tree and the halo SRAM branch hang from a second BUFx16f
 beside the port, so that their wires do not load the trunk's first net. The
@@ -693,8 +693,8 @@ Clock budget
 The budget is set at SS with propagated clocks and extracted parasitics, where
 the flat limits are 600 ps of insertion to every flop and SRAM clock pin and
 100 ps of skew between any two of them. The first full pass spent the skew
-inside the partition (flops from 299.6 to 385.1 ps after its clock pin), and
-the top's register tree was padded late with root buffers to meet the
+inside the partition (flops from 299.6 to 385.1 ps after its clock pin). The
+top's register tree was then padded late with root buffers to meet the
 partitions' flops, which gave 499.2 to 622.0 ps and 122.8 ps flat. Each level
 therefore gets a window:
 
@@ -710,11 +710,12 @@ margin to the insertion limit                            60
 margin to the skew limit                                 30
 ======================================================= ============ =========
 
-The partition's window is built into its own tree, since the top can't shift
-one group of a partition's flops against another. The top's own sinks are
-balanced into the middle of the partitions' window rather than to its latest
-flop, so the top tree is built after the trunk and against the partitions'
-views, which carry their insertion delay in the clock-to-output arcs.
+The partition's window is built into the partition's tree, because the top
+cannot shift one group of a partition's flops against another. The top's sinks
+are balanced into the middle of the partitions' window rather than to its
+latest flop. The top tree is therefore built after the trunk and against the
+partitions' views, which carry their insertion delay in the clock-to-output
+arcs.
 
 Hold between the levels is repaired at FF by the top against the partition's
 FF view, written in a session with only that corner loaded. A boundary path
@@ -730,75 +731,76 @@ Clock trees
 The partition's tree is the stock builder's with BUFx12 buffers, clusters of
 12 sinks within 25 um and clock wires estimated on M5. Clusters of 20 sinks
 within 50 um gave leaf wires of up to 65 um, whose clock slew (106 ps at
-TT) broke the 60 ps limit. The banks' clock pins
-are taken off the net before the tree is built, since the builder would give
-them a macro tree of their own, and each is then fed by a buffer beside its
-pin from the level of the tree that brings it nearest the flops' mean
-arrival. The builder balances the ungated flops against the gated ones with
-a chain of delay buffers, and surplus buffers of that chain are removed. Each
-clock gate's flops and each leaf buffer's flops are then moved up the tree
-or given a delay buffer until their mean arrival lies within 10 ps of the
-flops' mean.
+TT) broke the 60 ps limit. The banks' clock pins are taken off the net
+before the tree is built, because the builder would give them a separate
+macro tree. Each is then fed by a buffer beside its pin, from the level of
+the tree that brings it nearest the flops' mean arrival. The builder balances
+the ungated flops against the gated ones with a chain of delay buffers, and
+surplus buffers of that chain are removed. The flops of each clock gate and
+of each leaf buffer are then moved up the tree or given a delay buffer until
+their mean arrival lies within 10 ps of the flops' mean.
 
 At the top the register tree is built the same way, without the partitions
 and halo SRAMs, and is then moved onto its head buffer at the port. A
-partition's flops follow its clock pin by its own insertion delay, taken from
-its routed run. The earlier side then gets BUFx12 buffers until the top's
-flops and the partitions' flops arrive within 15 ps of each other: the
-register tree at its root, or both partition branches alike at their heads.
-The top's gate and leaf groups are then balanced to within 25 ps of the
-partitions' flops, one judged change at a time (the partitions' flops lie
-21 ps before to 29 ps after their mean, so this keeps the flat skew near
-70 ps); a gate whose enable misses setup and whose group is early gets a
-delay buffer beside it, and the halo SRAM branch is padded last (above). The
-top's clock gates take LVT, whose enable setup time is 14 to 17 ps shorter.
+partition's flops follow its clock pin by the partition's insertion delay,
+taken from its routed run. The earlier side then gets BUFx12 buffers until the
+top's flops and the partitions' flops arrive within 15 ps of each other. These
+go at the root of the register tree, or at the heads of both partition
+branches alike. The top's gate and leaf groups are then balanced to within
+25 ps of the partitions' flops, one judged change at a time. Because the
+partitions' flops lie 21 ps before to 29 ps after their mean, this keeps the
+flat skew near 70 ps. A gate whose enable misses setup and whose group is
+early gets a delay buffer beside it. The halo SRAM branch is padded last, as
+described above. The top's clock gates use LVT cells, whose enable setup time
+is 14 to 17 ps shorter.
 
-Routed, the trunk reaches the partitions' clock pins about 30 ps sooner than
-these estimates, and the two branches differ: after the clean-up route a
-threshold swap stage puts the end buffer of a branch whose partitions come
-more than 8 ps early in RVT. On the final layout the flat clock spreads over
-461.2 to 550.9 ps at SS (89.7 ps), ``runs/top_clock_route.rst``.
+In the routed top, the trunk reaches the partitions' clock pins about 30 ps
+sooner than these estimates, and the two branches differ. After the clean-up
+route, a threshold swap stage puts the end buffer of a branch whose partitions
+come more than 8 ps early in RVT. On the final layout the flat clock spreads
+over 461.2 to 550.9 ps at SS (89.7 ps, ``runs/top_clock_route.rst``).
 
 The builder puts a flop that stands apart from the other flops of its clock
-gate into the nearest cluster, however far that is: on the top of the
-revised budgets two skid flags and two stream flags of the stream merge's
-output 1 hung 90 to 107 um from their leaf buffers, at up to 75.6 ps of clock
-slew at TT. After the tree, every top flop more than 50 um from its leaf
-buffer gets a BUFx12 of its own beside it, fed from the net that feeds its
+gate into the nearest cluster, however far that is. On the top of the
+revised budgets, two skid flags and two stream flags of output 1 of the
+stream merge hung 90 to 107 um from their leaf buffers, at up to 75.6 ps of
+clock slew at TT. After the tree, each top flop more than 50 um from its leaf
+buffer gets a dedicated BUFx12 beside it, fed from the net that feeds its
 leaf buffer, so that it keeps its depth in the tree. A flop that the
 builder hangs on a branch net, beside leaf buffers, gets a BUFx12 beside it
-fed from that net (commit 187b00d; one such flop had 101.8 ps of clock slew
-at TT on the final layout of e423b17).
+fed from that net (commit 187b00d). One such flop had 101.8 ps of clock slew
+at TT on the final layout of e423b17.
 
 Clock gating and scan
 ~~~~~~~~~~~~~~~~~~~~~
 
 Wide registers are gated with ``pcc_clock_gate`` (ASAP7 ICG) at both levels,
 one gate for each queue entry and each register group. ``test_mode`` forces
-every gate open, so every flop shifts in shift mode.
+all gates open, so all flops shift in shift mode.
 
 Both levels have full scan with synchronous resets only, because no ASAP7 scan
 flop has an asynchronous reset. Each partition has four chains, cut in x order
 after placement. The top has eight chains. Top chains 2i and 2i + 1 thread
 chains 0 and 1 and chains 2 and 3 of partition i, together with an eighth of
-the top's own flops. Every join across the boundary is timed in shift mode as
+the top's flops. Each join across the boundary is timed in shift mode as
 an ordinary hold path.
 
 Both levels stitch their flops into the chains by place after global
 placement, before any clock tree exists, so most links would join flops under
 different leaf buffers and become short hold paths whose clock paths part near
-the root. After the tree, each chain's own flops (a partition's, or the top's
-between the partitions' pins) are therefore put in the order of their clock
-leaves, leaves under one parent next to each other and each leaf's flops from
-west to east. Nearly every link then shares its leaf, and hold repair is left
-with the functional paths and the few links between leaves. In the partition
-this takes the links that share a leaf from 965 to 6,488 of 7,546; without it,
-3,743 of the routed partition's 5,320 delay cells stood on scan inputs.
+the root. After the tree, the flops of each chain (a partition's, or the
+top's between the partitions' pins) are therefore put in the order of their
+clock leaves. Leaves under one parent are kept next to each other, and the
+flops of each leaf run from west to east. Nearly every link then shares its
+leaf, and hold repair is left with the functional paths and the few links
+between leaves. In the partition this raises the links that share a leaf from
+965 to 6,488 of 7,546. Without it, 3,743 of the 5,320 delay cells in the
+routed partition stood on scan inputs.
 
 Repair can put a buffer on a flop's output that drives both the chain's next
 element and functional loads. Where the reorder rejoins the chain's end to the
 output port, it therefore moves the first input past the last net that other
-loads share, never a shared buffer's input; a shared buffer left between two
+loads share, and not a shared buffer's input. A shared buffer left between two
 moved links keeps its functional loads.
 
 Sizes and margins
@@ -837,13 +839,13 @@ total                                              about 8,500
 ================================================== ===========
 
 As SDFHx1 scan flops (0.3645 um2) they take about 3,100 um2. With the other
-16,500 cells at about 0.08 um2 the partition needs about 4,400 um2 of cells, and
-the formula gives about 19,800 um2, or about 172 x 115 um at 1.49:1 (estimate,
-row T8 of "Natoma-PCC design review"). The floorplan script derived the
-outline from the synthesized netlist until the first full run, which gave a
-core of 178.90 x 123.39 um (die 179.98 x 124.47 um). That outline is now
-fixed, because the top's floorplan is built around it, and a later netlist
-only changes the utilization (52.9% on the RTL of the freeze).
+16,500 cells at about 0.08 um2 the partition needs about 4,400 um2 of cells,
+and the formula gives about 19,800 um2, or about 172 x 115 um at 1.49:1
+(estimate, row T8 of "Natoma-PCC design review"). The floorplan script derived
+the outline from the synthesized netlist until the first full run, which gave
+a core of 178.90 x 123.39 um (die 179.98 x 124.47 um). That outline is now
+fixed because the top's floorplan is built around it. A later netlist only
+changes the utilization (52.9% on the RTL of the freeze).
 
 Top outline
 ~~~~~~~~~~~
@@ -857,20 +859,20 @@ and the die's width and height are rounded up to whole rows as well:
    height = 2 x 124.47 + 87.48 + 2 x 4.05 = 344.52 um
 
 The spine's 324 rows (87.48 um) come from its cut budget (section `Spine
-cut`_). The column's width then sets the outline: 1.2 x 344.52 = 413.42 um,
-less the partitions, the channel and the margins (380.06 um), leaves 33.36 um,
-taken as 33.4 um. That holds an upright SRAM (16.72 um) and a pin channel of
-16.68 um for its one pin edge, where a partition gives 20 um to the two banks
-that face each other across its channel. The die is 413.64 x 344.52 um,
-1.20:1.
+cut`_). The column's width then sets the outline. Of 1.2 x 344.52 =
+413.42 um, the partitions, the channel and the margins take 380.06 um, which
+leaves 33.36 um, taken as 33.4 um. That holds an upright SRAM (16.72 um) and a
+pin channel of 16.68 um for its one pin edge, where a partition gives 20 um to
+the two banks that face each other across its channel. The die is 413.64 x
+344.52 um, 1.20:1.
 
 The spine's logic needs far less height than its cut budget. The top's
 synthesis of the present RTL (``make top-synth``) gives 40,182 standard cells
 of 7,323 um2, 16,713 of them flip-flops. As SDFHx1 scan flops (0.3645 um2 in
 place of 0.2916 um2) they take about 8,540 um2, and about 9,400 um2 with the
 factor of 1.1 for the clock tree and repair. The spine's band is 405.54 x
-87.42 = 35,450 um2, and its rows, which stop at the partitions' halos, about
-33,700 um2, so the logic fills about 28% of them. At the placement
+87.42 = 35,450 um2, and its rows, which stop at the partitions' halos, cover
+about 33,700 um2. The logic fills about 28% of them. At the placement
 density of 0.50 a spine of about 46 um would hold it.
 
 Pins against tracks
@@ -923,16 +925,16 @@ The spine is 87.42 um tall between the partitions (its 324 rows less the
 0.056 um that the partitions lose to track alignment), so a vertical cut
 crosses 1,821 M4 tracks and 1,366 M6 tracks. M4 carries no supply strap in
 the spine, but it holds the pads of the via stacks from the M2 rails to the
-M5 straps, one at every rail under every strap. A cut beside a strap loses
+M5 straps, one at each rail under each strap. A cut beside a strap loses
 274 to 283 M4 tracks at a VDD strap and 316 to 324 at a VSS strap (two tracks
 a rail, and one where the rail lies on a track, as every fourth VDD rail
-does), and a cut between straps loses none. Eight pairs of M6 straps cross
-every cut (0.288 um straps 0.096 um apart, a pair every 10.8 um), and with
-the 0.072 um that wide metal keeps from a signal they take 106 M6 tracks, 13
-or 14 a pair, which leaves 1,260. These counts come from the spine cut check
+does). A cut between straps loses none. Eight pairs of M6 straps cross
+each cut (0.288 um straps 0.096 um apart, a pair every 10.8 um). With
+the 0.072 um that wide metal keeps from a signal they take 106 M6 tracks (13
+or 14 a pair), which leaves 1,260. These counts come from the spine cut check
 on the top's global route after the clock tree, built by the flow of commit
 cabdc52. The halo SRAMs stand clear of the spine, so the cuts through the
-column keep every track. The budget is 70% of the free tracks:
+column keep all their tracks. The budget is 70% of the free tracks:
 
 =========================================== ============= ============= =============
 cut                                         M4            M6            M4 and M6
@@ -946,39 +948,40 @@ busiest recorded cut, global route guides   1,271 (69.8%) 773 (61.3%)   2,044 (6
 
 The busiest recorded cut outside the halo SRAMs lay at x = 146.78 um in the
 first global route of the upright floorplan (run B of "Top placement and first
-global route"), 142.7 um east of the west partitions' edge, which is x = 180.2
-um here. The router keeps 30% of M4 and of M6 free (layer adjustment 0.3), so
-each layer must carry its own traffic within 70% of its tracks, and M4 is the
-tighter. Its 1,271 guides need 1,816 M4 tracks, or 87.17 um of spine. With 323
-rows the floorplan script leaves 87.168 um between the partitions, exactly
-1,816 tracks and nothing in hand, so the spine has one row more, 324 rows. M6
-then has 109 tracks in hand within its budget. That route still had the
-partitions' pins at the west end of their edge. With the present pin field,
+global route"). That is 142.7 um east of the west partitions' edge, which is
+x = 180.2 um here. The router keeps 30% of M4 and of M6 free (layer adjustment
+0.3), so each layer must carry its traffic within 70% of its tracks. M4 is the
+tighter of the two. Its 1,271 guides need 1,816 M4 tracks, or 87.17 um of
+spine. With 323 rows the floorplan script leaves 87.168 um between the
+partitions. That is 1,816 tracks with nothing in hand, so the spine has one
+row more, 324 rows. M6 then has 109 tracks in hand within its budget. That
+route still had the partitions' pins at the west end of their edge. With the present pin field,
 the routed run of "Top to GDS" had its worst cut at 55.5%. The sizing counts
 a cut between M5 straps. Beside a VSS strap the same 1,271 guides would be
 84.5% of the 1,505 free M4 tracks.
 
-The spine cut check judges M4 and M6 apart, each against its own free
-tracks at the cut. On the global route after the clock tree of commit
-cabdc52, its worst M4 cut was 975 of 1,505 free tracks (64.8%) at x = 312.07
-um, beside a VSS strap, and its worst M6 cut 637 of 1,260 (50.6%) at
-x = 203.78 um. The first global route has not been run on this floorplan.
+The spine cut check judges M4 and M6 separately, each against the free
+tracks of that layer at the cut. On the global route after the clock tree of
+commit cabdc52, its worst M4 cut was 975 of 1,505 free tracks (64.8%) at
+x = 312.07 um, beside a VSS strap, and its worst M6 cut 637 of 1,260 (50.6%)
+at x = 203.78 um. The first global route has not been run on this floorplan.
 
 Port budgets
 ~~~~~~~~~~~~
 
-Every partition port has an input or output delay from the mean clock
+Each partition port has an input or output delay from the mean clock
 arrival. The spine's side of a boundary path (its register's clock to output,
 wire and buffers) gets the delay, and the partition's side (a register next to
 the pin and its port buffer) gets the rest of the 1,000 ps period less the
-30 ps of uncertainty. The first plan gave the spine 600 ps on every port, so
-the partition had 370 ps, with 0 ps minimum delay, and 3 ns in shift mode.
+30 ps of uncertainty. The first plan gave the spine 600 ps on every port and
+left the partition 370 ps, with 0 ps minimum delay and 3 ns in shift mode.
 
-The split was then moved once, from the flat slack of the first full run:
-the partition of commit 5db4ed0 (routed, with extracted parasitics) inside
-the top of the column floorplan after its clock tree and global route (the
-top's parasitics from global routes). ``scripts/port_budget.py`` sets each
-port's flat slack beside the partition's own slack at that port, both in
+The split was then moved once, from the flat slack of the first full run.
+That run had the partition of commit 5db4ed0 (routed, with extracted
+parasitics) inside the top of the column floorplan after its clock tree and
+global route, with the top's parasitics from global routes.
+``scripts/port_budget.py`` sets the flat slack of each port beside the
+partition's own slack at that port. Both are in
 ``runs/port_slack_before.txt``. The flat slack is the sum of the two sides'
 slack, so the spine's is the difference. For each interface and direction the
 worst of each side gives the move that leaves both sides the same slack.
@@ -986,8 +989,9 @@ worst of each side gives the move that leaves both sides the same slack.
 * Setup (SS): the maximum delay moves by half the difference of the two
   sides' worst slack, rounded to 5 ps. A move under 10 ps is not made.
 * Hold (FF): the minimum delay moves by the same rule, but only where the
-  spine's side misses. That is every output, whose register in the spine sees the partition's
-  data early. The inputs' spine side holds by 16 to 64 ps and keeps 0 ps.
+  spine's side misses. This is the case at every output, whose register in
+  the spine sees the partition's data early. The inputs' spine side holds by
+  16 to 64 ps and keeps 0 ps.
 * Shift mode keeps 3 ns on every port, with the functional minimum delays.
 
 ============== === ======== ========= ====== ===== ======== =========
@@ -1011,14 +1015,14 @@ configuration  in  310.6    120.1     190.5  565   17.9     0
 configuration  out 456.7    196.4     207.9  600   -43.6    -45
 ============== === ======== ========= ====== ===== ======== =========
 
-The setup columns are worst slacks at SS, the hold column the spine side's
-worst at FF (``runs/port_budget_before.txt``). The flat hold misses at the
-outputs are at most 13.5 ps (``export_data`` and ``stream1_data``), and the
-spine's side reads worse because the top had not yet been repaired after
-routing. A negative minimum output delay makes the partition hold its outputs
-that long after its clock, and its hold repair adds the delay there. The
-numbers are the same for all four instances, in
-``constraints/pcc_partition_func.sdc`` and ``_shift.sdc`` and in the
+The setup columns are worst slacks at SS, and the hold column is the worst
+slack of the spine side at FF (``runs/port_budget_before.txt``). The flat hold
+misses at the outputs are at most 13.5 ps (``export_data`` and
+``stream1_data``), and the spine's side reads worse because the top had not
+yet been repaired after routing. A negative minimum output delay makes the
+partition hold its outputs that long after its clock, and its hold repair adds
+the delay there. The numbers are the same for all four instances. They are set
+in ``constraints/pcc_partition_func.sdc`` and ``_shift.sdc`` and in the
 partition's sign-off configuration.
 
 Credit loops and buffer depths
@@ -1031,10 +1035,10 @@ of n credits sustains n transfers in each loop of L cycles.
 Stream buffer. A stream credit is spent at stream set-up (the bank address
 register is loaded), and the record then passes the SRAM, the read register and
 the partition's output register into the top's buffer. The entry is freed in
-that cycle at the earliest, the credit register and the partition's input
+that cycle at the earliest. The credit register and the partition's input
 register carry the pulse back, and the credit is spent again in the seventh
-cycle. Seven entries would just sustain one record a cycle, so each (partition,
-output) buffer has 8, one spare and a power of two.
+cycle. Seven entries would just sustain one record a cycle. Each (partition,
+output) buffer has 8, which gives one spare and a power of two.
 
 =========== ======= ============= =========================== ===========================
 link        credits loop (cycles) sustained                   needed
@@ -1053,10 +1057,10 @@ The migration queue holds exports while their destination gives no credit.
 At the required rate of one written-back record every four cycles, all of
 them migrating in the worst case, ``MIGRATION_QUEUE_DEPTH`` = 8 covers 32
 cycles (one cell time) of a blocked destination before the filter stops and
-writeback backs up. Each entry is 136 scan flops (about 50 um2), so 4 entries
-save about 200 um2 and cover 16 cycles, and 16 entries cost about 400 um2 and
-cover 64 cycles. Values from 4 to 16 are allowed. The trial synthesis gave
-30,117, 31,227 and 33,337 cells for depths 4, 8 and 16, all above the
-25,000-cell estimate, so the depth is set to 4, the nearest. The sustained
-run still absorbs 250 migrating records per kcycle in every partition with
-it.
+writeback backs up. Each entry is 136 scan flops (about 50 um2). With 4
+entries the queue saves about 200 um2 and covers 16 cycles, and with 16
+entries it costs about 400 um2 and covers 64 cycles. Values from 4 to 16 are
+allowed. The trial synthesis gave 30,117, 31,227 and 33,337 cells for depths
+4, 8 and 16. All are above the 25,000-cell estimate, so the depth is set to 4,
+the nearest. With that depth the sustained run still absorbs 250 migrating
+records per kcycle in every partition.

@@ -6,12 +6,20 @@ against a reference model of the cache (``tb/pcc_model.sv``), written from
 "Natoma-PCC interface". The model tracks each atom as a history of places.
 A place becomes possible in the cycle its packet or writeback is accepted,
 and certain once a stream shows it, ``cache_idle`` confirms it, or 512
-cycles pass. From that the model checks the stream rule (exactly once for
-records present throughout a stream, at most once for each stay otherwise),
-descending slot order, the ``last`` and ``empty`` rules, per-output command
-order, placement by the bounds, the filter's one-cell moves, network-out
-directions, register reads, and the final contents of all 128 cells and 16
-halo cells. The only way to fill the cache is network in, as in the tile.
+cycles pass. From this history the model checks the following:
+
+* the stream rule (exactly once for records present throughout a stream, at
+  most once for each stay otherwise)
+* descending slot order
+* the ``last`` and ``empty`` rules
+* per-output command order
+* placement by the bounds
+* the filter's one-cell moves
+* network-out directions
+* register reads
+* the final contents of all 128 cells and 16 halo cells
+
+The testbench fills the cache only through network in, as in the tile.
 
 Runs
 ----
@@ -71,23 +79,23 @@ the stream waited for credits, and one is a full write queue. Three changes
 were tried (1986.8, 1987.0 and 1992.0), and none was kept. The trace of each
 lost cycle and the attempts are in ``runs/stream_throughput.rst``.
 
-The partition's own run (``signoff run signoff/pcc_partition.toml --only
+The partition-level run (``signoff run signoff/pcc_partition.toml --only
 mutants``, the same twelve runs on ``u_partition_nw``) catches 30 of 30 and
-19 of 20 control mutants. Its survivor lets a refill's judge step ignore a
-command for the cell that arrives between the refill's search and its
-grant. The refill then starts one cycle early, and every stream still
-returns the same records and slots, so no port shows it. The case that
-catches a refill ahead of a queued write depends on timing, and in a debug
-build it met the hazard in 7 of its 36 rounds.
+19 of 20 control mutants. The surviving mutant lets a refill's judge step
+ignore a command for the cell that arrives between the refill's search and
+its grant. The refill then starts one cycle early, but each stream still
+returns the same records and slots, and no port shows the difference. The
+case that catches a refill ahead of a queued write depends on timing, and in
+a debug build it met the hazard in 7 of its 36 rounds.
 
 At the top, three mutants survive:
 
-* the writeback lane's spare flag stuck (``pcc_writeback_lane``): it only
+* The writeback lane's spare flag stuck (``pcc_writeback_lane``). It only
   keeps ``writeback_ready`` low while one partition's lane holds one record
-  with no credit, and the interface gives no rate for that case;
-* the insertion unit choosing its slot again while it waits
-  (``pcc_insertion_unit``): it differs only when a vacate lands on the cell
+  with no credit, and the interface gives no rate for that case.
+* The insertion unit choosing its slot again while it waits
+  (``pcc_insertion_unit``). It differs only when a vacate lands on the cell
   during a two-cycle insertion wait, and the interface does not say when the
-  slot is chosen;
-* an SRAM enable stuck high (``pcc_bank_arbiter``): it adds idle reads only,
+  slot is chosen.
+* An SRAM enable stuck high (``pcc_bank_arbiter``). It adds only idle reads,
   which no port shows.
