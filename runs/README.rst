@@ -44,6 +44,10 @@ top, clock groups         cts    +18.1    0        --        --        --  413.6
 top, clock groups         groute +8.1     0        --        0         --  413.64 x 344.52 top_clock_route.rst
 top, full clean-up route  eco    +6.1     0        +4.3      --        0   413.64 x 344.52 top_clock_route.rst
 top, threshold trim       final  +6.1     0        +4.3      --        0   413.64 x 344.52 top_clock_route.rst
+top, long wires split     final  +5.5     0        +1.5      --        0   413.64 x 344.52 top_clock_route.rst
+top, partition power feed cts    +18.1    0        --        --        --  413.64 x 344.52 top_clock_route.rst
+top, partition power feed groute +6.0     0        --        0         --  413.64 x 344.52 top_clock_route.rst
+top, partition power feed eco    +7.4     0        +4.2      --        --  413.64 x 344.52 top_clock_route.rst
 ========================= ====== ======== ======== ========= ========= === =============== ===================
 
 The routed rows are sign-off's figures, except the column floorplan's top

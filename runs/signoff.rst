@@ -6,6 +6,32 @@ Each miss stands in ``signoff/pending`` with its figure. The runs of the
 first pass (partition of ``partition_back.rst``, top of ``top_back.rst``)
 are in the history of this file.
 
+Top with long wires split
+-------------------------
+
+The final layout of commit 0bf00d1 (``runs/top_clock_route.rst``, section
+"Long wires split after the clean-up route"), with ``--record``, about an
+hour at eight jobs, DRC 32 minutes of it::
+
+   SIGNOFF FAIL pcc_top (not signed off): 27 passed; failed: ir; open: goals
+
+========== ======= ============================================================
+check      verdict figure
+========== ======= ============================================================
+ir         FAIL    4.04% VDD, 4.01% VSS (limit 2.5%), worst at the middle of
+                   ``u_partition_se``: the first run that found a run of the
+                   partition's own in its build folder and so counted each
+                   partition's 37.92 mW (power 178.49 mW at TT in all)
+goals      OPEN    stream throughput 1,995.8 per kcycle (pending)
+clocks     PASS    the flop on a branch net of the run below has its own
+                   buffer; the pending row ``pcc_top:clocks`` was removed
+slack      PASS    setup +5.5 ps at SS, hold +1.5 ps at FF
+others     PASS    electrical, drc, lvs, equiv, levels and the rest
+========== ======= ============================================================
+
+The cause of the ``ir`` failure and the grid that answers it are in
+``runs/top_clock_route.rst``, section "Power feed over the partitions".
+
 Top rebuilt on the signed-off partition
 ---------------------------------------
 
