@@ -111,11 +111,15 @@ CHECKS := build/checks
 SIGNOFF_RUNS := $(CHECKS)/signoff_pcc_partition.status $(CHECKS)/signoff_pcc_top.status
 verdict = { $(1); } > $(2:.status=.log) 2>&1 && echo PASS > $(2) || echo FAIL > $(2); tail -n 3 $(2:.status=.log)
 
-$(CHECKS)/signoff_pcc_partition.status: $(call handoff_files,pcc_partition)
+# a sign-off run exits 0 on OPEN too, so its status is the word of its
+# SIGNOFF line, and FAIL when the run ended without one
+$(CHECKS)/signoff_pcc_partition.log: $(call handoff_files,pcc_partition)
 	@mkdir -p $(@D)
-	@$(call verdict,signoff run signoff/pcc_partition.toml -j $(THREADS) --record,$@)
-$(CHECKS)/signoff_pcc_top.status: $(HANDOFF_FILES) $(CHECKS)/signoff_pcc_partition.status
-	@$(call verdict,signoff run signoff/pcc_top.toml -j $(THREADS) --record,$@)
+	@signoff run signoff/pcc_partition.toml -j $(THREADS) --record > $@.part 2>&1; mv $@.part $@; tail -n 3 $@
+$(CHECKS)/signoff_pcc_top.log: $(HANDOFF_FILES) $(CHECKS)/signoff_pcc_partition.log
+	@signoff run signoff/pcc_top.toml -j $(THREADS) --record > $@.part 2>&1; mv $@.part $@; tail -n 3 $@
+$(CHECKS)/signoff_%.status: $(CHECKS)/signoff_%.log
+	@word=$$(sed -n 's/^SIGNOFF \([A-Z]*\) .*/\1/p' $< | tail -n 1); echo $${word:-FAIL} > $@
 
 # own checks on the layouts
 LAYOUT_CHECKS := flat_timing partition_floorplan slvt_partition slvt_top scan_shift_partition scan_shift_top \

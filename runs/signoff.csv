@@ -17,15 +17,15 @@ pcc_partition,wire_length_um,441711
 pcc_top,bench_first_record_cycles,9
 pcc_top,bench_migrations_per_kcycle,250
 pcc_top,bench_stream_records_per_kcycle,1995.8
-pcc_top,cell_area_um2,9712.58
+pcc_top,cell_area_um2,9708.05
 pcc_top,core_area_um2,136432
 pcc_top,die_area_um2,142507
 pcc_top,excepted_endpoints,0
 pcc_top,exceptions,4
-pcc_top,hold_slack_ns,0.001479
+pcc_top,hold_slack_ns,0.00423
 pcc_top,period_ns,1
-pcc_top,power_mw,178.495
-pcc_top,setup_slack_ns,0.005497
+pcc_top,power_mw,178.483
+pcc_top,setup_slack_ns,0.007376
 pcc_top,synth_cells,40182
 pcc_top,timed_endpoints,71162
-pcc_top,wire_length_um,861679
+pcc_top,wire_length_um,862337
