@@ -11,18 +11,14 @@ clocking in "Natoma-PCC design plan".
 Status
 ------
 
-The design is not signed off yet. The partition of the run record "Partition
-clock tree and sign-off" passed every sign-off check. Three checks reported
-a failure there only because their pending rows had nothing left under them,
-and those rows have been removed. That partition is the one from before the
-port budget revision, built with 600 ps for the spine on every port. The
-partition is hardened again with the revised budgets (section `Port
-budgets`_), and the top is rebuilt on it. The final figures of both levels
-and of the flat run are given in the results table of the README.
+Release 1.0 is not signed off. The partition gives SIGNOFF PASS. The top
+gives SIGNOFF OPEN, with every check passed and one goal open, stream
+throughput (1,995.8 against 2,000 records per kcycle). Both verdicts come
+from the release run of the run record "Release 1.0", which built both
+levels from an empty build folder. The figures of both levels and of the
+flat run are given in that record and in the results table of the README.
 
-Each measured figure below names the run that made it. The flat figures come
-from the first full run of the present floorplan, whose top parasitics were
-taken from global routes, so they are estimates.
+Each measured figure below names the run that made it.
 
 Levels and views
 ----------------
@@ -299,13 +295,12 @@ This leaves 60 ps to the insertion limit and 30 ps to the skew limit.
      - "Port budget revision"
    * - every sink, flat, both levels routed and extracted (46,897 flops,
        18 SRAM clock pins)
-     - 461.2 to 550.9 ps, skew 89.7 ps; partitions 461.2 to 537.9 ps, top
-       472.1 to 550.9 ps
-     - "Top: clock groups, clock gate enables and the clean-up route"
+     - 459.0 to 542.7 ps, skew 83.7 ps; partitions 459.0 to 534.0 ps, top
+       472.9 to 542.7 ps
+     - "Release 1.0"
 
 The first flat row was taken before the top was routed, on an earlier top.
-The routed row is the final flat run of the top rebuilt on the signed-off
-partition. Routed, the trunk reaches the partitions' clock pins about 30 ps
+The routed row is the flat run of the release. Routed, the trunk reaches the partitions' clock pins about 30 ps
 sooner than the tree stage's estimate, so the partitions' sinks lie below
 the window above; a threshold swap on the routed top brings the east
 branch's partitions level with the west's. The chip's
@@ -387,8 +382,8 @@ outside these budgets. Each of the 18 SRAMs is taken at 5 mW.
 ========== ================ ======================== ===================================
 level      share            measured                 run
 ========== ================ ======================== ===================================
-partition  0.5% (3.5 mV)    0.450% VDD, 0.348% VSS   "Scan reorder: the top's changed ..."
-top        2.5% (17.5 mV)   README results table     final run of the top
+partition  0.5% (3.5 mV)    0.450% VDD, 0.348% VSS   "Release 1.0"
+top        2.5% (17.5 mV)   1.654% VDD, 1.603% VSS   "Release 1.0"
 ========== ================ ======================== ===================================
 
 Scan
@@ -408,9 +403,8 @@ top chain  partition chains
 6, 7       ``u_partition_se`` 0 and 1, 2 and 3
 ========== ====================================
 
-In the routed top of the run record "Top to GDS", which predates the column
-floorplan, each top chain held 5,862 or 5,863 flops, so one load takes about
-59 us at 100 MHz. Scan flops have synchronous resets only, so ``rst_n`` plays
+In the routed top of the release each top chain holds 5,862 or 5,863 flops
+(run record "Release 1.0"), so one load takes about 59 us at 100 MHz. Scan flops have synchronous resets only, so ``rst_n`` plays
 no part in shifting.
 
 Typical-only SRAM model

@@ -6,6 +6,37 @@ Each miss stands in ``signoff/pending`` with its figure. The runs of the
 first pass (partition of ``partition_back.rst``, top of ``top_back.rst``)
 are in the history of this file.
 
+Release 1.0
+-----------
+
+The ``make -j3 signoff`` of ``runs/release.rst``, from an empty build folder
+on the files of commit a8e69f5, with ``--record``::
+
+   SIGNOFF PASS pcc_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN pcc_top (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+========== ======= ============================================================
+check      verdict figure (top)
+========== ======= ============================================================
+goals      OPEN    stream throughput 1,995.8 per kcycle (pending)
+ir         PASS    1.654% VDD at halo SRAM bank 0, 1.603% VSS at
+                   ``u_partition_se`` (limit 2.5%), with the M7 strap pair
+                   and M8 every 10 um of commit 5960555
+slack      PASS    setup +7.4 ps at SS, hold +4.2 ps at FF, +12.9 ps at TT,
+                   +22.1 ps at SS
+clocks     PASS    clock slew 35.1 ps at TT, port registers within 31.4 ps of
+                   the mean at SS
+electrical PASS    slew 305.4 ps at SS (limit 320), capacitance 15.7 fF
+power      PASS    178.48 mW at TT on the workload, the partitions included
+drc, lvs   PASS    DRC in 47.5 minutes
+others     PASS    lock, size, structure, coverage, bench, design, crossings,
+                   equiv, rtl, placement, gatesim, grid, parasitics, corners,
+                   mutants, macros, exceptions, constrained, sdc, routing,
+                   levels
+========== ======= ============================================================
+
+The partition's figures equal those of its run at fc96162 below.
+
 Top with long wires split
 -------------------------
 

@@ -23,104 +23,83 @@ and its results, `doc/checks.rst` the project's own check scripts, and
 
 ## Status
 
-The design is not signed off. RTL freeze is declared at commit f8a2ccd:
-the RTL in `rtl/` is not changed after it without a new full run of both
-levels.
+Release 1.0 rests on one `make -j3 signoff` from an empty build folder on
+the files of commit a8e69f5 (`runs/release.rst`). The design is not signed
+off: `pcc_partition` gives SIGNOFF PASS (28 checks), and `pcc_top` gives
+SIGNOFF OPEN with 28 checks passed and one goal open, stream throughput. All
+ten of the project's own checks pass on the final layouts. No `signoff run
+--release` was made, since the top is not at PASS. RTL freeze is declared
+at commit f8a2ccd: the RTL in `rtl/` is not changed after it without a new
+full run of both levels.
 
-Closed since the previous status:
+Closed in this release:
 
-* `pcc_partition` is signed off: `signoff run signoff/pcc_partition.toml`
-  gives SIGNOFF PASS (28 checks) on the layout of a `make signoff` from an
-  empty build folder at commit fc96162, with setup +7.9 ps at SS and hold
-  +5.7 ps at FF (`runs/signoff.rst`, `runs/scan_reorder.rst`).
-* The top is rebuilt on that partition from its tree stage on, with three
-  fixes found at their causes (`runs/top_clock_route.rst`):
-  * the top's clock groups are balanced one judged change at a time within
-    25 ps of the partitions' flops (the passes that moved every group at
-    once did not converge: 497.3 to 595.6 ps at the top's flops after the
-    tree; now 471.3 to 551.5 ps);
-  * the clock gates take LVT, and an early gate whose enable misses gets a
-    delay buffer beside it (the network interface's output gate enable,
-    -4.5 ps after the ECO before);
-  * the clean-up route after the ECO routes every net again from the ECO's
-    guides: rerouting only the nets in violation stopped on a pin without
-    an access point and, restarted, kept 331 violations; the full reroute
-    ends with none. A threshold swap stage on the routed top then takes
-    three slew pins under the limit and brings the east trunk branch level
-    with the west.
-* On that final layout, flow timing gives setup +6.1 ps at SS and hold
-  +4.3 ps at FF, and flat timing (`scripts/flat_timing.tcl`) passes in both
-  modes at SS and FF: setup +6.1 ps, hold +1.2 ps at FF, clock 461.2 to
-  550.9 ps with 89.7 ps of skew over 46,897 flops and 18 SRAM clock pins,
-  and every partition port timed with positive slack.
-* The flat timing script no longer checks a scan flop's SI where the mode
-  holds its SE at 0, as the kit's Liberty conditions say (`doc/checks.rst`).
-* Sign-off's equivalence check passes on the rebuilt top: the scan reorder
-  fix of the previous status holds.
+* Both levels are built, routed and checked from an empty build folder in
+  about 4 hours, and the partition's figures equal those of its earlier
+  sign-off at fc96162 exactly.
+* The top meets setup (+7.4 ps at SS) and hold (+4.2 ps at FF) in sign-off,
+  and flat timing across both levels meets both in both modes at SS and FF
+  (setup +6.8 ps, hold +2.4 ps at FF), with 459.0 to 542.7 ps of clock
+  insertion and 83.7 ps of skew over 46,897 flops and 18 SRAM clock pins.
+* The top's static IR drop passes at 1.65% (VDD) and 1.60% (VSS) against
+  2.5%, with the partitions' 37.92 mW each counted. The M7 strap pair over
+  the partitions' supply pin middles and M8 straps every 10 um feed them
+  (`runs/top_clock_route.rst`, section "Power feed over the partitions").
+* The top's clock slew is 35.1 ps at TT against 60 ps. The flop that had
+  101.8 ps on a branch net has its own buffer.
+* A stage after the top's clean-up route splits long wires on paths within
+  10 ps of a setup miss. It fixed the `rst_n` wire of an earlier build
+  (-36.8 to +5.5 ps) and finds nothing to split in the release build.
 * The hand-off views of both levels (`make handoff`: GDS, LEF, Liberty at
-  SS, TT and FF, netlists, SPEF, stand-alone SDC by mode) are built from
-  the final layouts of e423b17 and read back in OpenROAD in both modes with
-  the source constraints' slacks (`runs/top_clock_route.rst`).
+  SS, TT and FF, netlists, SPEF, stand-alone SDC by mode) are built from the
+  final layouts and read back in OpenROAD in both modes.
 
 Open:
 
-* The top is not signed off. On the final layout of commit 0bf00d1 (a new
-  stage splits long wires after the clean-up route; setup +5.5 ps),
-  `signoff run signoff/pcc_top.toml --record` gives SIGNOFF FAIL with 27
-  checks passed, clocks, slack, DRC, LVS and levels among them, and fails
-  only `ir`: 4.04% VDD, 4.01% VSS against 2.5%, at the partitions, whose
-  power that run counted for the first time. The own checks all pass on it
-  (flat setup +5.5 ps, hold +1.5 ps at FF, clock 467.5 to 548.7 ps, skew
-  81.2 ps). Commit 5960555 adds M8 straps every 10 um and an M7 strap pair
-  over the partitions' pin middles (a trial on the routed layout: 1.65% VDD,
-  1.60% VSS); the top rebuilt with it meets setup (+7.4 ps) and hold
-  (+4.2 ps at FF) in flow timing, and no sign-off run has ended on it yet
-  (`runs/top_clock_route.rst`).
 * Stream throughput is 1,995.8 records per kcycle against 2,000. Every lost
   cycle is traced to its cause and three changes were tried and not kept
-  (`runs/stream_throughput.rst`). With this goal open, the top's best
-  verdict is SIGNOFF OPEN.
+  (`runs/stream_throughput.rst`). This goal alone keeps the top at SIGNOFF
+  OPEN.
 * The requirements place the halo SRAMs in the spine. The column stands at
   the spine's west end beside it (review row U1).
-* The top's clock group balancing leaves one leaf of ungated flops 44 ps
-  late: the tree builder put half of the ungated tree about 35 ps after the
-  other half (`runs/top_clock_route.rst`).
-* Release 1.0 is not recorded. A `make signoff` from an empty build folder
-  takes over six hours; none has run on the current flow.
+* The top's clock group balancing leaves one leaf of ungated flops about
+  44 ps late. The tree builder put half of the ungated tree about 35 ps
+  after the other half (`runs/top_clock_route.rst`). Flat skew stays within
+  its limit.
+* `flow/eco_clean.tcl` and `flow/pcc_top/eco_clean.tcl` share about 20
+  lines, as do other pairs of flow and case scripts that the `duplicates`
+  tool lists. They were left as they are so that the release build and its
+  stage inputs stay unchanged.
 
-Figures below come from the flow at commit c0ef2d4 on the RTL of the
-freeze, unless a row names another run or commit (fc96162: the partition
-of `runs/scan_reorder.rst`; e423b17: the top rebuilt on that partition, of
-`runs/top_clock_route.rst`, and the flat runs on both). Rows that name the
-previous top are figures that the rebuilt top has not yet produced.
-Testbench figures are from the sign-off runs of this status.
+Figures below come from the release run (`runs/release.rst`), unless a row
+names another run or commit. Its partition is identical in its figures to
+that of fc96162.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | partition +7.9 ps (sign-off, fc96162) | runs/signoff.rst |
-| | | top +6.1 ps (sign-off and flow timing, e423b17) | runs/signoff.rst |
-| | | flat +6.1 ps, inside the partitions (e423b17) | runs/top_clock_route.rst |
-| hold at FF and TT | slack >= 0 | partition +5.7 ps at FF, +13.7 ps at TT (sign-off, fc96162) | runs/signoff.rst |
-| | | top +4.3 ps at FF, +12.6 ps at TT (sign-off, e423b17); flat +1.2 ps at FF, +23.8 ps at SS | runs/signoff.rst, runs/top_clock_route.rst |
-| routing | no violation | partition 0 (sign-off); top 0 after the clean-up route, DRC and LVS pass (sign-off, e423b17) | runs/signoff.rst, runs/top_clock_route.rst |
-| clock insertion delay, skew (flat) | <= 600 ps, <= 100 ps | 461.2 to 550.9 ps, skew 89.7 ps, over 46,897 flops and 18 SRAM clock pins (e423b17) | runs/top_clock_route.rst |
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | partition +7.9 ps, top +7.4 ps (sign-off) | runs/release.rst |
+| | | flat +6.8 ps, inside the partitions | runs/release.rst |
+| hold at FF and TT | slack >= 0 | partition +5.7 ps at FF, +13.7 ps at TT; top +4.2 ps at FF, +12.9 ps at TT (sign-off) | runs/release.rst |
+| | | flat +2.4 ps at FF, +16.8 ps at SS | runs/release.rst |
+| routing | no violation | 0 at both levels; DRC and LVS pass at both levels (sign-off) | runs/release.rst |
+| clock insertion delay, skew (flat) | <= 600 ps, <= 100 ps | 459.0 to 542.7 ps, skew 83.7 ps, over 46,897 flops and 18 SRAM clock pins | runs/release.rst |
 | partition clock window (plan) | 290 to 340 ps at SS | 281.5 to 326.1 ps after the tree stage (fc96162); 288.8 to 335.2 ps routed on the previous partition | runs/scan_reorder.rst, runs/partition_rebudget.rst |
-| clock slew at TT | <= 60 ps | partition 35.5 ps (sign-off, fc96162); top 101.8 ps on 1 of 16,713 pins (sign-off, e423b17; open) | runs/signoff.rst |
-| partition port slack, flat | >= 0 | setup +158.4 ps at SS, hold +1.2 ps at FF, 773 of 786 ports timed, 13 with a reason (4 constant, 1 clock, 8 scan) (e423b17) | runs/top_clock_route.rst |
-| SLVT share | <= 32% of cells | partition 7.86%, top 0% (routed netlists, e423b17) | runs/top_clock_route.rst |
-| partition utilization | 53% | 54.3% routed in the fixed outline (fc96162) | runs/scan_reorder.rst |
+| clock slew at TT | <= 60 ps | partition 35.5 ps, top 35.1 ps (sign-off) | runs/release.rst |
+| partition port slack, flat | >= 0 | setup +188.5 ps at SS, hold +2.4 ps at FF, 773 of 786 ports timed, 13 with a reason (4 constant, 1 clock, 8 scan) | runs/release.rst |
+| SLVT share | <= 32% of cells | partition 7.86%, top 0% (routed netlists) | runs/release.rst |
+| partition utilization | 53% | 54.3% routed in the fixed outline | runs/release.rst |
 | partition outline | at most 22,500 um2 | 22,402 um2, 179.98 x 124.47 um (1.45:1) | runs/signoff.rst |
 | channel between partitions | <= 12 um | 11.92 um | doc/plan.rst |
 | top outline | landscape, about 1.2:1 | 413.64 x 344.52 um, 1.20:1 | runs/top_column.rst |
 | spine cut use of M4 and M6 | <= 70% of free tracks | M4 64.8%, M6 50.6% at the worst cut, global route after the tree (first column top) | doc/checks.rst |
-| static IR drop | <= 0.5% partition, 2.5% top | partition 0.450% VDD, 0.348% VSS (fc96162); top 2.30% VDD, 1.60% VSS, worst at halo SRAM bank 1 (sign-off, e423b17) | runs/signoff.rst |
-| power | reported | partition 37.92 mW at TT (sign-off, fc96162); top 26.84 mW at TT, with the partitions and halo SRAMs only as far as their Liberty views and the SRAM power limit give (sign-off, e423b17) | runs/signoff.rst |
-| scan shift, reset | every chain shifts; no unknown control output | partition 4 chains, 0 of 262 bits wrong; top 8 chains, 0 of 527 bits wrong; no unknown control output after reset at either level (routed netlists, e423b17) | runs/top_clock_route.rst |
-| command to first record | <= 9 cycles | 9 | runs/signoff.rst |
+| static IR drop | <= 0.5% partition, 2.5% top | partition 0.450% VDD, 0.348% VSS; top 1.654% VDD at halo SRAM bank 0, 1.603% VSS at `u_partition_se` (sign-off) | runs/release.rst |
+| power | reported | partition 37.92 mW at TT; top 178.48 mW at TT with the partitions included (sign-off). The SRAMs' share rests on their typical Liberty view and the 5 mW SRAM limit, so it is an estimate | runs/release.rst |
+| scan shift, reset | every chain shifts; no unknown control output | partition 4 chains, 0 of 262 bits wrong; top 8 chains, 0 of 527 bits wrong; no unknown control output after reset at either level (routed netlists) | runs/release.rst |
+| command to first record | <= 9 cycles | 9 | runs/release.rst |
 | stream throughput | 2,000 records per kcycle | 1,995.8 (open) | runs/stream_throughput.rst |
-| migration absorption | 250 per kcycle per partition | 250.0 | runs/signoff.rst |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; partition 30 of 30, 19 of 20; top 100%, 100%, 29 of 30, 18 of 20 (sign-off, e423b17) | doc/testbench.rst, runs/signoff.rst |
-| size | 25,000 cells partition, 16,000 top (estimates) | 39,484 partition (fc96162), 47,968 top (routed, without fill, e423b17) | runs/scan_reorder.rst, runs/top_clock_route.rst |
+| migration absorption | 250 per kcycle per partition | 250.0 | runs/release.rst |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; partition 30 of 30, 19 of 20; top 100%, 100%, 29 of 30, 18 of 20 (sign-off) | doc/testbench.rst, runs/release.rst |
+| size | 25,000 cells partition, 16,000 top (estimates) | 39,484 partition, 47,925 top (routed, without fill) | runs/release.rst |
 
 Open items stand in `signoff/pending` with their figures.
 
@@ -144,7 +123,7 @@ trace and hand-off read-back). The other runs the partition flow through
 global placement with the floorplan and scan check, the top's synthesis with
 the placed partition's views, the SLVT share of the partition's netlist and
 an early sign-off run on the top's synthesized netlist. It ends with a line
-`N passed, N failed` and takes about 20 minutes on 15 cores.
+`N passed, N failed` and takes about 12 minutes on 15 cores.
 
 ## Building
 
@@ -158,7 +137,9 @@ Each stage saves a database, and a stage is rebuilt
 when the content of its inputs changes. `make signoff` runs `signoff` on
 the partition and then the top, and the project's own checks on the layouts
 (flat timing, floorplan, SLVT share, scan shift, reset, hand-off read-back),
-and prints each verdict. Other targets are `partition-route`, `partition-eco`,
+and prints each verdict. A level's verdict is the word of its SIGNOFF line,
+so the summary fails unless both levels give PASS. With `make -j3 signoff`
+the partition's run and checks go on while the top is built. Other targets are `partition-route`, `partition-eco`,
 `partition-final`, `partition-views`, `top-cts`, `top-route`, `top-eco`,
 `top-final`, `flat-timing`, `handoff-readback`, `handoff-readback-cases`,
 `top-spine-cuts`, `top-spine-cuts-cases`, `top-pin-access` and `model`. The
