@@ -70,6 +70,9 @@ Open:
   lines, as do other pairs of flow and case scripts that the `duplicates`
   tool lists. They were left as they are so that the release build and its
   stage inputs stay unchanged.
+* The documents had a style pass in this release. The scripts did not,
+  since their text is an input of the stages that the release was built
+  with.
 
 Figures below come from the release run (`runs/release.rst`), unless a row
 names another run or commit. Its partition is identical in its figures to
