@@ -52,6 +52,7 @@ include flow/pcc_partition.mk
 -include flow/pcc_top/top.mk
 -include flow/pcc_top/back.mk
 -include flow/signoff.mk
+-include flow/eco.mk
 -include flow/flat.mk
 
 all: $(ALL_TARGETS)

@@ -167,7 +167,7 @@ Credits at each boundary:
 credit                  count   holder
 ======================= ======= ===================================
 command, each output    2       top (two stream registers an output)
-stream, each output     8       partition (top stream buffer depth)
+stream, each output     9       partition (top stream buffer depth)
 writeback               4       top (partition writeback queue)
 export                  2       partition (crossbar input buffer)
 import                  4       top (partition import queue)
@@ -217,12 +217,35 @@ The 9-cycle latency is measured into an idle cache, with no refill in
 progress.
 
 The two outputs share one command input, and commands are accepted in
-order. A consumer that takes cells in pairs (home cell on one output, a
-neighbor on the other) must issue the two commands of a pair together, to
-avoid waiting on a command that is stuck behind the other output's. For the
-full rate of both outputs, commands must interleave home cells so that no
-bank is read for two successive cell times by either output. Writes to a
-bank then drain in the gaps.
+order. For the full rate of both outputs, commands must interleave home cells
+so that no bank is read for two successive cell times by either output.
+Writes to a bank then drain in the gaps.
+
+Command stores
+~~~~~~~~~~~~~~
+
+A partition has two stream registers for each output, and the halo reader
+two command slots for each output. The top holds a store of two commands for
+each partition and output and for the halo reader and output. A command that
+finds its partition's stream registers for its output busy waits in its store,
+and later commands for other partitions and for the other output pass it.
+Commands of one store start in order. Each output still returns whole cells
+in the order of its commands, because the order is recorded when a command
+leaves the command register.
+
+The command register holds a command only while its store is full, or while
+its output has 32 cells waiting behind the one in progress. The next command
+goes to a one-entry skid, and ``command_ready`` is low from the cycle after
+the skid fills until the register moves on. A consumer that keeps at most four commands of one output outstanding
+in one partition, and at most four halo commands of one output, never finds
+``command_ready`` low on account of a store. A command is outstanding from
+its acceptance to the last transfer of its cell.
+
+Release 1.0 had no stores. A command for a third stream of one output in one
+partition stopped at the command register with every later command behind
+it, so a consumer that took cells in pairs had to hold a pair until both
+commands could start. The stores are a change after the freeze, built on the
+release 1.0 floorplan with the partition unchanged.
 
 Writeback, migration and insertion
 ----------------------------------

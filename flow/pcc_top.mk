@@ -38,7 +38,8 @@ TOP_COMMON_ENV := \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 # synthesis
-TOP_RTL := $(or $(call design_files,design.json),$(wildcard rtl/*.v))
+TOP_DESIGN ?= design.json
+TOP_RTL := $(or $(call design_files,$(TOP_DESIGN)),$(wildcard rtl/*.v))
 TOP_SYNTH_ENV := \
   SYNTH_DIR=$(TOP_DIR)/synth \
   SYNTH_LIBS="$(call top_corner_libs,SS)" \
@@ -46,7 +47,7 @@ TOP_SYNTH_ENV := \
   MACRO_NAMES=fakeram_256x128 \
   MACRO_LIBS=$(TOP_LIB_DIR)/fakeram_256x128.lib \
   PARTITION_RTL=rtl/pcc_partition.v \
-  RTL_FILES="$(filter-out rtl/pcc_partition.v,$(TOP_RTL))" \
+  RTL_FILES="$(filter-out %/pcc_partition.v,$(TOP_RTL))" \
   DONT_USE_CELLS="$(TOP_DONT_USE)" \
   CLOCK_PERIOD_PS=1000 \
   SYNTH_DRIVER_CELL=BUFx4_ASAP7_75t_$(TOP_PRIMARY_TAG) \

@@ -108,7 +108,6 @@ handoff-readback-cases:
 # the partition's run and checks need only its own hand-off files, so
 # with make -j they run while the top is built
 CHECKS := build/checks
-SIGNOFF_RUNS := $(CHECKS)/signoff_pcc_partition.status $(CHECKS)/signoff_pcc_top.status
 verdict = { $(1); } > $(2:.status=.log) 2>&1 && echo PASS > $(2) || echo FAIL > $(2); tail -n 3 $(2:.status=.log)
 
 # a sign-off run exits 0 on OPEN too, so its status is the word of its
@@ -116,14 +115,18 @@ verdict = { $(1); } > $(2:.status=.log) 2>&1 && echo PASS > $(2) || echo FAIL > 
 $(CHECKS)/signoff_pcc_partition.log: $(call handoff_files,pcc_partition)
 	@mkdir -p $(@D)
 	@signoff run signoff/pcc_partition.toml -j $(THREADS) --record > $@.part 2>&1; mv $@.part $@; tail -n 3 $@
-$(CHECKS)/signoff_pcc_top.log: $(HANDOFF_FILES) $(CHECKS)/signoff_pcc_partition.log
-	@signoff run signoff/pcc_top.toml -j $(THREADS) --record > $@.part 2>&1; mv $@.part $@; tail -n 3 $@
+TOP_SIGNOFF ?= signoff/pcc_top.toml
+TOP_SIGNOFF_AFTER ?= $(CHECKS)/signoff_pcc_partition.log
+$(CHECKS)/signoff_pcc_top.log: $(HANDOFF_FILES) $(TOP_SIGNOFF_AFTER)
+	@mkdir -p $(@D)
+	@signoff run $(TOP_SIGNOFF) -j $(THREADS) --record > $@.part 2>&1; mv $@.part $@; tail -n 3 $@
 $(CHECKS)/signoff_%.status: $(CHECKS)/signoff_%.log
 	@word=$$(sed -n 's/^SIGNOFF \([A-Z]*\) .*/\1/p' $< | tail -n 1); echo $${word:-FAIL} > $@
 
 # own checks on the layouts
-LAYOUT_CHECKS := flat_timing partition_floorplan slvt_partition slvt_top scan_shift_partition scan_shift_top \
-  reset_xcheck_partition reset_xcheck_top handoff_readback_partition handoff_readback_top
+PARTITION_CHECKS := partition_floorplan slvt_partition scan_shift_partition reset_xcheck_partition \
+  handoff_readback_partition
+TOP_CHECKS := flat_timing slvt_top scan_shift_top reset_xcheck_top handoff_readback_top
 $(CHECKS)/flat_timing.status: $(HANDOFF_FILES)
 	@mkdir -p $(@D)
 	@$(call verdict,$(MAKE) --no-print-directory flat-timing,$@)
@@ -159,8 +162,18 @@ $(CHECKS)/handoff_readback_top.status: $(HANDOFF_FILES) scripts/handoff_readback
 	@mkdir -p $(@D)
 	@$(call verdict,$(MAKE) --no-print-directory handoff-readback-top,$@)
 
+# a summary line a status file, failing when any of them is not PASS
+summary = failed=0; for status in $(1); do printf '%-28s %s\n' $$(basename $$status .status) "$$(cat $$status)"; \
+  grep -q PASS $$status || failed=1; done; exit $$failed
+
+# the top's run and checks; the release after the freeze runs them on its
+# own top in its own folders (flow/eco.mk)
+.PHONY: signoff-top
+signoff-top: $(CHECKS)/signoff_pcc_top.status $(foreach check,$(TOP_CHECKS),$(CHECKS)/$(check).status)
+	@$(call summary,$^)
+
+# release sign-off: the partition and the top of the latest release
 .PHONY: signoff
-signoff: $(SIGNOFF_RUNS) $(foreach check,$(LAYOUT_CHECKS),$(CHECKS)/$(check).status)
-	@failed=0; for status in $^; do \
-	  printf '%-28s %s\n' $$(basename $$status .status) "$$(cat $$status)"; \
-	  grep -q PASS $$status || failed=1; done; exit $$failed
+signoff: $(CHECKS)/signoff_pcc_partition.status $(foreach check,$(PARTITION_CHECKS),$(CHECKS)/$(check).status) \
+  $(CHECKS)/eco_top.status
+	@$(call summary,$^ $(sort $(wildcard $(ECO_CHECKS)/*.status)))

@@ -60,9 +60,46 @@ next command until the other output's cells are out. Both attempts that
 took slack out of the credit loop moved the loss there, and the frozen RTL
 gives the best figure.
 
-Open
-----
+Command stores (release 1.1)
+----------------------------
 
-Stream throughput stays open at 1,995.8 records per kcycle, with the 17
-lost cycles above as its cause (``signoff/pending``). The trace was run for
-seed 1 only, which is the seed that the bench's figure comes from.
+Attempt 3 left two causes, and both had to go in one change. The credit loop
+needs a ninth buffer entry, and the command path must not hold a pair back.
+Release 1.1 takes attempt 3's stream merge (a pop returns its credit in the
+next cycle, nine entries and nine credits) and adds a store of two commands
+for each partition and output and for the halo reader and output in the
+top's command decoder (``doc/interface.rst``, "Command stores"). A command
+for a partition whose two stream registers of its output are busy now waits
+in its store, and later commands pass it. Each output keeps its cell order,
+which is recorded when a command leaves the command register. The partition
+is unchanged. The change is the patch ``eco/stream_commands.patch``, which
+make applies to a copy of ``rtl/`` and ``tb/``.
+
+The consumer in the workload run held a pair while either command would be a
+third stream of its output in one partition. With the stores it may have two
+more commands of each output in each partition outstanding, as the interface
+now states, and its feed rule follows that limit. The workload's traffic is
+otherwise as before.
+
+Each figure below is the trace of the workload run (seed 1), window of 4,000
+cycles, on the RTL and bench named:
+
+============================ ============= ============== ===============================================
+RTL                          bench         records per    lost cycles and cause
+                                           kcycle
+============================ ============= ============== ===============================================
+release 1.0                  release 1.0   1,995.8        16 refill while waiting, 1 full write queue
+release 1.0                  release 1.1   1,995.0        16 refill while waiting, 4 full write queue
+release 1.1                  release 1.0   1,992.0        32 command late, its pair waited on the other
+                                                          output's cells (4 on output 0, 28 on output 1)
+release 1.1                  release 1.1   2,000.0        none
+============================ ============= ============== ===============================================
+
+The new bench alone does not lift the release 1.0 RTL. All 20 of its lost
+cycles are in the credit loop, as at the freeze. The new RTL on the old bench
+gives attempt 3's figure, since that consumer still holds its pairs. Only both
+together remove every lost cycle.
+
+The traces were run with ``scripts/stream_trace.py --rtl DIR --tb DIR`` on
+copies of each side's ``rtl/`` and ``tb/``. As before, seed 1 only was traced,
+which is the seed that the bench's figure comes from.

@@ -46,6 +46,16 @@ function_group() {
   step handoff_readback_cases bash scripts/handoff_readback_cases.sh
 }
 
+# the same on the patched sources of the release after the freeze, 4 threads
+eco_group() {
+  step eco_top_function signoff_partial "$out/eco_top_function.out" signoff/pcc_top_eco.toml \
+    --only lock,design,bench,coverage,mutants -j 4 --out "$out/eco_top_function"
+  step eco_stream_trace python3 scripts/stream_trace.py --rtl build/eco/source/rtl --tb build/eco/source/tb \
+    --out build/eco/stream_trace
+  step reset_xcheck_eco_top python3 scripts/reset_xcheck.py --top pcc_top --rtl build/eco/source/rtl/*.v \
+    --out build/eco/reset_xcheck
+}
+
 # partition flow through global placement with its floorplan check and
 # early sign-off, the top's synthesis and the views of the placed partition
 # side by side, then the top's constraints against the specification's limits
@@ -54,16 +64,23 @@ flow_group() {
   step partition_slvt python3 scripts/slvt_share.py build/pcc_partition/synth/pcc_partition.v
   step top_early signoff_partial "$out/top_early.out" signoff/pcc_top.toml \
     --early build/pcc_top/synth/pcc_top.v -j 8 --out "$out/top_early"
+  step eco_top_synth make eco-top-synth TOP_VIEWS_FROM=placed
+  step eco_top_early signoff_partial "$out/eco_top_early.out" signoff/pcc_top_eco.toml \
+    --early build/pcc_top_eco/synth/pcc_top.v -j 8 --out "$out/eco_top_early"
 }
 
+# the patched sources, before the groups read them
+step eco_source make eco-source
 function_group &
+eco_group &
 flow_group &
 wait
 
 # verdicts in a fixed order
-steps=(lock top_function partition_function reset_xcheck_top reset_xcheck_partition
-  reset_xcheck_cases slvt_share_cases scan_shift_sim_cases port_budget_cases stream_trace_cases handoff_readback_cases
-  flow partition_slvt top_early)
+steps=(eco_source lock top_function partition_function eco_top_function eco_stream_trace
+  reset_xcheck_top reset_xcheck_partition reset_xcheck_eco_top reset_xcheck_cases slvt_share_cases
+  scan_shift_sim_cases port_budget_cases stream_trace_cases handoff_readback_cases
+  flow partition_slvt top_early eco_top_synth eco_top_early)
 passed=0
 failures=()
 for name in "${steps[@]}"; do

@@ -108,16 +108,18 @@ def write_models(out):
     return [sram, gate]
 
 
-def build(out, rtl, threads):
+def build(out, rtl, bench, threads):
     os.makedirs(out, exist_ok=True)
     design = json.load(open(os.path.join(ROOT, "design.json")))
     probe = os.path.join(out, "probe.sv")
     write_probe(probe)
     files = [os.path.join(rtl, f[len("rtl/"):]) if f.startswith("rtl/") else os.path.join(ROOT, f) for f in design["files"]]
-    sources = write_models(out) + files + [os.path.join(ROOT, f) for f in design["bench"]["files"]] + [probe]
+    bench_files = [os.path.join(bench, f[len("tb/"):]) if f.startswith("tb/") else os.path.join(ROOT, f)
+                   for f in design["bench"]["files"]]
+    sources = write_models(out) + files + bench_files + [probe]
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--x-initial", "unique", "--x-assign", "unique", "-j", str(threads), "--top-module", design["bench"]["top"],
-               "-Mdir", os.path.join(out, "obj"), "-o", "bench", "-I" + os.path.join(ROOT, "tb"), "-I" + rtl]
+               "-Mdir", os.path.join(out, "obj"), "-o", "bench", "-I" + bench, "-I" + rtl]
     with open(os.path.join(out, "build.log"), "w") as log:
         try:
             status = subprocess.run(command + sources, stdout=log, stderr=subprocess.STDOUT, cwd=ROOT, timeout=1800).returncode
@@ -367,6 +369,7 @@ def main():
     parser = argparse.ArgumentParser(description="causes of the cycles without a stream transfer in the workload window")
     parser.add_argument("--out", default=os.path.join(ROOT, "build/stream_trace"))
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="another copy of rtl/ to trace")
+    parser.add_argument("--tb", default=os.path.join(ROOT, "tb"), help="another copy of tb/ to run")
     parser.add_argument("--seeds", default="1", help="workload seeds, such as 1-12 or 1,4")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--trace", help="a trace written before, with --log")
@@ -382,7 +385,7 @@ def main():
         if args.trace:
             runs = [(args.trace, args.log)]
         else:
-            build(args.out, os.path.abspath(args.rtl), args.threads)
+            build(args.out, os.path.abspath(args.rtl), os.path.abspath(args.tb), args.threads)
             runs = [run(args.out, seed) for seed in seed_list(args.seeds)]
         summed = {key: [0, 0] for key, _ in CAUSES}
         ready_summed = [0, 0]
