@@ -67,8 +67,11 @@ PARTITION_ECO_ENV := \
   ECO_ROUTE_ATTEMPTS=6
 PARTITION_ECO_SETTINGS := $(PARTITION_ROUTE_SETTINGS) PARTITION_ECO_ENV
 
+# the extraction's date line is blanked, so that a new checkout, which
+# extracts again, leaves the stamp of the next stage as it was
 $(PARTITION_DIR)/eco/7_route.spef: $(PARTITION_DIR)/7_route.odb flow/eco.tcl flow/common.tcl
 	$(call run_logged,env $(foreach v,$(PARTITION_ECO_SETTINGS),$($(v))) $(OPENROAD) flow/eco.tcl,$(PARTITION_DIR)/logs/7_eco_extract.log)
+	@sed -i '1,10s/^\*DATE .*/*DATE ""/' $@
 $(eval $(call openroad_stage,$(PARTITION_DIR),7_eco,flow/eco_route.tcl,$(PARTITION_DIR)/7_route.odb,$(PARTITION_ECO_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl $(PARTITION_SDC) $(PARTITION_DIR)/eco/7_route.spef))
 $(eval $(call openroad_stage,$(PARTITION_DIR),7_eco_clean,flow/eco_clean.tcl,$(PARTITION_DIR)/7_eco.odb,$(PARTITION_ECO_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl $(PARTITION_SDC)))
 $(PARTITION_DIR)/eco/7_eco.spef: $(PARTITION_DIR)/7_eco_clean.odb ;

@@ -84,8 +84,11 @@ TOP_ECO_SETTINGS := $(TOP_BACK_ROUTE_SETTINGS) TOP_ECO_ENV
 TOP_ECO_CLEAN_ENV := DROUTE_END_ITER=64
 TOP_ECO_CLEAN_SETTINGS := $(TOP_ECO_SETTINGS) TOP_ECO_CLEAN_ENV
 
+# the extraction's date line is blanked, so that a new checkout, which
+# extracts again, leaves the stamp of the next stage as it was
 $(TOP_DIR)/eco/7_route.spef: $(TOP_DIR)/7_route.odb flow/eco.tcl flow/common.tcl
 	$(call run_logged,env $(foreach v,$(TOP_ECO_SETTINGS),$($(v))) $(OPENROAD) flow/eco.tcl,$(TOP_DIR)/logs/7_eco_extract.log)
+	@sed -i '1,10s/^\*DATE .*/*DATE ""/' $@
 $(eval $(call openroad_stage,$(TOP_DIR),7_eco,flow/eco_route.tcl,$(TOP_DIR)/7_route.odb,$(TOP_ECO_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl $(TOP_SDC) $(TOP_DIR)/eco/7_route.spef))
 $(eval $(call openroad_stage,$(TOP_DIR),7_eco_clean,flow/pcc_top/eco_clean.tcl,$(TOP_DIR)/7_eco.odb,$(TOP_ECO_CLEAN_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl flow/eco_retry.tcl $(TOP_SDC)))
 
