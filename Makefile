@@ -6,32 +6,31 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 
-# every tool run gets the same thread count, so runs repeat
+# repeatable runs
 THREADS := 8
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 YOSYS := yosys
 
-# level fragments add their last built target here
+# filled by the level fragments
 ALL_TARGETS :=
 
 # content stamps
-# a stamp holds the hashes of a stage's inputs and the text of its settings,
-# and is rewritten only when either changes, so make's date check follows
-# content; the stamp's own recipe runs every time
+# a stamp is rewritten only when its inputs' hashes or its settings text
+# change, so make's date check follows content
 define update_stamp
 	@mkdir -p $(@D)
 	@new=$@.$$$$; { sha256sum $(sort $(filter-out FORCE,$^)); printf '%s\n' '$(strip $(1))'; } > $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi
 endef
 
-# log of a tool run, with its tail shown when it fails
+# logged tool run
 define run_logged
 	@mkdir -p $(dir $(2))
 	@echo "$(notdir $(2:.log=))"
 	@$(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
 endef
 
-# a check run, its lines shown and kept
+# shown check run
 define run_shown
 	@mkdir -p $(dir $(2))
 	@set -o pipefail; $(1) 2>&1 | tee $(2)
@@ -58,7 +57,7 @@ all: $(ALL_TARGETS)
 
 FORCE:
 
-# the test command of the repository
+# test command
 .PHONY: ci
 ci:
 	bash scripts/ci.sh

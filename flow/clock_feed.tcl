@@ -1,14 +1,10 @@
-# clock feeds for macro clock pins
-# A macro's clock pin is taken off the clock net before the tree is built,
-# so that the builder does not give it a tree of its own, and joins the
-# built tree here: a buffer beside the pin, fed from the net above the
-# nearest leaf buffer of ungated flops or from a net further up, whichever
-# brings the pin nearest a target arrival at the slow corner.
-# The feed buffer's input is driven by a tap buffer that stands beside the
-# tree net's driver. Wired straight to a net near the root, the feeds' long
-# wires slowed every flop below that net by about 40 ps.
+# macro clock feeds
+# A macro clock pin is kept off the tree, or the builder gives it a tree of
+# its own, and is fed here through a buffer beside it and a tap buffer at the
+# tree net's driver. Wired straight to a net near the root, the long feed
+# wires slowed every flop below it by about 40 ps.
 
-# leaf buffers below a net that drive flops alone, through buffers only
+# leaves of flops only
 proc flop_leaves {net} {
   set found {}
   foreach load [$net getITerms] {
@@ -44,7 +40,7 @@ proc flop_leaves {net} {
   return $found
 }
 
-# a net and the nets above it, through buffers, up to the clock port
+# nets up to the port
 proc tree_ancestors {net} {
   set nets {}
   while {$net ne "NULL"} {
@@ -78,9 +74,6 @@ proc mean_flop_arrival {} {
   return [expr {$sum / $count}]
 }
 
-# each pin: an ITerm taken off the clock net; target: the arrival wanted at
-# its pin in ps; buffer_master: the feed buffer; clearance: um between the
-# macro's edge and the buffer; prefix: names of the new buffers and nets
 proc feed_macro_clocks {pins root target buffer_master clearance prefix} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -104,7 +97,7 @@ proc feed_macro_clocks {pins root target buffer_master clearance prefix} {
       }
     }
     lassign $best leaf parent
-    # the buffer stands just outside the macro's edge nearest the pin
+    # buffer at the nearest edge
     set inst [$iterm getInst]
     set box [$inst getBBox]
     set gap [expr {int($clearance * $dbu)}]
@@ -138,7 +131,7 @@ proc feed_macro_clocks {pins root target buffer_master clearance prefix} {
     incr index
   }
 
-  # all pins step up together, one estimate a step
+  # step all pins up together
   for {set level 0} {[llength [lsearch -all -exact [lmap feed $feeds {dict get $feed walking}] 1]]} {incr level} {
     foreach feed $feeds {
       if {[dict get $feed walking]} {
@@ -171,7 +164,7 @@ proc feed_macro_clocks {pins root target buffer_master clearance prefix} {
   estimate_parasitics -placement
 }
 
-# a tap buffer onto a tree net, beside the net's driver
+# tap at the net's driver
 proc tap_tree_net {tap net} {
   [$tap findITerm A] connect $net
   foreach iterm [$net getITerms] {
@@ -190,7 +183,7 @@ proc tap_tree_net {tap net} {
   }
 }
 
-# the clock gate or port above a clock pin, and the buffers on the way
+# clock source of a pin
 proc clock_source {iterm} {
   set buffers {}
   set net [$iterm getNet]
@@ -221,9 +214,8 @@ proc mean_of {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# whether a clock gate hangs anywhere below a buffer
 proc drives_gate {buffer} {
-  # the builder's dummy loads drive no net
+  # builder dummy loads drive no net
   set net [[$buffer findITerm Y] getNet]
   if {$net eq "NULL"} {
     return 0
@@ -244,10 +236,9 @@ proc drives_gate {buffer} {
 }
 
 # ungated against gated flops
-# The builder balances the ungated flops against the clock gates' subtrees
-# with a chain of delay buffers above them, and overshoots by a buffer or
-# two. Each delay buffer that drives ungated flops alone is taken out, the
-# lowest first, while that brings the two groups' mean arrivals closer.
+# the builder overshoots the delay chain above the ungated flops by a buffer
+# or two, so its lowest buffers are taken out while that brings the groups
+# closer
 proc balance_ungated_flops {} {
   set block [ord::get_db_block]
   set ungated {}
@@ -305,8 +296,6 @@ proc balance_ungated_flops {} {
 }
 
 # clock groups
-# every clock gate with the flops below it, and every leaf buffer of
-# ungated flops; a group's handle is the gate's or the buffer's input pin
 proc clock_groups {} {
   set block [ord::get_db_block]
   set groups [dict create]
@@ -326,9 +315,7 @@ proc clock_groups {} {
   return $groups
 }
 
-# each group is moved up the tree when its flops are late, or given delay
-# buffers ahead of its handle when they are early, so that the flops' mean
-# arrival comes within the tolerance of the target
+# group balance
 proc balance_clock_groups {target tolerance passes buffer_master} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -398,12 +385,10 @@ proc balance_clock_groups {target tolerance passes buffer_master} {
 }
 
 # clock nets across the banks
-# The builder spreads its branch points over the banks as if they were not
-# there, and detailed placement puts a buffer that stood on a bank on
-# whichever side has room, so a branch could cross a bank twice on its way
-# down. A buffer whose loads all lie on the other side of a bank moves to
-# their centroid, and a leaf whose flops lie on both sides gets a twin
-# beside the far ones, so each branch crosses a bank once at most.
+# The builder places branch points over the banks as if they were not there,
+# and detailed placement then moves them to either side, so a branch could
+# cross a bank twice. Such buffers move to their loads, and a leaf with flops
+# on both sides gets a twin beside the far ones.
 proc crosses_bank {x0 y0 x1 y1 banks} {
   foreach box $banks {
     lassign $box xmin ymin xmax ymax
@@ -417,7 +402,7 @@ proc crosses_bank {x0 y0 x1 y1 banks} {
   return 0
 }
 
-# loads of a net in groups, no two loads of a group across a bank
+# loads by bank side
 proc bank_sides {loads banks} {
   set groups {}
   foreach load $loads {
@@ -500,7 +485,7 @@ proc untangle_bank_crossings {halo_um} {
     if {![llength $away]} {
       continue
     }
-    # the builder's dummy loads, buffers without an output net, do not count
+    # builder dummy loads left out
     set leaf 1
     foreach load $loads {
       set inst [$load getInst]
@@ -508,8 +493,7 @@ proc untangle_bank_crossings {halo_um} {
         set leaf 0
       }
     }
-    # a branch point on the far side of a bank from its parent moves back to
-    # the loads on the parent's side, so the far loads cross the bank once
+    # back to the parent's side
     if {!$leaf && [llength $home] && $parent ne ""} {
       lassign [$parent getLocation] px py
       if {[crosses_bank $px $py $dx $dy $banks]} {

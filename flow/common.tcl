@@ -21,7 +21,7 @@ proc read_physical_libraries {} {
   }
 }
 
-# a stage opens the previous stage's database, or the netlist before the first
+# stage input
 proc open_design {input} {
   read_libraries
   if {[file extension $input] eq ".odb"} {
@@ -38,17 +38,15 @@ proc read_timing_setup {} {
   read_mode func
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use [concat $::env(DONT_USE_CELLS) $::env(MACRO_NAMES)]
-  # a limit of the flow's own, which the sign-off constraints leave out
+  # flow-only fanout limit
   if {[info exists ::env(MAX_FANOUT)]} {
     set_max_fanout $::env(MAX_FANOUT) [current_design]
   }
 }
 
 # modes
-# repair times the sign-off modes, func at 1 GHz with its case analysis and
-# shift at 100 MHz; a later read_sdc replaces the clock and the case values
-# of the earlier one, which gave the same hold slacks as a session that read
-# only the shift constraints
+# a mode's SDC is read over the other one and replaces its clock and case
+# values; hold slacks matched a session that read shift alone
 proc read_mode {mode} {
   switch $mode {
     func  { read_sdc $::env(SDC_FILE) }
@@ -58,8 +56,7 @@ proc read_mode {mode} {
   set ::timing_mode $mode
 }
 
-# electrical repair buffers the test controls' wide trees, which the modes'
-# case analysis would hide
+# case analysis off the test controls, so that repair buffers their trees
 proc free_test_ports {} {
   foreach port $::env(FREE_TEST_PORTS) {
     unset_case_analysis [get_ports $port]
@@ -70,7 +67,7 @@ proc save_stage {name} {
   write_db $::env(RESULTS)/$name.odb
 }
 
-# timing, area and threshold mix after each stage
+# stage reports
 proc report_stage {name} {
   set file $::env(RESULTS)/reports/$name.rpt
   set paths [expr {[info exists ::env(REPORT_PATHS)] ? $::env(REPORT_PATHS) : 10}]
@@ -92,8 +89,7 @@ proc report_stage {name} {
     tns [sta::format_time [sta::total_negative_slack_cmd max] 1] ps, [cell_mix]"
 }
 
-# leaf cells by threshold flavour, taps and fillers left out, and the
-# utilization of cells, taps and macros over the core
+# threshold mix and utilization
 proc cell_mix {} {
   array set count {LVT 0 RVT 0 SLVT 0 other 0}
   set total 0
@@ -121,8 +117,7 @@ proc cell_mix {} {
     other $count(other) slvt_pct [format %.1f $slvt_pct] utilization [format %.3f $utilization]]
 }
 
-# worst paths by register group, with the levels of logic and where the
-# delay goes, for the RTL's owners
+# worst paths by register group
 proc summarize_paths {file count} {
   set out [open $file w]
   puts $out [format "%8s %6s %8s %8s %8s  %s" slack levels cell_ps wire_ps buffer_ps "start -> end"]
@@ -171,8 +166,8 @@ proc summarize_paths {file count} {
 }
 
 # hold repair
-# the kit's delay cells are barred with the other fractional drives; freed for
-# hold repair alone, one of them does the work of several buffers
+# the kit's delay cells are dont-use with the other fractional drives and
+# are freed for hold repair only, where one replaces several buffers
 proc repair_hold {} {
   if {[info exists ::env(HOLD_CELLS)]} {
     foreach pattern $::env(HOLD_CELLS) {

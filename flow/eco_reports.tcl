@@ -1,5 +1,4 @@
-# worst slack at each corner, setup in the functional mode, and the pins
-# over their slew limit
+# corner summary
 proc report_corners {name} {
   set file $::results/reports/${name}_corners.txt
   set out [open $file w]
@@ -22,7 +21,7 @@ proc report_corners {name} {
   close $out
 }
 
-# the nets that a router's violation report names
+# nets in a violation report
 proc drc_nets {report} {
   set nets {}
   if {![file exists $report]} {
@@ -40,10 +39,7 @@ proc drc_nets {report} {
   return [lsort -unique $nets]
 }
 
-# hold endpoints that stay under the margin in either mode get a delay cell
-# in front of their own pin, pass by pass, while the pin's setup slack in
-# the functional mode leaves the room that the cell may take; a pin without
-# that room keeps its miss and is listed
+# hold endpoint cells
 proc hold_endpoint_cells {cell margin_ps room_ps} {
   set added 0
   set refused {}

@@ -2,14 +2,10 @@ set ::clock_tree_built 1
 source flow/common.tcl
 source flow/pcc_top/corners.tcl
 source flow/eco_reports.tcl
-# a round reads ECO_INPUT's database with ECO_SPEF's parasitics and saves
-# ECO_NAME; the first round starts from the routed database, a second one
-# from the first's cleaned result
 set eco $::env(ECO_NAME)
 open_design $results/$::env(ECO_INPUT).odb
 
-# each net's pins with the cell, place and orientation of their instances,
-# the threshold flavour left out, since a swap keeps the layout
+# pins of each net
 proc net_pins {} {
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -35,8 +31,8 @@ proc cell_place {inst} {
 }
 
 # global routes first
-# the resizer's callbacks on a database with none crash OpenROAD on the first
-# change of master
+# the resizer's callbacks crash OpenROAD on the first master change on a
+# database without global routes
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
@@ -44,7 +40,7 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
 }
 global_route -congestion_iterations 50
 
-# extracted parasitics, each corner reading them for itself
+# extracted parasitics
 foreach corner [split $::env(TIMING_CORNERS)] {
   read_spef -corner $corner $results/$::env(ECO_SPEF)
 }
@@ -57,15 +53,14 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [cell_place $inst]
 }
 
-# setup in the functional mode by threshold swaps alone
+# setup by threshold swaps
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffering -skip_buffer_removal \
   -skip_gate_cloning -skip_pin_swap -match_cell_footprint
 
 # slew and hold
-# on a routed database repair_timing rebuilds each changed net from global
-# routes, which fail here (RSZ-0074), so hold repair is called below that
-# command with Steiner estimates for the nets it changes. Every other net
-# keeps its extracted parasitics.
+# repair_timing rebuilds each changed net from global routes, which fail on
+# a routed database (RSZ-0074), so rsz::repair_hold is called directly with
+# Steiner estimates for the changed nets
 est::set_parasitics_src placement
 global_route -start_incremental
 free_test_ports
@@ -84,13 +79,12 @@ foreach pattern $::env(HOLD_CELLS) {
   set_dont_use [get_lib_cells */$pattern]
 }
 
-# endpoints that repair_hold leaves get a delay cell at their own pin, where
-# their setup slack allows it (ECO_ENDPOINT_CELL, empty for none)
+# hold endpoint cells
 if {$::env(ECO_ENDPOINT_CELL) ne ""} {
   hold_endpoint_cells $::env(ECO_ENDPOINT_CELL) $::env(ECO_HOLD_MARGIN_PS) $::env(ECO_ENDPOINT_SETUP_ROOM_PS)
 }
 
-# legalize new and resized cells only
+# legalize new cells
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -106,8 +100,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# reroute
-# a net keeps its wires unless a pin was added, removed, moved or resized
+# reroute changed nets
 set rerouted 0
 dict for {name list} [net_pins] {
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $list} {
@@ -121,10 +114,9 @@ dict for {name list} [net_pins] {
 puts "eco: [llength $locked] cells held in place, $rerouted nets rerouted"
 global_route -end_incremental
 
-# rerouting
-# the router can stop on a pin of an untouched net that it finds no access
-# point for (DRT-1231); that net loses its wires too and the route is run
-# again. Violations that it leaves are cleared in the next stage.
+# detailed route
+# the router can stop on an untouched net's pin with no access point
+# (DRT-1231); that net loses its wires and the route runs again
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {

@@ -8,8 +8,8 @@ FLAT_INPUTS := $(FLAT_PARTITION_FINAL)/pcc_partition.v $(FLAT_PARTITION_FINAL)/p
   $(FLAT_TOP_FINAL)/pcc_top.v $(FLAT_TOP_FINAL)/pcc_top.spef
 FLAT_SDC := constraints/pcc_top_func.sdc constraints/pcc_top_shift.sdc /opt/signoff/sdc.tcl
 
-# $(1) is a run such as SS_func; the top's cells are a subset of the
-# partition's, so the partition's libraries serve both levels
+# the partition's libraries serve both levels, since the top's cells are a
+# subset of them
 flat_corner = $(firstword $(subst _, ,$(1)))
 flat_mode = $(lastword $(subst _, ,$(1)))
 flat_env = CORNER=$(call flat_corner,$(1)) MODE=$(call flat_mode,$(1)) \
@@ -18,8 +18,7 @@ flat_env = CORNER=$(call flat_corner,$(1)) MODE=$(call flat_mode,$(1)) \
   TOP_SPEF=$(FLAT_TOP_FINAL)/pcc_top.spef PARTITION_SPEF=$(FLAT_PARTITION_FINAL)/pcc_partition.spef \
   LIBS="$(call corner_libs,$(call flat_corner,$(1)))" MACRO_LIBS=$(LIB_DIR)/fakeram_256x128.lib
 
-# a session writes its report, FAIL lines included, and stops only on a
-# broken input; the verdict is taken below
+# one session a run
 $(FLAT_DIR)/%.txt: scripts/flat_timing.tcl $(FLAT_INPUTS) $(FLAT_SDC)
 	$(call run_logged,env $(call flat_env,$*) REPORT=$@ PORT_REPORT=$(FLAT_DIR)/$*_ports.txt \
 	  $(FLAT_STA) scripts/flat_timing.tcl,$(FLAT_DIR)/logs/$*.log)
@@ -33,14 +32,12 @@ flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).txt)
 	done; \
 	exit $$status
 
-# each bad input must fail a slow-corner functional session as its first
-# line says
+# bad inputs
 flat-timing-cases: scripts/flat_timing.tcl scripts/flat_timing_cases.sh $(FLAT_INPUTS) $(FLAT_SDC)
 	@env $(call flat_env,SS_func) STA="$(FLAT_STA)" CASE_DIR=$(FLAT_DIR)/cases \
 	  bash scripts/flat_timing_cases.sh $(wildcard tests/cases/flat_timing_*)
 
-# the top's parasitics from its global routes, for a flat run before the top
-# is routed; the partition's side is its extracted SPEF
+# top parasitics from global routes
 TOP_ESTIMATE_DB ?= $(TOP_DIR)/7_1_groute.odb
 TOP_ESTIMATE_DIR ?= build/top_estimate
 $(TOP_ESTIMATE_DIR)/pcc_top.spef: flow/pcc_top/estimate.tcl flow/names.tcl $(TOP_ESTIMATE_DB)
@@ -48,8 +45,7 @@ $(TOP_ESTIMATE_DIR)/pcc_top.spef: flow/pcc_top/estimate.tcl flow/names.tcl $(TOP
 	  ESTIMATE_DIR=$(TOP_ESTIMATE_DIR) $(OPENROAD) flow/pcc_top/estimate.tcl,$(TOP_ESTIMATE_DIR)/estimate.log)
 $(TOP_ESTIMATE_DIR)/pcc_top.v: $(TOP_ESTIMATE_DIR)/pcc_top.spef
 
-# port budget split: the partition alone against its budget at each port,
-# set beside the flat port slack
+# port budget split
 PORT_SPLIT_DIR ?= build/port_split
 $(PORT_SPLIT_DIR)/%.txt: scripts/port_split.tcl $(FLAT_PARTITION_FINAL)/pcc_partition.v \
   $(FLAT_PARTITION_FINAL)/pcc_partition.spef constraints/pcc_partition_func.sdc

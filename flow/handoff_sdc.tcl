@@ -5,16 +5,16 @@ set reference_file $::env(REFERENCE)
 file mkdir [file dirname $output] [file dirname $reference_file]
 
 # physical views
-# the port budgets' mean arrival leaves out the masters that the database
-# marks as blocks, so the session reads them as the sign-off run does
+# the port budgets leave out masters marked as blocks, so the LEFs are read
+# as in sign-off
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 
-# every corner of the hand-off
-# with all of them loaded, the port budgets take the register nearest the
-# mean arrival at every corner, so that one file holds at each
+# all corners
+# with every corner loaded, the port budgets pick one register for all of
+# them, so the SDC holds at each corner
 suppress_msg 1212 1140
 set corners [split $::env(CORNERS)]
 define_corners {*}$corners
@@ -29,16 +29,14 @@ foreach corner $corners {
   read_spef -corner $corner $::env(SPEF)
 }
 
-# source constraints, with their installed procedures
+# source constraints
 set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
 read_sdc $::env(SOURCE_SDC)
 set raw $output.raw
 write_sdc -no_timestamp -digits 4 $raw
 
 # stand-alone copy
-# the values are in the kit's units, which the copy states
-# the SRAM library is read once a corner, so its derates come three times
-# and the repeats are dropped
+# the SRAM derates come once per corner read and are written once
 set source [open $raw]
 set lines [split [read $source] \n]
 close $source
@@ -65,7 +63,7 @@ foreach line $lines {
 }
 close $copy
 
-# reference figures for the read-back, at the first corner
+# read-back reference
 set scene [sta::find_scene [lindex $corners 0]]
 set out [open $reference_file w]
 puts $out "corner [lindex $corners 0]"

@@ -1,6 +1,6 @@
 import pya
 
-# variables from the command line: def_file, lefs, png, work, width, height, halo, pin_layer
+# def_file, lefs and the other inputs are set by klayout -rd
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.macro_resolution_mode = 1
@@ -9,7 +9,7 @@ placed = pya.Layout()
 placed.read(def_file, options)
 top = placed.top_cell()
 
-# cells redrawn as plain boxes by kind, so the picture shows the placement
+# cells as plain boxes
 picture = pya.Layout()
 picture.dbu = placed.dbu
 canvas = picture.create_cell("pcc_partition")

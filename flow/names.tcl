@@ -1,7 +1,6 @@
-# names that other tools read back differently
-# A bit's brackets inside a name (scan_out[0]_buffer) are not matched by the
-# SPEF reader, and a net named like an instance (the test trees name both
-# alike) reads as that instance's pin in SPEF and stops Yosys on the netlist.
+# names that other tools misread
+# the SPEF reader does not match brackets inside a name, and a net named like
+# an instance reads as its pin in SPEF and stops Yosys on the netlist
 proc clean_names {} {
   set block [ord::get_db_block]
   set renamed 0

@@ -5,7 +5,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
 
-# the first flavour gives the flops, the tie cells and the clock buffers
+# the first flavour gives flops, ties and clock buffers
 VT_FLAVOURS := LVT RVT SLVT
 vt_tag = $(patsubst %VT,%,$(1))
 PRIMARY_TAG := $(call vt_tag,$(firstword $(VT_FLAVOURS)))
@@ -37,8 +37,8 @@ PARTITION_COMMON_ENV := \
   TIEHI_CELL_AND_PORT="TIEHIx1_ASAP7_75t_$(PRIMARY_TAG) H" \
   TIELO_CELL_AND_PORT="TIELOx1_ASAP7_75t_$(PRIMARY_TAG) L"
 
-# DFFHQx4 has no scan twin and the asynchronous flops none at all, so
-# synthesis maps every register to DFFHQN, which the scan stage swaps
+# DFFHQx4 and the asynchronous flops have no scan twin, so every register
+# maps to DFFHQN, which the scan stage swaps
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 PARTITION_COMMON_ENV += DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
@@ -64,11 +64,9 @@ PARTITION_SCAN_ENV := \
   SCAN_BUFFER_CELL=BUFx4_ASAP7_75t_$(PRIMARY_TAG)
 
 # floorplan
-# the outline is the one that the utilization gave the netlist of the first
-# full run, and the top is built around it
-# the pins keep off the west 66.4 um of the spine edge, kept from when the
-# halo SRAMs stood in the spine under the west partitions, because the top
-# is built around the pins; at two M5 tracks a pin the rest holds them
+# The outline is fixed from the first full run, since the top is built
+# around it and around the pins. The pins keep off the west 66.4 um of the
+# spine edge, where the halo SRAMs once stood.
 PARTITION_SRAM_HALO_UM := 2.16
 PARTITION_FLOORPLAN_ENV := \
   CORE_UTILIZATION=0.53 \
@@ -97,11 +95,8 @@ PARTITION_PDN_ENV := \
   SRAM_STRAP_PITCH_UM=2.7
 
 # placement
-# electrical repair frees the test ports, so that it buffers the scan enable
-# and the clock gates' test input; timing repair holds them in each mode
-# the fanout limit holds from timing-driven placement on, whose buffering
-# had one BUFx10 drive 46 inputs of a bank's read-data forwarding select on
-# both sides of bank 2, at 0.36 ns of slew once routed around the bank
+# the fanout limit is set because placement buffering had one BUFx10 drive
+# 46 forwarding select inputs on both sides of bank 2, at 0.36 ns of slew
 PARTITION_PLACE_ENV := \
   FREE_TEST_PORTS="scan_en test_mode" \
   MAX_FANOUT=24 \
@@ -116,8 +111,6 @@ PARTITION_RTL := $(or $(call design_files,designs/pcc_partition.json),$(filter-o
 PARTITION_SYNTH_ENV += RTL_FILES="$(PARTITION_RTL)"
 
 # stages
-# the constraints count from placement on; the earlier stages read them only
-# for their reports
 PARTITION_NETLIST := $(PARTITION_DIR)/synth/pcc_partition.v
 PARTITION_PLACED := $(PARTITION_DIR)/5_3_place.odb
 PARTITION_SDC := constraints/pcc_partition_func.sdc constraints/pcc_partition_shift.sdc
@@ -161,12 +154,12 @@ partition-check-placed: $(PARTITION_PLACED) scripts/check_floorplan.tcl
 	$(call run_shown,env $(PARTITION_CHECK_ENV) CHECK_DB=$< CHECK_LEGAL=1 $(OPENROAD) scripts/check_floorplan.tcl,$(PARTITION_DIR)/logs/check_placed.log)
 check-floorplan: partition-check-placed
 
-# each bad input must fail the check with the message its first line names
+# bad inputs
 check-floorplan-cases: $(PARTITION_DIR)/5_1_global.odb scripts/check_floorplan.tcl scripts/check_floorplan_cases.sh
 	@env $(PARTITION_CHECK_ENV) OPENROAD="$(OPENROAD)" CASE_DB=$< CASE_DIR=build/flow_scratch/floorplan_cases \
 	  bash scripts/check_floorplan_cases.sh $(wildcard tests/cases/floorplan_*)
 
-# constraints and taps before routing, as sign-off reads them
+# early sign-off files
 partition-early-global: $(PARTITION_DIR)/5_1_global.odb $(PARTITION_SDC)
 	$(call run_shown,$(SIGNOFF) signoff/pcc_partition.toml --early $< --out $(PARTITION_DIR)/early_global,$(PARTITION_DIR)/logs/early_global.log)
 	@tail -n 1 $(PARTITION_DIR)/logs/early_global.log | grep -q '^SIGNOFF PARTIAL'

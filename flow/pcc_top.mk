@@ -6,9 +6,8 @@ TOP_PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 TOP_LIB_DIR := $(TOP_PLATFORM_DIR)/lib/NLDM
 TOP_LEF_DIR := $(TOP_PLATFORM_DIR)/lef
 
-# the top's logic is registers and short paths between them, so it maps to
-# LVT and RVT only; LVT comes first to give the flops and clock buffers
-# the partition's flavour
+# the top's logic is registers and short paths, so it maps to LVT and RVT
+# only; LVT comes first to match the partition's flops and clock buffers
 TOP_VT_FLAVOURS := LVT RVT
 TOP_PRIMARY_TAG := $(call vt_tag,$(firstword $(TOP_VT_FLAVOURS)))
 top_corner_libs = $(strip $(foreach vt,$(call vt_tag,$(TOP_VT_FLAVOURS)), \
@@ -56,8 +55,6 @@ TOP_SYNTH_ENV := \
   BUFFER_CELL_AND_PORTS="BUFx2_ASAP7_75t_$(TOP_PRIMARY_TAG) A Y"
 
 # partition views
-# written from the partition's placed database, one corner a session, and
-# without the driving cell on its clock port
 TOP_VIEWS_ENV := \
   DESIGN=pcc_partition \
   FINAL_DB=$(PARTITION_DIR)/5_3_place.odb \
@@ -68,8 +65,6 @@ TOP_VIEWS_ENV := \
   MACRO_LIBS=$(TOP_LIB_DIR)/fakeram_256x128.lib
 
 # scan
-# the RTL threads two partition chains into each top chain; the top's own
-# flops are swapped here and spliced in after global placement
 TOP_SCAN_ENV := \
   SCAN_CHAINS=8 \
   SCAN_ENABLE_PORT=scan_en \
@@ -78,9 +73,6 @@ TOP_SCAN_ENV := \
   SCAN_COLUMN_UM=6.0
 
 # floorplan
-# the spine is set by its cut budget, 324 rows; the halo SRAMs stand in a
-# column at the west end of the die, one upright SRAM wide with a channel
-# for its pins, which makes the die 1.2:1
 TOP_FLOORPLAN_ENV := \
   PLACE_SITE=asap7sc7p5t \
   EDGE_MARGIN_UM=4.0 \
@@ -102,11 +94,9 @@ TOP_PDN_ENV := \
   M8_PITCH_UM=10.0
 
 # placement
-# at a density of 0.70 the logic packed the west half of the spine to 62%
-# of its rows, though the spine as a whole is under 30% full, and placed
-# timing missed by 6 ps; repair keeps 20 ps for legalisation, which took 7
-# the scan enable and test mode are held through global placement and get
-# trees of fixed fanout after it: BUFx4 at the flops, larger above
+# at a density of 0.70 the logic packed the spine's west half to 62% and
+# placed timing missed by 6 ps; repair keeps 20 ps for legalization, which
+# took 7
 TOP_PLACE_ENV := \
   PLACE_DENSITY=0.50 \
   PORT_BUFFER_CELL=BUFx4_ASAP7_75t_$(TOP_PRIMARY_TAG) \
@@ -115,8 +105,7 @@ TOP_PLACE_ENV := \
   TEST_TREE_CELLS="$(foreach size,4 8 16f,BUFx$(size)_ASAP7_75t_$(TOP_PRIMARY_TAG))" \
   SETUP_MARGIN_PS=20
 
-# global route and the spine budget
-# the congestion picture is drawn without a display
+# global route and spine budget
 TOP_ROUTE_ENV := \
   SPINE_LAYERS="M4 M6" \
   SPINE_STRAP_LAYERS=M6 \

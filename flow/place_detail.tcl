@@ -5,7 +5,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# every placed cell on the grid
+# power grid check
 global_connect
 foreach net {VDD VSS} {
   check_power_grid -net $net

@@ -2,8 +2,8 @@ source flow/common.tcl
 open_design $results/4_pdn.odb
 
 # synthesis buffers
-# ABC strings wide fanouts into chains of small buffers, so they are removed
-# and timing-driven placement buffers those nets again from the cells' places
+# ABC strings wide fanouts into chains of small buffers, which placement
+# buffers better
 remove_buffers
 
 # port buffers
@@ -14,7 +14,7 @@ global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driv
 # scan chains by location
 source flow/scan_stitch.tcl
 
-# supply pins of the cells added since the grid
+# supply pins of new cells
 global_connect
 
 estimate_parasitics -placement

@@ -1,11 +1,6 @@
-# scan chains in clock tree order
-# The chains are stitched by place before the tree exists, so most links
-# join flops under different leaf buffers, and each such link is a short
-# hold path whose clock paths part near the root. The level's own flops of
-# each chain are put back in the order of their clock leaves, leaves under
-# one parent next to each other, so that nearly every link shares its leaf.
-# A chain starts at a scan input port (partition) or at a partition's scan
-# output pin (top).
+# scan chains by clock leaf
+# chains stitched by place join flops under different leaves, which makes
+# each link a short hold path, so flops are put back in clock leaf order
 
 proc scan_driver {net} {
   foreach iterm [$net getITerms] {
@@ -16,7 +11,7 @@ proc scan_driver {net} {
   return ""
 }
 
-# loads on a net: input pins and output ports
+# signal loads
 proc signal_loads {net} {
   set loads [llength [$net getBTerms]]
   foreach iterm [$net getITerms] {
@@ -29,7 +24,7 @@ proc is_scan_flop {inst} {
   return [string match SDF* [[$inst getMaster] getName]]
 }
 
-# the clock path of a flop from the root down, as the drivers' names
+# clock path, root first
 proc clock_path {inst} {
   set path {}
   set net [[$inst findITerm CLK] getNet]
@@ -59,8 +54,7 @@ proc reorder_scan_chains {} {
       error "scan port $::env(SCAN_OUT_PORT)\[$chain\] not found"
     }
 
-    # walk back from the port to the chain's start; the flops are
-    # collected last first, with the repeaters between them
+    # walk back from the port
     set net [$bterm getNet]
     set sink ""
     set came_from ""
@@ -74,10 +68,8 @@ proc reorder_scan_chains {} {
         error "scan_out\[$chain\]: no driver on [$net getName]"
       }
       if {[[$driver getMaster] isBlock]} break
-      # the chain's end is rejoined where the path to the port stops
-      # sharing a net with other loads: a repeater that repair put on the
-      # last flop's output may drive functional loads too, and moving its
-      # input would move theirs
+      # the chain end is rejoined where the path to the port stops sharing a
+      # net, since a repeater from repair may also drive functional loads
       if {![llength $flops] && $sink eq "" && [signal_loads $net] > 1} {
         if {$came_from eq ""} {
           error "scan_out\[$chain\]: the port's net [$net getName] has other loads"
@@ -112,7 +104,7 @@ proc reorder_scan_chains {} {
     set head [[[lindex $flops end] findITerm SI] getNet]
     set flops [lreverse $flops]
 
-    # leaves in tree order, each leaf's flops west to east
+    # leaves in tree order
     set keyed {}
     set previous ""
     foreach flop $flops {
@@ -147,11 +139,9 @@ proc reorder_scan_chains {} {
     $sink disconnect
     $sink connect $net
 
-    # repeaters left between the old neighbours drive nothing now; they are
-    # taken off their nets here, and they and their output nets are removed
-    # by remove_scan_repeaters once the stage's timing work is done, since
-    # repair_design crashed (and remove_buffers stopped with EST-0104) after
-    # a removal in mid-stage
+    # unused repeaters are only disconnected here and removed after the
+    # stage's timing work, since repair_design crashed (and remove_buffers
+    # stopped with EST-0104) after a removal in mid-stage
     foreach repeater $inner {
       set output [[$repeater findITerm Y] getNet]
       set loads 0
@@ -168,7 +158,6 @@ proc reorder_scan_chains {} {
   puts [format "scan order: %d links, %d share a clock leaf (%d before)" $links $shared_after $shared_before]
 }
 
-# the repeaters that reorder_scan_chains took off the chains
 proc remove_scan_repeaters {} {
   foreach pair $::scan_repeaters {
     lassign $pair repeater net

@@ -23,7 +23,7 @@ proc port_net {name} {
   return [$bterm getNet]
 }
 
-# scan flops in x order, cut into chains of equal length from west to east
+# chains of equal length
 set flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -41,8 +41,7 @@ if {$total < $chains} {
   error "only $total scan flops for $chains chains"
 }
 
-# within a chain, columns of fixed width walked up and down in turn, so
-# each link is short and the chain starts and ends near the spine edge
+# columns walked up and down
 set column [expr {round($::env(SCAN_COLUMN_UM) * $dbu)}]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $total / $chains}]
@@ -58,7 +57,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set order [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
 
-  # scan in, through its port buffer when there is one
+  # scan in
   set previous [port_net $::env(SCAN_IN_PORT)\[$chain\]]
   foreach iterm [$previous getITerms] {
     if {[is_buffer [$iterm getInst]] && [$iterm isInputSignal]} {
@@ -78,8 +77,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
-  # scan out replaces the tie that the RTL left on the port, through the
-  # port's buffer, or through a new one at the pin when the port has none
+  # scan out, replacing the tie
   set out_name $::env(SCAN_OUT_PORT)\[$chain\]
   set out_net [port_net $out_name]
   set driver ""

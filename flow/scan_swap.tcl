@@ -5,14 +5,13 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set enable_net [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet]
 
-# flop to scan twin, same flavour
+# scan twins
 foreach pair $::env(SCAN_TWINS) {
   lassign [split $pair :] plain twin
   set twin_of($plain) $twin
 }
 
-# the twin takes the flop's place and name; SI stays open until the
-# chains are stitched by location after global placement
+# swap, SI left open
 set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -37,7 +36,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# every flop must have a twin
+# every flop swapped
 set plain {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

@@ -1,11 +1,9 @@
 # hand-off views
-# GDS, LEF, Liberty by corner, netlist, SPEF and constraints of each level
 HANDOFF := build/handoff
 handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(foreach corner,SS TT FF,$(1)_$(corner).lib) \
   $(1).v $(1).spef $(1)_func.sdc $(1)_shift.sdc)
 HANDOFF_FILES := $(call handoff_files,pcc_partition) $(call handoff_files,pcc_top)
 
-# a copy of $(2) as $(1)
 define handoff_copy
 $(1): $(2)
 	@mkdir -p $$(@D)
@@ -19,11 +17,7 @@ $(PARTITION_FINAL)/pcc_partition.v $(PARTITION_FINAL)/pcc_partition.spef: $(PART
 $(TOP_FINAL)/pcc_top.v $(TOP_FINAL)/pcc_top.spef: $(TOP_FINAL)/pcc_top.odb ;
 
 # stand-alone constraints
-# write_sdc after the source constraints, on the hand-off netlist and SPEF
-# with every corner loaded, and the source constraints' slack and
-# unconstrained endpoints at SS for the read-back
-# a trial on other views names their folders, and one on a placed database
-# sets HANDOFF_CLOCK_TREE=0, since it has no clock tree
+# HANDOFF_CLOCK_TREE=0 for a trial on a placed database, which has no tree
 HANDOFF_PARTITION ?= $(HANDOFF)/pcc_partition
 HANDOFF_TOP ?= $(HANDOFF)/pcc_top
 HANDOFF_CHECK ?= build/handoff_check
@@ -41,7 +35,7 @@ $(HANDOFF_CHECK)/pcc_partition_%.reference: flow/handoff_sdc.tcl constraints/pcc
 	  CLOCK_TREE_BUILT=$(HANDOFF_CLOCK_TREE) $(OPENROAD) flow/handoff_sdc.tcl,$(HANDOFF_CHECK)/logs/sdc_pcc_partition_$*.log)
 $(HANDOFF_PARTITION)/pcc_partition_%.sdc: $(HANDOFF_CHECK)/pcc_partition_%.reference ;
 
-# the top links its partitions by the hand-off views of the partition
+# top with the partition views
 HANDOFF_TOP_ENV = THREADS=4 TECH_LEF=$(TOP_LEF_DIR)/asap7_tech_1x_201209.lef \
   CELL_LEFS="$(foreach vt,$(call vt_tag,$(TOP_VT_FLAVOURS)),$(TOP_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
   MACRO_LEFS="$(TOP_LEF_DIR)/fakeram_256x128.lef $(HANDOFF_PARTITION)/pcc_partition.lef" \
@@ -56,14 +50,11 @@ $(HANDOFF_CHECK)/pcc_top_%.reference: flow/handoff_sdc.tcl constraints/pcc_top_%
 	  CLOCK_TREE_BUILT=$(HANDOFF_CLOCK_TREE) $(TOP_OPENROAD) flow/handoff_sdc.tcl,$(HANDOFF_CHECK)/logs/sdc_pcc_top_$*.log)
 $(HANDOFF_TOP)/pcc_top_%.sdc: $(HANDOFF_CHECK)/pcc_top_%.reference ;
 
-# the constraints and the figures are products of their own, which make
-# would otherwise delete as intermediate files
+# kept, or make deletes them as intermediate files
 .SECONDARY: $(foreach mode,func shift,$(HANDOFF_PARTITION)/pcc_partition_$(mode).sdc $(HANDOFF_TOP)/pcc_top_$(mode).sdc \
   $(HANDOFF_CHECK)/pcc_partition_$(mode).reference $(HANDOFF_CHECK)/pcc_top_$(mode).reference)
 
 # read-back
-# each level and mode in a session that sources nothing installed but the
-# kit's cell views, the func session with the level's own LEF and Liberty
 # the target is a passing session's log, so a failure runs again
 PARTITION_SUPPLY_LAYER := $(patsubst SUPPLY_PIN_LAYER=%,%,$(filter SUPPLY_PIN_LAYER=%,$(PARTITION_PDN_ENV)))
 $(HANDOFF_CHECK)/pcc_partition_%.txt: scripts/handoff_readback.tcl $(HANDOFF_CHECK)/pcc_partition_%.reference \
@@ -79,7 +70,7 @@ $(HANDOFF_CHECK)/pcc_partition_%.txt: scripts/handoff_readback.tcl $(HANDOFF_CHE
 	  | tee $(HANDOFF_CHECK)/logs/readback_pcc_partition_$*.log | grep -E '^(PASS|FAIL)'
 	@cp $(HANDOFF_CHECK)/logs/readback_pcc_partition_$*.log $@
 
-# the top's supply pins are its M9 straps
+# top supply pins on M9
 $(HANDOFF_CHECK)/pcc_top_%.txt: scripts/handoff_readback.tcl $(HANDOFF_CHECK)/pcc_top_%.reference \
   $(HANDOFF_TOP)/pcc_top_%.sdc $(HANDOFF_TOP)/pcc_top.lef $(foreach corner,SS TT FF,$(HANDOFF_TOP)/pcc_top_$(corner).lib)
 	@echo "readback pcc_top $*"
@@ -98,21 +89,17 @@ handoff-readback: handoff-readback-partition handoff-readback-top
 handoff: $(HANDOFF_FILES) handoff-readback
 ALL_TARGETS += handoff
 
-# each bad input must fail the read-back of a tiny level as its first line says
+# bad inputs
 handoff-readback-cases:
 	@bash scripts/handoff_readback_cases.sh
 
 # sign-off
-# each level's run and each own check leaves its verdict in build/checks;
-# the summary fails when any of them did
-# the partition's run and checks need only its own hand-off files, so
-# with make -j they run while the top is built
 CHECKS := build/checks
 SIGNOFF_RUNS := $(CHECKS)/signoff_pcc_partition.status $(CHECKS)/signoff_pcc_top.status
 verdict = { $(1); } > $(2:.status=.log) 2>&1 && echo PASS > $(2) || echo FAIL > $(2); tail -n 3 $(2:.status=.log)
 
 # a sign-off run exits 0 on OPEN too, so its status is the word of its
-# SIGNOFF line, and FAIL when the run ended without one
+# SIGNOFF line, or FAIL when there is none
 $(CHECKS)/signoff_pcc_partition.log: $(call handoff_files,pcc_partition)
 	@mkdir -p $(@D)
 	@signoff run signoff/pcc_partition.toml -j $(THREADS) --record > $@.part 2>&1; mv $@.part $@; tail -n 3 $@

@@ -35,7 +35,7 @@ dfflibmap -liberty $::env(SYNTH_FLOP_LIB) {*}$dont_use
 opt
 setundef -zero
 
-# logic across every threshold flavour, timed against the clock period
+# mapping to all threshold flavours
 set constraints [open $out_dir/abc.constr w]
 puts $constraints "set_driving_cell $::env(SYNTH_DRIVER_CELL)"
 puts $constraints "set_load $::env(SYNTH_LOAD_FF)"

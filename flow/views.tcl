@@ -12,9 +12,8 @@ foreach lib [concat $::env(LIBS) $::env(MACRO_LIBS)] {
 read_db $::env(FINAL_DB)
 
 # constraints for the views
-# a driving cell would count into every arc of the model, and the modes'
-# case analysis would drop the scan arcs that the top times in shift mode,
-# so a run-time copy of the functional constraints leaves both out
+# driving cells would count into every arc, and case analysis would drop the
+# scan arcs that the top times in shift, so both are left out
 set source [open $::env(VIEWS_SDC)]
 set text [read $source]
 close $source
@@ -25,8 +24,8 @@ set sdc $views/$::env(DESIGN)_views_$corner.sdc
 set copy [open $sdc w]
 puts $copy $text
 close $copy
-# routed parasitics, or placement estimates for early views of a placed
-# database with ideal clocks
+
+# parasitics
 set routed [info exists ::env(FINAL_SPEF)]
 set ::clock_tree_built $routed
 read_sdc $sdc

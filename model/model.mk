@@ -27,7 +27,7 @@ MODEL_FAULTS := \
   pipeline_refill_with_update:pcc_bin_pipeline:REFILL_YIELDS_TO_UPDATES:every.atom.is.away \
   pipeline_insert_with_writeback:pcc_bin_pipeline:INSERTION_YIELDS_TO_WRITEBACK:every.live.slot.holds
 
-# build one verifier and run it: name, model, constants
+# one verifier: name, model, constants
 define model_verify
 	name=$(MODEL_BUILD)/$$1; model=$(MODEL_DIR)/$$2.m; \
 	cp $$model $$name.m; \
@@ -47,7 +47,7 @@ endef
 
 .PHONY: model model-faults
 
-# the verifier must finish and report no error
+# models
 model:
 	@mkdir -p $(MODEL_BUILD)
 	@failed=0; \
@@ -65,7 +65,7 @@ model:
 	done; \
 	exit $$failed
 
-# each variant must stop with its own counterexample
+# faults
 model-faults:
 	@mkdir -p $(MODEL_BUILD)/faults
 	@failed=0; \

@@ -41,7 +41,7 @@ if {![file exists $::env(CHECK_DB)]} {
   error "database $::env(CHECK_DB) is missing"
 }
 
-# the flow's settings
+# flow settings
 puts "settings"
 check {$::env(CORE_UTILIZATION) == $target_utilization} \
   "utilization setting $::env(CORE_UTILIZATION) is the target $target_utilization"
@@ -54,7 +54,7 @@ check {$::env(MAX_ROUTING_LAYER) eq $target_top_layer} "top routing layer $::env
 check {$::env(SUPPLY_PIN_LAYER) eq $target_supply_layer} "supply pin layer $::env(SUPPLY_PIN_LAYER)"
 check {$::env(SCAN_CHAINS) == $target_chains} "scan chains $::env(SCAN_CHAINS)"
 
-# design and constraints, with every warning of the constraint reading kept
+# design and constraints
 source flow/common.tcl
 read_libraries
 read_db $::env(CHECK_DB)
@@ -100,7 +100,7 @@ set srams {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  # fill is not utilization
+  # fill does not count
   if {[$master getType] eq "CORE_SPACER"} {
     continue
   }
@@ -174,7 +174,7 @@ foreach inst $srams {
     }
   }
   check {$rows == 0} "no row inside [$inst getName]'s keep-out ($rows)"
-  # global placement may still overlap cells that legalization moves out
+  # global placement may still overlap cells that legalization moves
   if {$::env(CHECK_LEGAL)} {
     set inside 0
     foreach cell $cells {
@@ -288,7 +288,7 @@ proc is_scan {inst} {
 proc passes_through {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
-# sinks of a net, through buffers and inverters
+# sinks through buffers and inverters
 proc sinks {net} {
   set found {}
   foreach iterm [$net getITerms] {

@@ -6,8 +6,7 @@ out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
 
-# a step passes when its command exits 0; its verdict goes to a file, since
-# the two groups below run in subshells
+# a step's verdict goes to a file, since the two groups run in subshells
 step() {
   local name=$1
   shift
@@ -20,7 +19,7 @@ step() {
   echo "end $name: $(cat "$out/$name.status")"
 }
 
-# signoff with --only or --early ends on PARTIAL, or OPEN when every miss is pending
+# runs with --only or --early end on PARTIAL, or OPEN when every miss is pending
 signoff_partial() {
   local log=$1
   shift
@@ -29,7 +28,7 @@ signoff_partial() {
   [ "$status" -eq 0 ] && tail -n 1 "$log" | grep -Eq '^SIGNOFF (PARTIAL|OPEN)'
 }
 
-# function and the own checks on the RTL, 4 threads
+# function group
 function_group() {
   step lock signoff lock
   step top_function signoff_partial "$out/top_function.out" signoff/pcc_top.toml \
@@ -46,9 +45,7 @@ function_group() {
   step handoff_readback_cases bash scripts/handoff_readback_cases.sh
 }
 
-# partition flow through global placement with its floorplan check and
-# early sign-off, the top's synthesis and the views of the placed partition
-# side by side, then the top's constraints against the specification's limits
+# flow group
 flow_group() {
   step flow make -j 3 ci-flow top-views top-synth TOP_VIEWS_FROM=placed
   step partition_slvt python3 scripts/slvt_share.py build/pcc_partition/synth/pcc_partition.v

@@ -72,13 +72,12 @@ foreach path [concat $cell_libraries $macro_libraries] {
 }
 
 # libraries
-# the kit's cells carry timing groups on output pins, which warn at every read
+# the kit's cells have timing groups on output pins, which warn at every read
 suppress_msg 1212
 foreach path [concat $cell_libraries $macro_libraries] {
   read_liberty $path
 }
-# the constraints are in ps and fF, and the SRAM library, in ns and pF,
-# must not set the units when it comes first
+# units in ps and fF before the SRAM library, in ns and pF, can set them
 set_cmd_units -time ps -capacitance fF
 set macro_cells {}
 foreach library [get_libs *] {
@@ -94,7 +93,7 @@ if {![llength $macro_cells]} {
 
 # netlists
 # physical-only cells have no Liberty view and link as empty boxes; any
-# other warning means the levels do not fit together
+# other warning means the levels do not fit
 sta::redirect_string_begin
 set read_ok [catch {
   read_verilog $::env(PARTITION_NETLIST)
@@ -125,8 +124,8 @@ foreach partition $partitions {
 }
 
 # parasitics
-# a reading that names a net or pin that is not in the netlist warns and
-# goes on, so every warning counts as a failed reading
+# a reading that names a net or pin missing from the netlist only warns, so
+# every warning fails the reading
 proc read_parasitics {path args} {
   sta::redirect_string_begin
   set status [catch {read_spef {*}$args $path} result]
@@ -142,8 +141,8 @@ foreach partition $partitions {
   read_parasitics $::env(PARTITION_SPEF) -path $partition
 }
 
-# drivers left without parasitics
-# a driver without loads (unused input, dummy clock load) has no wire
+# drivers without parasitics
+# a driver without loads has no wire
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -196,9 +195,9 @@ foreach clock $clocks {
 }
 
 # clock gates held open
-# OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1
-# (shift mode holds SE), which leaves every register behind it untimed;
-# such pins are set to X so that the gate is timed as open
+# OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1,
+# which leaves every register behind it untimed, so those pins are set to X
+# and the gate is timed as open
 set held_pins {}
 foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
   foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
@@ -216,13 +215,11 @@ foreach pin $held_pins {
   dict set held_names [get_full_name $pin] 1
 }
 
-# scan inputs under a held scan enable
-# the kit's scan flops check SI only when SE is 1 (the when conditions of
-# their Liberty), which OpenSTA does not apply under case analysis: in the
-# functional mode it timed the scan input port into a partition's first
-# chain flop through the partition's hold cell, 84.7 ps short, on a pin that
-# the held SE keeps from the flop. Where constant propagation gives SE the
-# value 0, the flop's SI checks are disabled.
+# scan inputs under held SE
+# The kit's scan flops check SI only when SE is 1, which OpenSTA ignores under
+# case analysis: in the functional mode it timed the scan input port into a
+# partition's first chain flop, 84.7 ps short, on a pin that the held SE keeps
+# from the flop. The SI checks are disabled on flops whose SE propagates to 0.
 set scan_held {}
 foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*" *] {
   set enable [get_pins -of_objects $cell -filter "lib_pin_name == SE"]
@@ -236,7 +233,7 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*" *] {
 if {[llength $scan_held]} {
   set_disable_timing -from CLK -to SI $scan_held
 }
-# their SI pins are not counted as unconstrained endpoints
+# held SI pins left out
 foreach cell $scan_held {
   dict set held_names [get_full_name $cell]/SI 1
 }
@@ -249,7 +246,7 @@ if {![timed [sta::time_sta_ui $setup_worst]] || ![timed [sta::time_sta_ui $hold_
   error "no constrained path in $::env(MODE_SDC)"
 }
 
-# unconstrained endpoints, less the held gate pins, which carry a constant
+# unconstrained endpoints
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set unconstrained_log [sta::redirect_string_end]
@@ -293,7 +290,7 @@ foreach {side label} {max setup min hold} {
   }
 }
 
-# clock insertion and skew, late arrival at the slow corner
+# clock insertion and skew
 if {$mode eq "func" && $corner eq "SS"} {
   set sinks {}
   set unclocked {}
@@ -353,7 +350,7 @@ if {$mode eq "func" && $corner eq "SS"} {
   }
 }
 
-# path reports, taken before the port table changes the analysis
+# path reports, before the port table changes the analysis
 set path_reports ""
 foreach {side label} {max setup min hold} {
   sta::redirect_string_begin
@@ -362,14 +359,13 @@ foreach {side label} {max setup min hold} {
 }
 
 # partition port slack
-# a hierarchical pin has no timing vertex, so a port's slack is taken at the
-# leaf loads on its far side (inside for an input, outside for an output),
-# where every path through it ends; the clock port is left out, since a
-# clock pin's slack is that of every path its clock launches
-# clock reconvergence credit is turned off first: a required time carries
-# the credit of its endpoint's worst path back to every fanin, so a path
-# that crosses the boundary would read too well; without it a port's slack
-# is low by at most its own path's credit
+# A hierarchical pin has no timing vertex, so a port's slack is taken at the
+# leaf loads on its far side, where every path through it ends. The clock
+# port is left out, since its slack is that of every path its clock launches.
+# Clock reconvergence credit is turned off first: a required time carries the
+# credit of its endpoint's worst path back to every fanin, so a path across
+# the boundary would read too well; without it a port's slack is low by at
+# most its own path's credit.
 if {$mode eq "func"} {
   set started [clock milliseconds]
   sta::set_crpr_enabled 0
@@ -465,7 +461,7 @@ if {$mode eq "func"} {
     "flat unconstrained ports without a reason: [dict get $free_counts none]"
 }
 
-# every section of this mode and corner
+# report completeness
 set expected {{^flat \S+ \S+: setup WNS} {^worst setup paths} {^worst hold paths}}
 if {$mode eq "func"} {
   lappend expected {^port slack: \d+ ports}

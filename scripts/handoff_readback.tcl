@@ -25,13 +25,13 @@ proc finish {} {
   exit 0
 }
 
-# a check without which nothing else can run
+# fatal check
 proc stop {check line} {
   verdict 0 $check $line
   finish
 }
 
-# messages of the tools, kept for the checks that judge them
+# captured tool messages
 proc captured {script} {
   utl::redirectStringBegin
   set status [catch {uplevel 1 $script} result]
@@ -58,7 +58,7 @@ set inputs [dict create]
 foreach name {TECH_LEF NETLIST SPEF SDC REFERENCE CELL_LEFS LIBS} {
   dict set inputs $name [setting $name]
 }
-# the tiny level of the cases has no macros
+# the tiny case level has no macros
 dict set inputs MACRO_LEFS [expr {[info exists ::env(MACRO_LEFS)] ? $::env(MACRO_LEFS) : ""}]
 if {$mode eq "func"} {
   dict set inputs LEVEL_LEF [setting LEVEL_LEF]
@@ -79,7 +79,7 @@ if {[llength $missing]} {
 verdict 1 inputs "every view of $level for $mode is present"
 
 # cell views and netlist
-# the kit's cells carry timing groups on output pins, which warn at every read
+# the kit's cells have timing groups on output pins, which warn at every read
 suppress_msg 1212
 read_lef [dict get $inputs TECH_LEF]
 if {$mode eq "func" && [[[ord::get_db] getTech] findLayer $supply_layer] eq "NULL"} {
@@ -112,13 +112,12 @@ foreach port [get_ports *] {
 }
 
 # timing
-# each step needs the one before, so the first failure ends the timing
 proc check_timing {} {
   global inputs mode
   set sdc [dict get $inputs SDC]
 
-  # every line must be a plain SDC command on literal objects, since the
-  # file is read without the scripts that wrote it
+  # only plain SDC commands on literal objects, since the file is read without
+  # the scripts that wrote it
   set sdc_commands {current_design set_units create_clock create_generated_clock set_clock_groups
     set_clock_uncertainty set_clock_latency set_clock_transition set_propagated_clock set_clock_gating_check
     set_input_delay set_output_delay set_case_analysis set_logic_zero set_logic_one set_logic_dc
@@ -172,8 +171,8 @@ proc check_timing {} {
     verdict 0 parasitics "[file tail $spef] not read fully[first [concat [expr {$status ? [list $result] : {}}] [problems $log]]]"
     return
   }
-  # a driver without a leaf load (an unused output, a dummy clock load) has
-  # no wire, so only nets that reach a load must be annotated
+  # a driver without a leaf load has no wire, so only nets that reach a load
+  # must be annotated
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
@@ -227,7 +226,7 @@ proc check_timing {} {
   }
   verdict 1 constraints "[file tail $sdc] read, clocks [lmap clock [all_clocks] {get_name $clock}]"
 
-  # figures of the source constraints, from the session that wrote the file
+  # reference figures
   set reference_file [dict get $inputs REFERENCE]
   set reference [dict create unconstrained {}]
   set source [open $reference_file]
@@ -251,7 +250,7 @@ proc check_timing {} {
     }
   }
 
-  # worst slack, which must equal that of the source constraints
+  # worst slack
   set tolerance_ps 0.5
   foreach {label side key} {setup max setup_ps hold min hold_ps} {
     set value [sta::time_sta_ui [sta::worst_slack_cmd $side]]
@@ -261,7 +260,7 @@ proc check_timing {} {
         [dict get $reference corner]]
   }
 
-  # endpoints that the source constraints time and these do not
+  # lost endpoints
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints
   set unconstrained_log [sta::redirect_string_end]
@@ -284,7 +283,7 @@ proc check_timing {} {
     [llength $lost] of them timed there[first $lost]"
 }
 
-# one view's pins against the netlist's ports: names, directions and widths
+# pins against ports
 proc bus_widths {directions} {
   set widths [dict create]
   dict for {name direction} $directions {
@@ -316,7 +315,7 @@ proc compare_pins {view pins ports} {
   return $differences
 }
 
-# the level's own abstract and timing models
+# the level's own views
 proc check_views {} {
   global inputs level ports supply_layer
   set tech [[ord::get_db] getTech]
@@ -354,7 +353,7 @@ proc check_views {} {
       "[dict size $pins] signal pins against [dict size $ports] ports, [llength $differences] differences,\
       [llength $shapeless] pins without a shape[first [concat $differences $shapeless]]"
 
-    # supply pins on the sign-off layer alone
+    # supply pin layer
     set kinds [lsort -unique [lmap {name entry} $supplies {lindex $entry 0}]]
     set off_layer {}
     dict for {name entry} $supplies {
@@ -365,7 +364,7 @@ proc check_views {} {
     verdict [expr {$kinds eq {GROUND POWER} && ![llength $off_layer]}] "lef supply" \
       "supply pins [join [dict keys $supplies] {, }] ([join $kinds {, }]) on $supply_layer[first $off_layer]"
 
-    # obstructions on every routing layer up to the supply pins
+    # obstructions
     set covered {}
     foreach box [$master getObstructions] {
       if {[$box getTechLayer] ne "NULL"} {
@@ -402,7 +401,7 @@ proc check_views {} {
       verdict 0 "liberty $label" "no cell $level"
       continue
     }
-    # the models list the abstract's supply pins as inputs without arcs
+    # supply pins listed as inputs without arcs
     set pins [dict create]
     foreach pin [get_lib_pins [get_name $library]/$level/*] {
       if {[$pin is_bus] || [$pin is_pwr_gnd] || [dict exists $supplies [get_name $pin]]} continue
@@ -414,9 +413,8 @@ proc check_views {} {
   }
 }
 
-# the level's own views are read last, because their cell has the linked
-# design's name; read before the timing, they took the wire delay off the
-# nets of the ports
+# the level's own views are read last: their cell has the design's name, and
+# read before the timing they took the wire delay off the port nets
 check_timing
 if {$mode eq "func"} {
   check_views

@@ -4,8 +4,7 @@ import argparse
 import fnmatch
 import sys
 
-# interfaces as the partition's constraints group them: name, ports that are
-# partition inputs, ports that are partition outputs
+# interfaces
 INTERFACES = [
     ("reset and test", ["rst_n", "scan_en", "test_mode", "scan_in[*]", "partition_id[*]"],
      ["scan_out[*]", "status_idle"]),
@@ -92,8 +91,8 @@ def main():
                 if entry[key] is None or value < entry[key]:
                     entry[key] = value
         for (name, direction), entry in groups.items():
-            # setup: a larger spine share takes slack from the partition;
-            # hold: a larger minimum delay at the pin gives it to the partition
+            # a larger spine share takes setup slack from the partition, and a
+            # larger minimum delay at the pin gives hold slack to it
             if check == "setup":
                 move = (entry["partition"] - entry["spine"]) / 2
                 budget = args.spine_max + move

@@ -38,8 +38,7 @@ if {$status != 0 || [regexp -line {^(Warning|Error).*$} $log line]} {
 set ::clock_tree_built 1
 read_sdc [setting MODE_SDC]
 
-# worst slack of the paths that start (input) or end (output) at each port,
-# inside the partition against its budget
+# port slack
 set rows {}
 set untimed 0
 foreach port [get_ports *] {

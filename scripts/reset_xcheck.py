@@ -49,7 +49,7 @@ def closing_paren(text, start):
 
 
 def read_ports(files, top):
-    # ANSI and non-ANSI declarations, numeric ranges only
+    # port declarations
     for path in files:
         text = open(path).read()
         text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
@@ -110,7 +110,7 @@ def read_ports(files, top):
 
 
 def cell_model_files(netlists, out_dir):
-    # the kit models only the RVT flavour; the others get renamed copies
+    # the kit models only RVT; the other flavours get renamed copies
     tags = set()
     for netlist in netlists:
         tags |= set(re.findall(r"\b\w+_ASAP7_75t_([A-Z]+)\b", open(netlist).read()))
@@ -129,7 +129,7 @@ def cell_model_files(netlists, out_dir):
 
 
 def sram_model(out_dir):
-    # Icarus can't parse the model's edge path, and the check needs no timing
+    # Icarus cannot parse the model's edge path, and the check needs no timing
     text = open(os.path.join(KIT_VERILOG, "fakeram_256x128.v")).read()
     path = os.path.join(out_dir, "fakeram_256x128.v")
     open(path, "w").write(re.sub(r"\bspecify\b.*?\bendspecify\b", "", text, flags=re.S))
@@ -247,7 +247,7 @@ def main():
     if result.returncode != 0:
         fail(name, f"simulation failed, see {run_log}")
 
-    # read the run
+    # results
     unknown = {}
     finished = None
     for line in open(run_log):

@@ -42,8 +42,8 @@ class Failure(Exception):
 
 
 def run(command, log, timeout, env=None):
-    # a tool may start its own children (make, the compiler), so the whole
-    # process group is killed on a time-out
+    # the whole process group is killed on a time-out, since a tool may start
+    # children of its own
     with open(log, "w") as output:
         try:
             process = subprocess.Popen(command, stdout=output, stderr=subprocess.STDOUT, env=env,
@@ -98,7 +98,7 @@ def cell_libraries(tags, macros):
 
 
 def flat_design(netlists, top, tags, libs, out_dir, timeout):
-    # taps, fillers and decaps have no Liberty entry and no pins
+    # physical-only cells
     empty = open(os.path.join(PLATFORM, "verilog/stdcell/empty.v")).read()
     physical = os.path.join(out_dir, "physical_cells.v")
     with open(physical, "w") as out:
@@ -106,8 +106,8 @@ def flat_design(netlists, top, tags, libs, out_dir, timeout):
             out.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{tag}", empty) + "\n")
     physical_types = re.findall(r"^module\s+(\w+)", open(physical).read(), re.M)
 
-    # their instances are three quarters of a routed netlist, so they are
-    # dropped before Yosys reads it, and any left over are deleted
+    # they are three quarters of a routed netlist's instances, so they are
+    # dropped before Yosys reads it
     instance = re.compile(rf"^[ \t]*(?:{'|'.join(physical_types)})[ \t]+\S+[ \t]*\([ \t]*\)[ \t]*;[ \t]*\n", re.M)
     stripped = []
     for index, netlist in enumerate(netlists):
@@ -158,7 +158,7 @@ def trace_chains(module, scan_in, scan_out):
              if "SI" in cell.get("port_directions", {}) and ({"Q", "QN"} & set(cell["connections"]))}
 
     def reach(start):
-        # the next scan input or scan output, through buffers and inverters
+        # next scan pin
         found, pending, seen = [], [(start, 0)], set()
         while pending:
             bit, inversions = pending.pop()
@@ -220,7 +220,7 @@ def liberty_tokens(text):
 
 
 def liberty_group(tokens, index):
-    # the body of a group, from after its brace to after the closing one
+    # group body
     attributes, groups = {}, []
     while True:
         kind, word = tokens[index]
@@ -250,8 +250,8 @@ def liberty_group(tokens, index):
 
 
 def liberty_cells(libs, wanted):
-    # a cell's text runs to the next cell's header, and its group ends on
-    # the first unmatched brace
+    # a cell runs to the next cell's header; its group ends on the first
+    # unmatched brace
     cells = {}
     for path in libs:
         text = (gzip.open(path, "rt") if path.endswith(".gz") else open(path)).read()
@@ -266,8 +266,8 @@ def liberty_cells(libs, wanted):
 
 
 def parse_function(function, names):
-    # Liberty precedence from high to low: ! and ', then ^, then * & and
-    # juxtaposition, then + and |
+    # precedence, high to low: ! and ', then ^, then * & and juxtaposition,
+    # then + and |
     tokens = re.findall(r"\w+|[!'^*&+|()]|\S", function)
     position = 0
 
@@ -339,9 +339,9 @@ def evaluate(tree, values):
 
 
 def verilog_expression(function, names):
-    # the kit writes the scan flop's mux with its consensus term, which
-    # keeps the functional input alive when the scan enable is a constant,
-    # so every product term that the function does not need is dropped
+    # the kit writes the scan mux with its consensus term, which keeps the
+    # functional input alive under a constant scan enable, so product terms
+    # that the function does not need are dropped
     tree = parse_function(function, names)
     terms, pending = [], [tree]
     while pending:
@@ -403,8 +403,7 @@ def cell_model(name, cell):
     inputs = [pin for pin, attributes in pins.items() if attributes["direction"] == "input"]
     outputs = [pin for pin, attributes in pins.items() if attributes["direction"] == "output"]
 
-    # statetables are not read, so the kit's one kind of clock gate is
-    # written by hand
+    # statetables are not read, so the kit's one clock gate is written by hand
     if any(kind == "statetable" for kind, _, _ in groups):
         gating = cell["attributes"].get("clock_gating_integrated_cell")
         if gating != "latch_posedge_precontrol" or sorted(pins) != ["CLK", "ENA", "GCLK", "SE"]:
@@ -439,7 +438,7 @@ def cell_model_files(module, libs, macros, out_dir):
         for name in sorted(cells):
             out.write(cell_model(name, cells[name]) + "\n")
 
-    # the macros keep the kit's behavioural model, without timing checks
+    # macro models
     files = [models]
     for macro in macros:
         text = open(os.path.join(PLATFORM, "verilog", f"{macro}.v")).read()
@@ -449,8 +448,8 @@ def cell_model_files(module, libs, macros, out_dir):
 
 
 def floating_inputs(module, cells):
-    # Verilator has no unknown value, so an undriven input would shift as 0
-    # or 1 where a four-state simulation shows x
+    # Verilator has no unknown value, so an undriven input would shift as 0 or 1
+    # where a four-state simulation shows x
     driven = {"0", "1"}
     for port in module["ports"].values():
         if port["direction"] != "output":
@@ -471,8 +470,8 @@ def floating_inputs(module, cells):
 
 
 def write_bench(path, top, module, args, settings, chains, cycles, stimulus_file):
-    # held inputs are constants, so Verilator folds the scan enables and
-    # the test mode into the netlist
+    # held inputs are constants, so Verilator folds the scan enables and test
+    # mode into the netlist
     lines = ["`timescale 1ns/1ps", "module scan_shift_bench;"]
     connections = []
     for name, port in module["ports"].items():
@@ -566,7 +565,7 @@ def main():
             raise Failure(f"{unchained} scan flops are on no chain")
         traced = time.monotonic()
 
-        # a random pattern a chain, long enough to fill it and compare a tail
+        # random patterns
         cycles = max(length for length, _ in chains) + args.tail
         generator = random.Random(args.seed)
         patterns = [[generator.randint(0, 1) for _ in range(cycles)] for _ in chains]
@@ -585,12 +584,10 @@ def main():
         objects = os.path.join(out_dir, "obj")
         shutil.rmtree(objects, ignore_errors=True)
 
-        # open outputs such as those of the clock tree's load cells are
-        # normal, and open inputs have already failed above. Every module is
-        # inlined so that the constant scan enable prunes the functional
-        # logic of the top's partitions too. The compiler takes twice as long
-        # on Verilator's default function size, so functions are split further.
-        # An outer make's job server is kept out, so the job count holds.
+        # Every module is inlined so that the constant scan enable prunes the
+        # partitions' functional logic too, and functions are split further,
+        # since the compiler takes twice as long at Verilator's default size. An
+        # outer make's job server is kept out so that the job count holds.
         optimize = "-O2"
         environment = {key: value for key, value in os.environ.items() if key not in ("MAKEFLAGS", "MAKELEVEL", "MFLAGS")}
         run(["verilator", "--binary", "--timing", "-j", str(THREADS), "--threads", "1",
@@ -600,14 +597,14 @@ def main():
              bench, simulated] + models, os.path.join(out_dir, "build.log"), args.timeout, environment)
         built = time.monotonic()
 
-        # every flop starts at a random value of the seed
+        # seeded random start
         run_log = os.path.join(out_dir, "run.log")
         run([os.path.join(objects, "scan_shift_bench"), "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"],
             run_log, args.timeout)
         shifted = time.monotonic()
         print(f"time: trace {traced - started:.0f} s, build {built - traced:.0f} s, shift {shifted - built:.0f} s")
 
-        # what came out, against what went in
+        # outputs against inputs
         samples, done = {}, False
         for line in open(run_log):
             line = line.strip()

@@ -6,7 +6,7 @@ mkdir -p "$out"
 caught=0
 missed=0
 
-# one run against the expected PASS or FAIL text
+# one run against its expected text
 judge() {
   local name=$1 status=$2 expected=$3 log=$4
   if [ "$expected" = "PASS" ]; then
@@ -29,7 +29,7 @@ judge() {
   missed=$((missed + 1))
 }
 
-# the small stitched netlist as built, and with each damage
+# the small netlist, good and damaged
 cases=("none:PASS" "open:stops after" "enable:bits wrong" "crossed:reaches scan_out"
        "floating:cell inputs have no driver")
 for item in "${cases[@]}"; do
@@ -46,7 +46,7 @@ for item in "${cases[@]}"; do
   judge "$name" $? "$expected" "$out/$name.log"
 done
 
-# the good netlist without Verilator on the path, and with too little time
+# no verilator on the path, and too little time
 tools="$out/tools_without_verilator"
 mkdir -p "$tools"
 ln -sf "$(command -v yosys)" "$tools/yosys"
@@ -54,8 +54,9 @@ name=scan_tiny_no_verilator
 env PATH="$tools" "$(python3 -c "import sys; print(sys.executable)")" scripts/scan_shift_sim.py "$out/scan_tiny_none.v" --out "$out/$name" \
   > "$out/$name.log" 2>&1
 judge "$name" $? "verilator not found" "$out/$name.log"
+
 # a stand-in verilator that never ends, so that the time-out does not rest
-# on how long a real build takes (one took 4 s against a limit of 5)
+# on a real build's time (one took 4 s against a limit of 5)
 slow="$out/tools_slow_verilator"
 mkdir -p "$slow"
 printf '#!/bin/sh\nsleep 60\n' > "$slow/verilator"

@@ -34,7 +34,7 @@ def read_netlist(path):
     text = re.sub(r"^\s*`[^\n]*", " ", text, flags=re.M)
     tokens = TOKEN.findall(text)
 
-    # statements end at semicolons; module and endmodule frame them
+    # statements
     modules, current, statement = {}, None, []
     for token in tokens:
         if current is None:
@@ -95,7 +95,7 @@ def netlist_masters(path, top):
     if top not in modules:
         raise Unreadable(f"module {top} not in the netlist")
 
-    # each module's cells count once for each of its instances
+    # cells by instance count
     counts = {}
 
     def walk(module, times, trail):
@@ -175,7 +175,7 @@ def main():
         fail(name, str(error))
     name = f"slvt_share {top}"
 
-    # physical-only cells and macros stay out of the share
+    # logic cells only
     flavours = {tag: 0 for tag in FLAVOURS}
     other, physical, macros = {}, 0, {}
     for master, count in counts.items():

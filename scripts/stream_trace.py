@@ -12,13 +12,13 @@ KIT_VERILOG = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platf
 PARTITIONS = ["nw", "ne", "sw", "se"]
 WINDOW = re.compile(r"window of (\d+) cycles, from cycle (\d+):.*cycles without a transfer (\d+) and (\d+)")
 
-# issue in the partition to the head of the top's stream buffer, in cycles
+# issue to buffer head, cycles
 ISSUE_TO_BUFFER = 5
 
-# a stream command accepted at the pins can start its stream two cycles later
+# command to earliest issue
 COMMAND_TO_ISSUE = 2
 
-# the consumer offers a pair two cycles after the transfer that lets it go
+# transfer to next pair
 CONSUMER_REACTION = 2
 
 CAUSES = [
@@ -187,7 +187,7 @@ def bit(value, index):
 
 
 class Commands:
-    # stream commands at the pins, each with the cycle its output ends it
+    # stream commands at the pins
     def __init__(self, trace):
         self.accepted = []
         ends = [[], []]
@@ -217,9 +217,9 @@ class Commands:
 
 
 def command_cause(trace, commands, output, issue):
-    # the stream could have issued in time had its command been accepted by
-    # then; the consumer sends the two commands of a pair together, and holds
-    # a pair while either would be a third cell of its output in a partition
+    # the stream could have issued in time had its command been accepted; the
+    # consumer sends a pair's two commands together and holds a pair while
+    # either would be a third cell of its output in a partition
     latest = issue - COMMAND_TO_ISSUE
     if trace(latest, "cmd_valid"):
         if not trace(latest, "cmd_ready"):
@@ -247,9 +247,10 @@ def refill_started_waiting(trace, partition, bank, busy_cycle):
     return False
 
 
-# a lost cycle of an output: its ready is high and it carries no transfer;
-# the record that it lacks had to be issued by the partition five cycles
-# before the cycle ahead of it, so the cause is what kept that issue back
+# cause of a lost cycle
+# A lost cycle has its ready high and no transfer. The record it lacks had
+# to be issued five cycles before the cycle ahead of it, so the cause is
+# what kept that issue back.
 def classify(trace, commands, cycle, output):
     before = cycle - 1
     if trace(before, f"o{output}_skid"):
@@ -329,8 +330,7 @@ def seed_list(text):
     return seeds
 
 
-# each case is a trace and a bench log; the trace's first line names the
-# failure that the check must print, ahead of the header
+# bad-input cases
 def run_cases(out):
     cases = sorted(glob.glob(os.path.join(ROOT, "tests/cases/stream_trace_*.trace")))
     if not cases:

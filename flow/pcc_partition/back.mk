@@ -1,13 +1,9 @@
 # clock tree
-# both corners loaded from here on, so that repair sees setup and hold
-# leaves of 50 um drove gated queue registers at 106 ps of slew, so clusters
-# are kept to 25 um; the routed wires read 120 ps slower than the placement
-# estimate on the refill paths, so repair from here on keeps 40 ps in hand
-# the builder's obstruction-aware mode snaps a branch point that falls on a
-# bank to one of the bank's edges, and so put the leaves of the queue
-# registers in the channel between banks 2 and 3 on bank 2's west edge, up
-# to 72 um from their flops; without it, detailed placement moves such
-# buffers off the bank to the nearest free rows
+# Clusters are kept to 25 um, since leaves of 50 um drove gated queue
+# registers at 106 ps of slew. Repair keeps 40 ps in hand, since routed
+# wires read 120 ps slower than the estimate on the refill paths. The
+# obstruction-aware mode is off, because it snapped branch points on a bank
+# to the bank's edge, up to 72 um from their flops.
 PARTITION_CTS_ENV := \
   TIMING_CORNERS="ss ff" \
   CLOCK_PORT=clk \
@@ -32,10 +28,8 @@ $(eval $(call openroad_stage,$(PARTITION_DIR),6_cts,flow/pcc_partition/cts.tcl,$
 partition-cts: $(PARTITION_DIR)/6_cts.odb
 
 # routing
-# M2 and M3 carry the pin access and the rails' vias, so they keep the most
-# room; the upper layers stay nearly free for long wires
-# hold repair keeps the setup margin, which at 40 ps left the tree's hold
-# misses at up to -55 ps, so the margin ends with the tree
+# the setup margin ends with the tree, since hold repair keeps it and at
+# 40 ps it left hold misses of up to -55 ps
 PARTITION_ROUTE_ENV := \
   SETUP_MARGIN_PS=0 \
   MIN_CLOCK_LAYER=M4 \
@@ -47,13 +41,12 @@ PARTITION_ROUTE_SETTINGS := $(PARTITION_CTS_SETTINGS) PARTITION_ROUTE_ENV
 
 $(eval $(call openroad_stage,$(PARTITION_DIR),7_route,flow/pcc_partition/route.tcl,$(PARTITION_DIR)/6_cts.odb,$(PARTITION_ROUTE_SETTINGS),flow/common.tcl $(PARTITION_SDC)))
 
-# global route and its repair alone, to judge a run before detailed routing
+# global route alone
 PARTITION_GROUTE_ENV := ROUTE_LAST_STEP=global
 $(eval $(call openroad_stage,$(PARTITION_DIR),7_1_groute,flow/pcc_partition/route.tcl,$(PARTITION_DIR)/6_cts.odb,$(PARTITION_ROUTE_SETTINGS) PARTITION_GROUTE_ENV,flow/common.tcl $(PARTITION_SDC)))
 
 # repair on extracted parasitics
-# extraction drops the router's patches from the database it runs on, so the
-# parasitics come from a session of their own
+# extraction drops the router's patches, so it runs in a session of its own
 PARTITION_ECO_ENV := \
   TIMING_CORNERS="ss tt ff" \
   ECO_INPUT=7_route \
@@ -73,14 +66,12 @@ $(eval $(call openroad_stage,$(PARTITION_DIR),7_eco,flow/eco_route.tcl,$(PARTITI
 $(eval $(call openroad_stage,$(PARTITION_DIR),7_eco_clean,flow/eco_clean.tcl,$(PARTITION_DIR)/7_eco.odb,$(PARTITION_ECO_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl $(PARTITION_SDC)))
 $(PARTITION_DIR)/eco/7_eco.spef: $(PARTITION_DIR)/7_eco_clean.odb ;
 
-# a second round on the first's extracted result
-# the first round's reroute left 2.9 ps of setup on the insertion unit and
-# 8.1 ps of hold at FF on scan_in[0], whose first flop is clocked 33 ps after
-# the budget's reference flop; its hold repair judged the nets that it
-# changed by estimates. This round swaps thresholds with 10 ps in hand and
-# puts a delay cell at each endpoint still under the hold margin where its
-# setup slack leaves 60 ps; the margin is 3 ps here, since some 20 endpoints
-# stand between 5 and 6 ps and each new cell costs a reroute
+# second round
+# The first round left 2.9 ps of setup and 8.1 ps of hold at FF, having
+# judged its hold changes by estimates. This round swaps thresholds with
+# 10 ps in hand and puts delay cells at endpoints that have 60 ps of setup to
+# spare. The hold margin is 3 ps, since some 20 endpoints stand between 5 and
+# 6 ps and each new cell costs a reroute.
 PARTITION_FIX_ENV := \
   ECO_INPUT=7_eco_clean \
   ECO_SPEF=eco/7_eco.spef \
@@ -102,13 +93,12 @@ PARTITION_FINAL_SETTINGS := $(PARTITION_ROUTE_SETTINGS) PARTITION_FINAL_ENV
 
 $(eval $(call openroad_stage,$(PARTITION_DIR),final/pcc_partition,flow/pcc_partition/final.tcl,$(PARTITION_DIR)/7_fix_clean.odb,$(PARTITION_FINAL_SETTINGS),flow/common.tcl flow/names.tcl $(PARTITION_SDC)))
 
-# the partition's insertion delay, for the top's clock tree
+# insertion delay for the top
 $(PARTITION_DIR)/reports/8_final_clock.txt: $(PARTITION_FINAL)/pcc_partition.odb ;
 
 # stream
-# the kit's layer table finds its LEFs relative to the DEF, so a run-time copy
-# names them by their full paths; the banks have no layout and stay black
-# boxes, and the DEF's units differ from the GDS's, which KLayout scales
+# the kit's layer table looks for the LEFs beside the DEF, so a copy names
+# them by full path
 PARTITION_CELL_GDS := $(foreach vt,$(call vt_tag,$(VT_FLAVOURS)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 lyt_lefs = $(foreach lef,$(1),<lef-files>$(lef)</lef-files>)
 GDS_LOG_ACCEPTED := GDS_ALLOW_EMPTY|DEF UNITS does not match reader DBU
@@ -122,7 +112,7 @@ $(PARTITION_FINAL)/pcc_partition.gds: $(PARTITION_FINAL)/pcc_partition.odb $(PAR
 	  -rd seal_file= -rd out_file=$@,$(PARTITION_DIR)/logs/8_gds.log)
 	@! grep -i 'warn\|error' $(PARTITION_DIR)/logs/8_gds.log | grep -Ev '$(GDS_LOG_ACCEPTED)' || exit 1
 
-# views for the top, one corner a session
+# views for the top
 PARTITION_VIEWS := $(PARTITION_DIR)/views
 PARTITION_VIEWS_ENV = DESIGN=pcc_partition THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(PARTITION_VIEWS) \
   FINAL_DB=$(PARTITION_FINAL)/pcc_partition.odb FINAL_SPEF=$(PARTITION_FINAL)/pcc_partition.spef \

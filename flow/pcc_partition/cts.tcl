@@ -9,8 +9,8 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 
 # srams off the tree
-# the tree builder would give the banks a macro tree of their own, clocked
-# apart from the flops; they rejoin the register tree once it is built
+# the builder would give the banks a tree of their own, so they join the
+# register tree after it is built
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER)} {
@@ -26,16 +26,13 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM) \
   -apply_ndr none -repair_clock_nets {*}$::env(CTS_OPTIONS)
 
-# buffers that the builder put on a bank move to the nearest free rows,
-# then no branch crosses a bank twice
+# buffers off the banks
 detailed_placement
 for {set pass 0} {$pass < 3 && [untangle_bank_crossings $::env(SRAM_HALO_UM)]} {incr pass} {
   detailed_placement
 }
 
-# flops' arrivals together
-# the ungated flops back towards the gated ones, then each gate's flops and
-# each leaf buffer's towards the mean
+# flop arrivals together
 set ::clock_tree_built 1
 read_timing_setup
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
@@ -44,9 +41,6 @@ balance_clock_groups [mean_flop_arrival] $::env(CLOCK_GROUP_TOLERANCE_PS) $::env
   [[ord::get_db] findMaster $::env(CTS_BUFFERS)]
 
 # srams onto the register tree
-# each bank gets a buffer of its own beside its clock pin, at the depth of
-# the ungated flops' leaves or a little above, whichever brings it nearest
-# the flops' mean arrival
 set target [mean_flop_arrival]
 puts [format "sram clock: flops' mean arrival %.1f ps" $target]
 set clock_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
@@ -54,13 +48,11 @@ feed_macro_clocks [lmap sram $srams {lindex $sram 0}] $clock_net $target \
   [[ord::get_db] findMaster $::env(CTS_BUFFERS)] [expr {$::env(SRAM_HALO_UM) + 1.0}] clkbuf_sram
 
 # scan links within clock leaves
-# stitched by place, 3,846 scan inputs missed hold after the tree, by up to
-# 56 ps, and 3,743 of the routed partition's 5,320 delay cells stood on
-# scan inputs
+# stitched by place, 3,846 scan inputs missed hold after the tree, and most
+# delay cells of the routed partition were on scan inputs
 reorder_scan_chains
 
-# clock arrival at every register and bank clock pin, late at the slow
-# corner and early at the fast one, with the spread of each kind
+# clock arrival report
 proc report_clock_arrivals {name} {
   set pins [all_registers -clock_pins]
   foreach inst [$::block getInsts] {
@@ -107,7 +99,7 @@ proc report_clock_arrivals {name} {
   report_clock_latency -include_internal_latency -digits 1 >> $::env(RESULTS)/reports/${name}_clock.txt
 }
 
-# port budgets now count from the mean arrival at the registers
+# port budgets
 read_timing_setup
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement

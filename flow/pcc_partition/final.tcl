@@ -21,7 +21,7 @@ write_db $final/pcc_partition.odb
 write_def $final/pcc_partition.def
 write_verilog $final/pcc_partition.v
 
-# extracted timing, each corner with its own reading of the parasitics
+# extracted timing
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $final/pcc_partition.spef
@@ -35,7 +35,7 @@ foreach corner [split $::env(TIMING_CORNERS)] {
     hold [sta::format_time [sta::worst_slack_scene $scene min] 1] ps"
 }
 
-# clock arrival at every flop, gate and bank clock pin
+# clock arrivals
 set pins [all_registers -clock_pins]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER)} {
@@ -61,8 +61,9 @@ foreach kind [lsort [array names late]] {
   puts $line
   puts $out $line
 }
-# the clock's arrival at the port net's loads, which the top leaves out of
-# the partition's insertion delay, since there the trunk drives the pin
+# clock root arrival
+# the top leaves the port net out of the insertion delay, since its trunk
+# drives the pin
 set root {}
 foreach pin [get_pins -of_objects [get_nets $::env(CLOCK_PORT)] -filter "direction == input"] {
   lappend root [get_property $pin arrival_max_rise]

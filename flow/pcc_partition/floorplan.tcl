@@ -7,7 +7,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 proc um {value} { return [expr {double($value) / $::dbu}] }
 proc snap {value step} { return [expr {ceil($value / $step - 1e-9) * $step}] }
 
-# outline from the scanned netlist
+# outline
 set srams {}
 set cell_area 0.0
 set sram_area 0.0
@@ -37,9 +37,7 @@ set core_area [expr {($cell_area * $::env(TREE_ALLOWANCE) + $sram_area) / $::env
 set core_height [snap [expr {sqrt($core_area / $::env(ASPECT_RATIO))}] $row_height]
 set core_width [snap [expr {$core_area / $core_height}] $site_width]
 
-# a fixed outline
-# the top's floorplan is built around the partition's outline, so once it is
-# set, a change of the netlist only changes the utilization
+# fixed outline
 if {[info exists ::env(CORE_SIZE_UM)] && $::env(CORE_SIZE_UM) ne ""} {
   lassign $::env(CORE_SIZE_UM) fixed_width fixed_height
   set core_width [snap [expr {$fixed_width - 1e-6}] $site_width]
@@ -58,8 +56,9 @@ if {$aspect < $aspect_low || $aspect > $aspect_high} {
 puts [format "floorplan: cells %.1f um2, srams %.1f um2, core %.2f x %.2f um (%.3f:1)" \
   $cell_area $sram_area $core_width $core_height $aspect]
 
-# the partition's own frame puts the spine edge at the south; the core sits a
-# few rows inside the die so that the edge rails keep their vias
+# die and core
+# the core sits a few rows inside the die so that the edge rails keep their
+# vias
 set margin $::env(CORE_MARGIN_UM)
 set core_lx $margin
 set core_ly $margin
@@ -72,13 +71,11 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # srams
-# two facing pairs against the north edge, each pair's pins across one
-# channel that holds its read registers and write data
 set sram_width [um [[[lindex $srams 0] getMaster] getWidth]]
 set sram_height [um [[[lindex $srams 0] getMaster] getHeight]]
 set channel $::env(SRAM_CHANNEL_UM)
 set pair_width [expr {2 * $sram_width + $channel}]
-# the banks' M4 pins land on M4 tracks when their origin is on the M4 pitch
+# banks on the M4 pitch
 set m4_pitch [um [[[ord::get_db_tech] findLayer M4] getPitch]]
 set sram_y [expr {floor(($core_uy - $sram_height) / $m4_pitch) * $m4_pitch}]
 set sram_x [list $core_lx [expr {$core_lx + $sram_width + $channel}] \
@@ -89,8 +86,6 @@ foreach inst $srams x $sram_x orientation $::env(SRAM_ORIENTATIONS) {
 }
 
 # keep-outs
-# a placement blockage one halo wider than each bank keeps cells clear of
-# its pin edge for the router's access to the M4 pins
 set halo $::env(SRAM_HALO_UM)
 foreach inst $srams {
   set box [$inst getBBox]
@@ -102,11 +97,8 @@ foreach inst $srams {
 }
 
 # pins
-# every port on the spine edge in one field, grouped by interface: the west
-# groups from the field's west end towards clk, clk, then the east groups.
-# The field keeps clear of the west part of the edge, which lies over the
-# top's halo SRAM column in the west partitions, so that no bus has to cross
-# that column to reach its pin
+# the field keeps clear of the edge's west part, which lies over the top's
+# halo SRAM column, so that no bus crosses that column
 set west_groups {writeback_ import_ command_ stream0_}
 set east_groups {rst_n scan_ test_mode partition_id status_idle export_ config_ stream1_}
 set pin_layer [[ord::get_db_tech] findLayer $::env(PIN_LAYER)]
@@ -138,7 +130,7 @@ foreach prefix $east_groups {
   lappend order {*}[ports_with_prefix $prefix]
 }
 
-# the field is centred in the free part of the edge, on the layer's tracks
+# field centred on tracks
 set free_west [expr {$core_lx + $::env(PIN_FIELD_WEST_UM)}]
 set field [expr {([llength $order] - 1) * $pin_pitch}]
 if {$free_west + $field > $core_ux} {
@@ -183,7 +175,7 @@ tapcell -distance $::env(TAP_DISTANCE_UM) -tapcell_master $::env(TAP_CELL) \
 # routing layers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# tie cells next to their loads
+# tie cells
 foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
   lassign $tie cell port
   set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]

@@ -8,8 +8,7 @@ global_connect
 set_voltage_domain -name Core -power VDD -ground VSS
 
 # core grid
-# rails on M1 and M2 along the rows, M5 straps across them, and M6 straps
-# that are the partition's supply pins for the top's grid to land on
+# the M6 straps are the supply pins for the top
 set pitch $::env(CORE_STRAP_PITCH_UM)
 define_pdn_grid -name core -voltage_domains Core -pins $::env(SUPPLY_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -21,8 +20,6 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # sram grid
-# the banks stand upright with their supply stripes on M4 across their
-# width, so M5 straps over each bank pick up every stripe
 set halo $::env(SRAM_HALO_UM)
 define_pdn_grid -name sram -voltage_domains Core -macro -cells $::env(SRAM_MASTER) \
   -halo [list $halo $halo $halo $halo] -grid_over_boundary
@@ -33,7 +30,7 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
-# every supply pin on the grid
+# supply pin check
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
 }

@@ -27,8 +27,8 @@ free_test_ports
 repair_design -max_utilization $::env(REPAIR_MAX_UTILIZATION)
 read_mode func
 reroute_changed
-# the routed estimate reads slower than extraction, so setup repair here
-# works on the worst endpoints only
+# the routed estimate reads slower than extraction, so setup repair takes
+# the worst endpoints only
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization $::env(REPAIR_MAX_UTILIZATION) \
   -repair_tns $::env(ROUTE_REPAIR_TNS_PCT)
 repair_hold
@@ -42,9 +42,7 @@ if {[info exists ::env(ROUTE_LAST_STEP)] && $::env(ROUTE_LAST_STEP) eq "global"}
   exit
 }
 
-# judged at global route
-# detailed routing takes most of the stage, so a run whose timing is still
-# far off stops here
+# timing gate
 set wns [sta::format_time [sta::worst_slack_cmd max] 1]
 if {$wns < -$::env(ROUTE_GATE_WNS_PS)} {
   error "setup slack $wns ps after global route, past the gate of -$::env(ROUTE_GATE_WNS_PS) ps"

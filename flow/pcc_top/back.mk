@@ -1,15 +1,9 @@
 # clock tree
-# both corners loaded from here on, each with its own view of the partition;
-# the partitions' insertion delay comes from their routed run; leaves of up
-# to 87 um broke the clock slew limit, so clusters are kept to 25 um, and a
-# flop that the builder hangs more than 50 um from its leaf gets a buffer
-# trunk buffers every 90 um brought the east partitions' pins 10 ps earlier
-# than every 60 um; BUFx24 in their place was 14 ps later
-# a clock group (a gate's flops, or a leaf of ungated flops) is brought
-# within 25 ps of the partitions' mean flop arrival: the routed partition's
-# flops lie 21 ps before to 29 ps after their mean, so groups within 25 ps,
-# with about 10 ps of spread inside a group, span some 70 ps of the flat
-# skew limit of 100 ps with the partitions' flops
+# Leaves of up to 87 um broke the clock slew limit, so clusters are kept to
+# 25 um and a flop hung more than 50 um from its leaf gets a buffer. Trunk
+# buffers every 90 um brought the east partitions' pins 10 ps earlier than
+# every 60 um. Groups within 25 ps of the partitions' mean flop arrival spend
+# some 70 ps of the 100 ps flat skew limit, with the partitions' flops.
 TOP_CTS_ENV := \
   TIMING_CORNERS="ss ff" \
   LIBS_FF="$(call top_corner_libs,FF)" \
@@ -46,8 +40,6 @@ TOP_CTS_SETTINGS := $(TOP_PLACE_SETTINGS) TOP_CTS_ENV
 $(eval $(call openroad_stage,$(TOP_DIR),6_cts,flow/pcc_top/cts.tcl,$(TOP_DIR)/5_3_place.odb $(PARTITION_DIR)/reports/8_final_clock.txt,$(TOP_CTS_SETTINGS),flow/common.tcl flow/clock_feed.tcl flow/pcc_top/clock_groups.tcl flow/pcc_top/corners.tcl flow/scan_order.tcl $(TOP_SDC) $(TOP_VIEW_FILES)))
 
 # routing
-# the first global route's adjustments: M2 and M3 for pin access, 30% of
-# M4 and M6 kept free in the spine
 TOP_BACK_ROUTE_ENV := \
   MIN_CLOCK_LAYER=M4 \
   LAYER_ADJUSTMENTS="M2 0.5 M3 0.3 M4 0.3 M5 0.15 M6 0.3 M7 0.15" \
@@ -59,10 +51,9 @@ TOP_BACK_ROUTE_SETTINGS := $(TOP_CTS_SETTINGS) TOP_BACK_ROUTE_ENV
 $(eval $(call openroad_stage,$(TOP_DIR),7_1_groute,flow/pcc_top/groute.tcl,$(TOP_DIR)/6_cts.odb,$(TOP_BACK_ROUTE_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl $(TOP_SDC)))
 $(eval $(call openroad_stage,$(TOP_DIR),7_route,flow/pcc_top/route.tcl,$(TOP_DIR)/7_1_groute.odb,$(TOP_BACK_ROUTE_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl $(TOP_SDC)))
 
-# repair on extracted parasitics, as in the partition
-# the router stops on the first pin that the repair left without an access
-# point, one pin an attempt; the first routed top of the column floorplan
-# needed five attempts, each on a scan enable pin beside a new hold buffer
+# repair on extracted parasitics
+# the router stops on one pin without an access point per attempt; the first
+# routed top of the column floorplan needed five
 TOP_ECO_ENV := \
   TIMING_CORNERS="ss tt ff" \
   LIBS_TT="$(call top_corner_libs,TT)" \
@@ -79,8 +70,7 @@ TOP_ECO_ENV := \
   DROUTE_END_ITER=1
 TOP_ECO_SETTINGS := $(TOP_BACK_ROUTE_SETTINGS) TOP_ECO_ENV
 # the clean-up stage routes every net again from the ECO's guides, so the
-# ECO's own route stops after its first iteration; the clean-up route runs
-# the full count
+# ECO's own route stops after one iteration
 TOP_ECO_CLEAN_ENV := DROUTE_END_ITER=64
 TOP_ECO_CLEAN_SETTINGS := $(TOP_ECO_SETTINGS) TOP_ECO_CLEAN_ENV
 
@@ -89,16 +79,12 @@ $(TOP_DIR)/eco/7_route.spef: $(TOP_DIR)/7_route.odb flow/eco.tcl flow/common.tcl
 $(eval $(call openroad_stage,$(TOP_DIR),7_eco,flow/eco_route.tcl,$(TOP_DIR)/7_route.odb,$(TOP_ECO_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl $(TOP_SDC) $(TOP_DIR)/eco/7_route.spef))
 $(eval $(call openroad_stage,$(TOP_DIR),7_eco_clean,flow/pcc_top/eco_clean.tcl,$(TOP_DIR)/7_eco.odb,$(TOP_ECO_CLEAN_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl flow/eco_retry.tcl $(TOP_SDC)))
 
-# long wires split on the clean-up route: a path that misses setup by less
-# than 10 ps at SS gets its slowest wire, if over 40 ps, split halfway by a
-# buffer, at most 8 on the top; only those nets are routed again
+# long wire split
 TOP_SPLIT_ENV := SPLIT_SETUP_MARGIN_PS=10 SPLIT_WIRE_PS=40 SPLIT_MAX_BUFFERS=8 SPLIT_BUFFER=BUFx12f_ASAP7_75t_L
 TOP_SPLIT_SETTINGS := $(TOP_ECO_CLEAN_SETTINGS) TOP_SPLIT_ENV
 $(eval $(call openroad_stage,$(TOP_DIR),7_split,flow/pcc_top/split.tcl,$(TOP_DIR)/7_eco_clean.odb,$(TOP_SPLIT_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl flow/eco_retry.tcl $(TOP_SDC)))
 
-# threshold swaps on the routed database: drivers over the slew limit in
-# LVT, and the end buffer of a trunk branch whose partitions come more than
-# 8 ps before the other branch's in RVT
+# threshold swaps
 TOP_TRIM_ENV := SLOW_TAG=R FAST_TAG=L TRUNK_SKEW_PS=8
 TOP_TRIM_SETTINGS := $(TOP_ECO_SETTINGS) TOP_TRIM_ENV
 $(eval $(call openroad_stage,$(TOP_DIR),7_trim,flow/pcc_top/trim.tcl,$(TOP_DIR)/7_split.odb,$(TOP_TRIM_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl $(TOP_SDC)))
@@ -111,7 +97,7 @@ TOP_FINAL_SETTINGS := $(TOP_BACK_ROUTE_SETTINGS) TOP_FINAL_ENV
 
 $(eval $(call openroad_stage,$(TOP_DIR),final/pcc_top,flow/pcc_top/final.tcl,$(TOP_DIR)/7_trim.odb,$(TOP_FINAL_SETTINGS),flow/common.tcl flow/names.tcl flow/pcc_top/corners.tcl $(TOP_SDC)))
 
-# stream, with the partition's own GDS; the kit's SRAMs have no layout
+# stream
 TOP_CELL_GDS := $(foreach vt,$(call vt_tag,$(TOP_VT_FLAVOURS)),$(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TOP_LEFS = $(TOP_LEF_DIR)/asap7_tech_1x_201209.lef \
   $(foreach vt,$(call vt_tag,$(TOP_VT_FLAVOURS)),$(TOP_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -126,7 +112,7 @@ $(TOP_FINAL)/pcc_top.gds: $(TOP_FINAL)/pcc_top.odb $(TOP_FINAL)/asap7.lyt $(PART
 	  -rd layer_map= -rd seal_file= -rd out_file=$@,$(TOP_DIR)/logs/8_gds.log)
 	@! grep -i 'warn\|error' $(TOP_DIR)/logs/8_gds.log | grep -Ev '$(GDS_LOG_ACCEPTED)' || exit 1
 
-# the top's own views, one corner a session
+# the top's own views
 TOP_OWN_VIEWS := $(TOP_DIR)/views
 TOP_OWN_VIEWS_ENV = DESIGN=pcc_top THREADS=4 PLATFORM_DIR=$(TOP_PLATFORM_DIR) VIEWS_DIR=$(TOP_OWN_VIEWS) \
   FINAL_DB=$(TOP_FINAL)/pcc_top.odb FINAL_SPEF=$(TOP_FINAL)/pcc_top.spef VIEWS_SDC=constraints/pcc_top_func.sdc
@@ -138,7 +124,7 @@ $(TOP_OWN_VIEWS)/pcc_top_%.lib: $(TOP_DIR)/stamps/own_views.hash
 	  $(TOP_OPENROAD) flow/views.tcl,$(TOP_DIR)/logs/own_views_$*.log)
 $(TOP_OWN_VIEWS)/pcc_top.lef: $(TOP_OWN_VIEWS)/pcc_top_SS.lib
 
-# layout picture of the routed top
+# layout picture
 TOP_ROUTE_IMAGE := runs/pcc_top_route.png
 $(TOP_ROUTE_IMAGE): flow/pcc_top/image.py $(TOP_FINAL)/pcc_top.odb
 	$(call run_logged,klayout -zz -r flow/pcc_top/image.py -rd def_file=$(TOP_FINAL)/pcc_top.def \

@@ -1,21 +1,12 @@
-# clock groups, balanced one change at a time
-# balance_clock_groups (flow/clock_feed.tcl) changes every group of a pass
-# at once. At the top that did not converge: a late group moved up onto an
-# ancestor net loads that net and makes every other group below it later,
-# and after four passes the worst group was still 57 ps off, with the top's
-# flops at 497 to 596 ps at SS. Here the groups are taken worst first and
-# each change is judged before the next: a late group's handle moves to the
-# ancestor net that brings it nearest the target, an early group gets a
-# delay buffer, the one of CLOCK_DELAY_BUFFERS that brings it nearest. A
-# change stays when it lowers the worst group's error, or keeps the worst
-# and lowers the sum of squared errors over all groups; otherwise it is
-# undone. The partition keeps balance_clock_groups, which converges there.
+# clock groups one at a time
+# Changing every group of a pass at once did not converge at the top, since
+# a late group moved onto an ancestor net makes every group below it later.
+# A change is kept only if it lowers the worst error, or keeps it and lowers
+# the sum of squared errors.
 
-# every group's mean arrival against the target: the worst error and the sum
-# of squared errors, weighted by the group's flops. A group's mean is read
-# from at most eight of its flops, evenly spread over its list, which keeps
-# a judgement at about 4.5 s (the estimate itself takes 4) against 8 for all
-# 16,713 flops.
+# group errors
+# a group's mean is read from eight of its flops, which keeps a judgement at
+# about 4.5 s against 8 s for all flops
 proc group_samples {groups} {
   set samples [dict create]
   dict for {handle pins} $groups {
@@ -65,7 +56,6 @@ proc move_handle {handle net} {
   $handle connect $net
 }
 
-# a delay buffer between a handle and its net; returns the buffer
 proc delay_handle {handle master name} {
   set block [ord::get_db_block]
   lassign [[$handle getInst] getLocation] x y
@@ -80,9 +70,8 @@ proc delay_handle {handle master name} {
   return $buffer
 }
 
-# an undone delay buffer leaves its nets now and the design at the end of
-# the stage (remove_clock_group_spares), since a removal in mid-stage made
-# repair_design crash (see flow/scan_order.tcl)
+# an undone delay buffer is only disconnected here and removed at the end of
+# the stage, since a removal in mid-stage made repair_design crash
 set ::clock_group_spares {}
 proc undelay_handle {handle buffer} {
   set input [[$buffer findITerm A] getNet]
@@ -109,14 +98,13 @@ proc balance_clock_groups_judged {target tolerance passes delay_masters} {
   set score [group_score $samples $target]
   set added 0
   set serial 0
-  # each delay buffer's measured delay ahead of one handle, from a trial of
-  # every kind on the first early group
+  # delay of each buffer kind
   set delays [dict create]
   set ::clock_delays $delays
   puts [format "clock groups: %d groups, worst %.1f ps from %.1f at the start" \
     [dict size $samples] [lindex $score 0] $target]
   for {set pass 0} {$pass < $passes} {incr pass} {
-    # the groups outside the tolerance, worst first
+    # worst groups first
     set order {}
     dict for {handle sample} $samples {
       set error [expr {[mean_of [lindex $sample 1]] - $target}]
@@ -137,8 +125,7 @@ proc balance_clock_groups_judged {target tolerance passes delay_masters} {
       set inst [$handle getInst]
       set handle_pin [get_pins [$inst getName]/[[$handle getMTerm] getName]]
       if {$error > 0} {
-        # late: the ancestor net whose driver's output comes earliest by
-        # nearest the error
+        # late group
         set arrival [get_property $handle_pin arrival_max_rise]
         set from [$handle getNet]
         set best ""
@@ -168,11 +155,9 @@ proc balance_clock_groups_judged {target tolerance passes delay_masters} {
           incr undone
         }
       } else {
-        # early: the delay buffer whose delay is nearest what the group lacks;
-        # not where the handle is a buffer that drives more than the group's
-        # flops (a flop hung on a branch buffer), since a delay there makes
-        # the whole branch later: on the first trial it made nine leaves of
-        # ungated flops 25 to 35 ps late
+        # early group
+        # no delay where the handle is a buffer driving more than the group's
+        # flops; one there made nine leaves of ungated flops 25 to 35 ps late
         set output [$inst getFirstOutput]
         if {$output ne "NULL" && [llength [[$output getNet] getITerms]] > [lindex [dict get $samples $handle] 0] + 1} {
           continue
@@ -222,15 +207,10 @@ proc balance_clock_groups_judged {target tolerance passes delay_masters} {
   estimate_parasitics -placement
 }
 
-# clock gates whose enable misses setup
-# A gate's enable is checked against the gate's own clock, which comes a
-# subtree's delay before its flops. The network interface's output gate,
-# 23 ps early as a group and so inside the tolerance, missed its enable by
-# 19 ps after the tree: its clock came 20 ps down a wire from a leaf buffer,
-# at 75 ps of slew, which lengthens the gate's setup time. An early gate
-# whose enable misses by more than the margin gets the delay buffer beside
-# it with the longest delay that keeps its flops within the tolerance; the
-# buffer also gives its clock pin a short wire.
+# gate enable misses
+# a gate's enable is timed to the gate's own clock, a subtree's delay ahead of
+# its flops, so a gate inside the tolerance can still miss; such a gate gets
+# the longest delay buffer that keeps its flops within the tolerance
 proc delay_failing_gates {target tolerance margin} {
   if {![info exists ::clock_delays] || ![dict size $::clock_delays]} {
     error "no measured delay buffers for the clock gates"
@@ -249,7 +229,6 @@ proc delay_failing_gates {target tolerance margin} {
       continue
     }
     set error [expr {[mean_of [lindex $sample 1]] - $target}]
-    # the longest delay that keeps the flops within the tolerance
     set best ""
     dict for {name delay} $::clock_delays {
       if {$error + $delay <= $tolerance && ($best eq "" || $delay > [dict get $::clock_delays $best])} {

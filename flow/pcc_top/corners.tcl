@@ -1,5 +1,4 @@
-# each corner reads its own view of the partition: MACRO_LIBS_SS,
-# MACRO_LIBS_FF; the kit's macros have one view for every corner
+# partition view by corner
 proc read_libraries {} {
   source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
   set corners [split $::env(TIMING_CORNERS)]

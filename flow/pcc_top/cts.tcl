@@ -11,9 +11,7 @@ proc um {value} { return [expr {double($value) / $::dbu}] }
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 
-# partitions and halo SRAMs off the clock net
-# the builder would give the macros a tree of their own; the partitions get
-# a trunk along the spine and the halo SRAMs join the register tree
+# macros off the clock net
 set clock_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
 set partition_pins {}
 set sram_pins {}
@@ -32,12 +30,10 @@ foreach iterm [concat $partition_pins $sram_pins] {
   $iterm disconnect
 }
 
-# clock gates in the tree's flavour
-# the RTL instantiates the kit's clock gate in RVT; at the top the network
-# interface's output gate stands about 165 ps ahead of its flops in the
-# tree, and its enable, from the reset input, missed setup at SS by 4.5 ps
-# after the ECO of the first rebuilt top. The LVT gate's enable setup time
-# at SS is 14 to 17 ps shorter (41 against 57 ps at the smallest slew).
+# gates in the tree's flavour
+# the network interface's output gate missed its enable setup at SS by
+# 4.5 ps in the RTL's RVT, and the LVT gate's setup time is 14 to 17 ps
+# shorter
 set gates 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
@@ -58,17 +54,11 @@ set ::clock_tree_built 1
 read_timing_setup
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
-# flops far from their leaf buffer
-# a clock gate's flop that stands apart from the gate's other flops joins
-# the nearest cluster: two skid flags and two stream flags of the stream
-# merge's output 1 hung on leaves 90 to 107 um away, at up to 75.6 ps of
-# clock slew. Each such flop gets a buffer beside it, fed from the net that
-# feeds its leaf buffer, so that it keeps its depth in the tree.
-# A flop that the builder hangs on a branch net, beside leaf buffers, gets
-# the branch's slow edge: one such flop, on a net with 15 leaf buffers 42 um
-# from its buffer, had 101.8 ps of clock slew at TT on the routed top. Such a
-# flop gets a buffer beside it fed from that branch net, which puts it at
-# the depth of the leaves' flops.
+# flops far from their leaf
+# A flop apart from its gate's other flops, or hung on a branch net, gets a
+# slow clock edge (up to 101.8 ps of slew at TT). It gets a buffer beside it,
+# fed from the net above its leaf or from the branch net, which puts it at
+# the leaves' depth.
 proc split_far_sinks {max_um buffer_master} {
   set block [ord::get_db_block]
   set limit [expr {$max_um * $::dbu}]
@@ -127,13 +117,9 @@ estimate_parasitics -placement
 set register_loads [$clock_net getITerms]
 
 # partition trunk
-# buffers from the clock port, where the first one stands, down the channel
-# to the middle of the spine, then west and east, one every TRUNK_STEP_UM;
-# the last buffer of each branch stands between a north and a south
-# partition's clock pins and drives both. The register tree's root gets a
-# buffer of its own beside the port, since its wire down the channel on the
-# port's net made the trunk 40 ps later; hung from the middle of the trunk
-# instead, it was 74 ps later than the partitions' flops.
+# the register tree's root gets its own buffer beside the port: on the
+# port's net it made the trunk 40 ps later, and hung from the middle of the
+# trunk it was 74 ps later than the partitions' flops
 set buffer_master [[ord::get_db] findMaster $::env(CTS_BUFFERS)]
 set trunk_master [[ord::get_db] findMaster $::env(TRUNK_BUFFER)]
 proc new_buffer {master name x y} {
@@ -212,8 +198,7 @@ dict for {side spots} $pin_spots {
   dict set branch_heads $side [list [[$block findInst clkbuf_trunk_$first] findITerm A] [lindex $spots 0 0]]
 }
 
-# the branch to the nearer pair of partitions gets buffers at its head
-# until both pairs' clock pins see the clock together
+# branch balance
 proc branch_arrival {side} {
   set iterm [lindex [dict get $::branch_heads $side] 1]
   return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
@@ -237,11 +222,7 @@ for {set step 0} {$step < $::env(CLOCK_BALANCE_STEPS)} {incr step} {
   dict set branch_heads $side [list [$buffer findITerm A] $pin]
 }
 
-# balance
-# a partition's flops follow its clock pin by the partition's own insertion
-# delay, from its clock port's loads to its flops in its routed run; the
-# earlier side gets buffers, the register tree at its root or the two
-# partition branches at their heads, until both reach the same time
+# balance against the partitions
 set latency_line [exec grep {^final clock flop:} $::env(PARTITION_CLOCK_REPORT)]
 set root_line [exec grep {^final clock root:} $::env(PARTITION_CLOCK_REPORT)]
 if {![regexp {mean ([0-9.]+)} $latency_line - flop_mean] || ![regexp {mean ([0-9.]+)} $root_line - root_mean]} {
@@ -256,7 +237,6 @@ proc partition_flops_arrival {} {
   }
   return [expr {$sum / [llength $::partition_clock_pins] + $::partition_latency}]
 }
-# a buffer between the given loads and their net
 proc delay_loads {loads name} {
   set first [lindex $loads 0]
   set source [$first getNet]
@@ -276,7 +256,8 @@ set partitions_at [partition_flops_arrival]
 set registers_at [mean_flop_arrival]
 puts [format "clock balance: partition insertion %.1f ps, partitions' flops %.1f, top flops %.1f" \
   $partition_latency $partitions_at $registers_at]
-# both branches are delayed alike, each at its head
+
+# both branches alike
 set partition_loads [lmap side {west east} { list [lindex [dict get $branch_heads $side] 0] }]
 set step 0
 while {abs($partitions_at - $registers_at) > $::env(CLOCK_BALANCE_PS) && $step < $::env(CLOCK_BALANCE_STEPS)} {
@@ -294,7 +275,7 @@ while {abs($partitions_at - $registers_at) > $::env(CLOCK_BALANCE_PS) && $step <
   incr step
 }
 
-# each gate's flops and each leaf buffer's towards the partitions' flops
+# gate and leaf groups
 balance_clock_groups_judged $partitions_at $::env(CLOCK_GROUP_TOLERANCE_PS) $::env(CLOCK_GROUP_PASSES) \
   $::env(CLOCK_DELAY_BUFFERS)
 delay_failing_gates $partitions_at $::env(CLOCK_GROUP_TOLERANCE_PS) $::env(GATE_ENABLE_MARGIN_PS)
@@ -302,12 +283,8 @@ set registers_at [mean_flop_arrival]
 puts [format "clock balance: partitions' flops %.1f, top flops %.1f" [partition_flops_arrival] $registers_at]
 
 # halo SRAMs
-# their clock pins lie at the column's far ends, about 200 um from the
-# nearest leaf of ungated flops, and a feed from the register tree reached
-# them 100 ps after the top flops; they get a branch of their own from the
-# register tree's head buffer instead, down the channel and west along the
-# spine to the column, then north and south, padded at its head to the top
-# flops' mean arrival
+# a feed from the register tree reached their far clock pins 100 ps after
+# the top's flops, so they get their own branch from the tree's head buffer
 set clearance [expr {round($::env(SRAM_HALO_UM) * $dbu)}]
 set feed_spots {}
 foreach iterm $sram_pins {
@@ -334,13 +311,11 @@ while {$registers_at - $srams_at > $::env(CLOCK_BALANCE_PS) && $step < $::env(CL
 }
 puts [format "clock balance: halo SRAMs %.1f ps after %d delay buffers, top flops %.1f" $srams_at $step $registers_at]
 
-# scan links within clock leaves, which leaves hold repair the functional
-# paths and the few links between leaves
+# scan links within clock leaves
 reorder_scan_chains
 estimate_parasitics -placement
 
-# clock arrival at every top flop, gate and SRAM clock pin, and at the
-# partitions' flops by their insertion delay, late at the slow corner
+# clock arrival report
 proc report_top_clock {name} {
   set out [open $::env(RESULTS)/reports/${name}_clock.txt w]
   array set late {}

@@ -5,8 +5,8 @@ clean_names
 set output $::env(ESTIMATE_DIR)
 file mkdir $output
 
-# the routes of the global router live only in its session, so they are
-# made again with the route stage's layers and adjustments
+# global routes again
+# the router's routes live only in its session
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
@@ -17,8 +17,7 @@ set ::clock_tree_built 1
 read_mode func
 estimate_parasitics -global_routing -spef_file $output/pcc_top.spef
 
-# a file a corner is written, with the same wires in each, since the layer
-# resistance and capacitance do not change with the corner
+# one file a corner
 set corner_files [glob -nocomplain $output/pcc_top_*.spef]
 if {![llength $corner_files]} {
   error "no SPEF written in $output"

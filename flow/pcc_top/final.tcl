@@ -16,12 +16,13 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-# final views, written before extraction, which drops the router's patches
+# final views
+# written before extraction, which drops the router's patches
 write_db $final/pcc_top.odb
 write_def $final/pcc_top.def
 write_verilog $final/pcc_top.v
 
-# extracted timing, each corner with its own reading of the parasitics
+# extracted timing
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $final/pcc_top.spef

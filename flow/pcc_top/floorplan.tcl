@@ -7,7 +7,7 @@ set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {round($value * $::dbu)}] }
 proc snap_up {value grid} { return [expr {int(ceil($value / $grid - 1e-9)) * $grid}] }
 
-# outline from the partition
+# outline
 set partition_master [$db findMaster pcc_partition]
 set partition_width [expr {double([$partition_master getWidth]) / $dbu}]
 set partition_height [expr {double([$partition_master getHeight]) / $dbu}]
@@ -16,17 +16,14 @@ foreach lib [$db getLibs] {
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-# the spine is a whole number of rows, set by its cut budget; the halo
-# SRAMs stand in a column of their own at the west end of the die, so the
-# west partitions sit the column's width east of the core's edge
+# spine and halo SRAM column
 set spine [expr {$::env(SPINE_ROWS) * $row_height}]
 set column $::env(SRAM_COLUMN_UM)
 set sram_master [$db findMaster fakeram_256x128]
 set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 
-# the partitions sit flush with the core, so the core's margin is their
-# distance to the die edge, a whole number of rows
+# core margin
 set margin [snap_up $::env(EDGE_MARGIN_UM) $row_height]
 set die_width [snap_up [expr {2 * $partition_width + $::env(CHANNEL_UM) + $column + 2 * $margin}] $row_height]
 set die_height [snap_up [expr {2 * $partition_height + $spine + 2 * $margin}] $row_height]
@@ -39,10 +36,8 @@ initialize_floorplan -site $::env(PLACE_SITE) \
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # macro origins on tracks
-# every signal pin of a macro must sit on a track of its own layer and of the
-# layer above, from which the router drops its access via; the origin is moved
-# by the smallest step that satisfies every pin, and an error is raised when
-# no step does
+# every signal pin must sit on a track of its own layer and of the layer
+# above, where the router drops its access via
 proc track_step {inst axis direction} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -88,9 +83,7 @@ proc place_on_tracks {inst x y orient {toward_x 1} {toward_y 1}} {
     [expr {double([lindex $location 0]) / $::dbu}] [expr {double([lindex $location 1]) / $::dbu}] $orient]
 }
 
-# partitions
-# north pair at R0 and south pair at MX, so that every partition's pins face
-# the spine; the east pair is pulled west and the north pair south onto tracks
+# partitions, pins facing the spine
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "pcc_partition"} {
@@ -123,11 +116,6 @@ if {$east_edge - $west_edge > $::env(CHANNEL_UM)} {
 }
 
 # halo SRAMs
-# one above the other in the column, against the core's west edge and just
-# clear of the spine, with their pin edges facing east into the column's
-# channel; bank 0 stands north at MY and bank 1 south at R180, so that both
-# read data ends face the spine and the spine's band of the column stays
-# free for the network pins on M4
 set sram_names [lsort [lmap inst [$block getInsts] {
   if {[$inst getMaster] ne $sram_master} continue
   $inst getName
@@ -151,16 +139,13 @@ if {$north_top > $die_height - $margin || $south_bottom < $margin} {
   error "a halo SRAM reaches past the core"
 }
 
-# the channels between the partitions carry wires, the clock trunk and
-# repeaters only; a soft blockage keeps the placer's logic out and still
-# lets buffering use the rows there
+# channels between partitions
 create_blockage -soft -region [list $west_edge $margin $east_edge $spine_bottom]
 create_blockage -soft -region [list $west_edge $spine_top $east_edge [expr {$die_height - $margin}]]
 
 # taps
-# the halo cuts the rows a little short of every macro; the wider one at
-# the sides keeps cells off the halo SRAMs' pin edges for the access vias,
-# which a placement blockage could not, as the endcaps would stand in it
+# the wider side halo keeps cells off the halo SRAM pin edges for the access
+# vias; a placement blockage would not, since the endcaps would stand in it
 tapcell -distance $::env(TAP_DISTANCE_UM) \
   -tapcell_master $::env(TAP_CELL) \
   -endcap_master $::env(TAP_CELL) \
@@ -168,10 +153,7 @@ tapcell -distance $::env(TAP_DISTANCE_UM) \
   -halo_width_y $::env(MACRO_HALO_Y_UM)
 
 # pins
-# each interface takes one span of its edge, bits in order; inputs and
-# outputs of one interface share the span, and layers alternate so that
-# neighbouring pins sit on different metals; every pin snaps to its track,
-# which the placer would otherwise report pin by pin
+# pins snap to tracks, which the placer would otherwise report pin by pin
 suppress_message PPL 70
 proc port_names {pattern} {
   set names {}
@@ -212,7 +194,7 @@ place_span [port_names stream0_*] east [expr {$spine_top - $east_third}] $spine_
 place_span [port_names writeback_*] east [expr {$spine_bottom + $east_third}] [expr {$spine_top - $east_third}] {M4 M6}
 place_span [port_names stream1_*] east $spine_bottom [expr {$spine_bottom + $east_third}] {M4 M6}
 
-# the clock enters at the centre of the channel mouth with a gap each side
+# clock pin
 set mouth_middle [expr {($west_edge + $east_edge) / 2}]
 set clock_gap 1.0
 place_span [port_names command_*] north [expr {$west_edge + 0.5}] [expr {$mouth_middle - $clock_gap}] {M5 M7}

@@ -4,11 +4,8 @@ open_design $results/5_3_place.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # layer adjustments
-# M2 gives the cells' pins their access and carries the rails, so half of
-# it stays for the detailed router; M4 and M6 carry the spine's long wires,
-# and keep the 30% that the spine budget leaves free; M3 keeps the same for
-# the drops to the cells; M5 and M7 carry little besides the supply straps,
-# which the router already counts as blocked
+# M4 and M6 keep the 30% that the spine budget leaves free; M5 and M7 carry
+# little besides the supply straps, which are already counted
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4 0.3
@@ -19,8 +16,6 @@ set_global_routing_layer_adjustment M7 0.15
 global_route -congestion_report_file $results/reports/6_1_congestion.rpt -allow_congestion -verbose
 
 # congestion picture
-# the router's heat map lives only in this session; macros and the map
-# are drawn, cells and wires are not
 gui::set_heatmap Routing ShowLegend 1
 set view {}
 foreach option {

@@ -3,7 +3,7 @@ source flow/common.tcl
 source flow/pcc_top/corners.tcl
 open_design $results/6_cts.odb
 
-# layers and adjustments as at the first global route
+# layers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {

@@ -1,6 +1,6 @@
 import pya
 
-# variables from the command line: def_file, lefs, png, width, height
+# def_file, lefs and the other inputs are set by klayout -rd
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.macro_resolution_mode = 1
@@ -9,9 +9,7 @@ placed = pya.Layout()
 placed.read(def_file, options)
 top = placed.top_cell()
 
-# one layer for each kind of object
-# instances are redrawn as plain boxes, so that the picture shows the
-# placement rather than the cells' own drawing
+# instances as plain boxes
 picture = pya.Layout()
 picture.dbu = placed.dbu
 canvas = picture.create_cell("picture")

@@ -12,40 +12,33 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # bump grid
-# the tile's bumps stand 40 um apart on each rail, VSS offset from VDD by
-# half a pitch both ways; every M9 strap runs under one column of pads
 set bump_pitch $::env(BUMP_PITCH_UM)
 set half_pitch [expr {$bump_pitch / 2}]
 set bump_x [expr {($die_width - floor($die_width / $half_pitch) * $half_pitch + $half_pitch) / 2}]
 set bump_y [expr {($die_height - floor($die_height / $half_pitch) * $half_pitch + $half_pitch) / 2}]
 
 # spine, channels and mesh
-# M5 and M7 run across the spine and M6 only sparsely along it, to leave
-# the spine's M4 and M6 tracks to the signals that cross its middle
+# M6 runs only sparsely along the spine, to leave its M4 and M6 tracks to the
+# signals
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.352 -pitch 21.6 -offset 1.0
-# M8 straps every M8_PITCH_UM on each rail: the M7 straps, 0.74 ohm/um at
-# sign-off, take their current to M8 at every crossing, and at 20 um the
-# feed straps over the partitions (below) dropped up to 17 mV between
-# crossings in a trial on the routed top; at 10 um the trial's worst drop
-# fell from 3.4% to 1.9% on VDD and from 4.5% to 2.3% on VSS
+# M8 pitch
+# the M7 straps hand their current to M8 at each crossing; in a trial, the
+# worst drop was 3.4% on VDD and 4.5% on VSS at a 20 um pitch, and 1.9% and
+# 2.3% at 10 um
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$::env(M8_PITCH_UM) / 2 - 1.6}] -pitch $::env(M8_PITCH_UM) \
   -offset [expr {$bump_y - 0.8}]
 add_pdn_stripe -grid top -layer M9 -width 4.0 -spacing [expr {$half_pitch - 4.0}] -pitch $bump_pitch \
   -offset [expr {$bump_x - 2.0}]
 # feed straps over the partitions
-# Sign-off's drop analysis draws a partition's current at the middle of each
-# of its M6 supply pins. On the first top judged with its partitions'
-# power, the middles lay 10.8 um from the nearest M7 strap, and 2.6 mA on
-# 0.288 um of M6 took the drop to 4.04% at the partitions (2.5% allowed).
-# A VSS and VDD strap pair on M7 therefore runs over the pins' middles of
-# the west and of the east partitions, each strap 0.448 um to one side. They
-# belong to this grid, so that the partitions' grid joins them to the pins
-# as it joins the other M7 straps.
+# The drop analysis draws a partition's current at the middle of each M6
+# supply pin, which lay 10.8 um from the nearest M7 strap and took the drop
+# to 4.04% against 2.5%. A VSS and VDD pair on M7 runs over those middles, in
+# this grid so that the partition grid joins them to the pins.
 set pin_middles {}
 foreach mterm [[[ord::get_db] findMaster pcc_partition] getMTerms] {
   if {[$mterm getSigType] in {POWER GROUND}} {
@@ -79,16 +72,13 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.352 -number_of_straps
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-# vias between M6 and M7 straps are spread apart for the V6 spacing rule
+# M6 to M7 vias spread for the V6 spacing rule
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.08
 add_pdn_connect -grid top -layers {M7 M8}
 # the default M8 to M9 via arrays break the wire rules in the GDS
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # halo SRAMs
-# upright, as in the partition, their M4 supply stripes run across their
-# width, so M5 straps over each one pick up every stripe and meet the top's
-# M6 and M7 straps above
 define_pdn_grid -name halo_sram -macro -cells fakeram_256x128 -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
 add_pdn_stripe -grid halo_sram -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(SRAM_STRAP_PITCH_UM) -offset 1.0
@@ -96,21 +86,19 @@ add_pdn_connect -grid halo_sram -layers {M4 M5}
 add_pdn_connect -grid halo_sram -layers {M5 M6}
 
 # partitions
-# the partitions bring their supply up as M6 pins; the top's M7 straps pass
-# over them and drop onto those pins
 define_pdn_grid -name partition -macro -cells pcc_partition -voltage_domains CORE
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.08
 
 pdngen
 
-# every supply pin on the grid
+# supply pin check
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
 # feed points
-# pdngen lays out each pair of M9 straps with VSS first, so VSS takes the
-# first column and row of bumps. Three points a pad go on the strap under it.
+# pdngen puts VSS first in each M9 strap pair, so VSS takes the first column
+# and row of bumps
 set pad_half [expr {$::env(PAD_UM) / 2}]
 set pad_reach [expr {$pad_half - 2.0}]
 set sources [open $results/reports/power_sources.toml w]

@@ -1,5 +1,4 @@
-# no timing here: the trial's nets replace the netlist, which the timer
-# would otherwise still hold
+# no timing, since the trial's nets replace the netlist
 set_thread_count $::env(THREADS)
 read_db $::env(RESULTS)/4_pdn.odb
 set trial $::env(TRIAL_DIR)
@@ -7,9 +6,7 @@ file mkdir $trial
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# the floorplan alone
-# the macros, taps and supply grid stay; the unplaced logic and every
-# signal net go, so that only the trial's nets are routed
+# floorplan alone
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "NONE"} {
     odb::dbInst_destroy $inst
@@ -22,9 +19,8 @@ foreach net [$block getNets] {
 }
 
 # pin classes
-# the SRAM's pins and its M4 supply stripes repeat with different pitches,
-# so each pin sits in one of a few positions against the nearest stripe;
-# pins are grouped by that position, measured in the macro's own frame
+# SRAM pins and M4 supply stripes repeat at different pitches, so pins are
+# classed by their position against the nearest stripe
 set sram_master [$db findMaster fakeram_256x128]
 set stripes {}
 foreach mpin [[$sram_master findMTerm VDD] getMPins] {
@@ -40,10 +36,7 @@ proc pin_class {mterm} {
   return [expr {($center - [lindex $::stripes 0]) % $::period}]
 }
 
-# one register for each SRAM signal pin
-# as in the design, every pin of a halo SRAM meets a register in the
-# channel that its pins face; registers stand four deep from the halo
-# outwards, each in line with its own pin
+# registers at the SRAM pins
 set register [$db findMaster DFFHQNx1_ASAP7_75t_L]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set halo_x [expr {round($::env(MACRO_HALO_X_UM) * [$block getDbUnitsPerMicron])}]
@@ -96,9 +89,8 @@ if {$pins == 0} {
 detailed_placement
 check_placement
 
-# the router stops at the first pin of an instance that it cannot reach,
-# so each class is tried alone in a session of its own, with the other
-# classes' pins left open
+# the router stops at the first pin it cannot reach, so each class is tried
+# alone in its own session
 proc run_router {attempt script} {
   set out $::trial/$attempt
   file mkdir $out
@@ -145,7 +137,7 @@ foreach class [lsort -integer [dict keys $classes]] {
   puts "trial: [lindex $report end]"
 }
 
-# routing of the reachable classes
+# reachable classes
 open_all_but $reachable
 set routed 0
 dict for {class members} $classes {

@@ -3,15 +3,14 @@ open_design $results/4_pdn.odb
 set block [ord::get_db_block]
 
 # port buffers
-# the func mode's case analysis makes the test controls constants, which
-# buffer_ports passes over, so they are freed for it
+# buffer_ports skips the test controls while case analysis holds them
 free_test_ports
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
 read_mode func
 
-# the placer's timing-driven rebuffering stops on the scan enable, which
-# reaches every one of the top's flops (RSZ-2008), so the test controls'
-# nets are held through placement and buffered by the repair after it
+# test control nets held
+# the placer's rebuffering stops on the scan enable, which reaches every top
+# flop (RSZ-2008), so repair buffers those nets after placement
 set held {}
 foreach port $::env(FREE_TEST_PORTS) {
   foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
@@ -36,9 +35,7 @@ source flow/pcc_top/scan_stitch.tcl
 estimate_parasitics -placement
 report_stage 5_1_global
 
-# row utilization
-# rows exist only in the spine and the channels, so cells and taps over
-# the rows' area is the spine's fill
+# spine fill
 set row_area 0
 foreach row [$block getRows] {
   set box [$row getBBox]

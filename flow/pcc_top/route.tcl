@@ -3,7 +3,7 @@ source flow/common.tcl
 source flow/pcc_top/corners.tcl
 open_design $results/7_1_groute.odb
 
-# the global route stage's setup slack gates the detailed route
+# timing gate
 set report [open $results/reports/7_1_groute.rpt]
 set wns ""
 regexp -line {^wns max (\S+)} [read $report] - wns

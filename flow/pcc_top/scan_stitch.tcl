@@ -8,8 +8,6 @@ proc center {box} {
 }
 
 # chain ends
-# each top chain leaves its last partition chain on a partition pin and
-# reaches scan_out through the port buffer; the top's flops go between the two
 set ends {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set bterm [$block findBTerm $::env(SCAN_OUT_PORT)\[$chain\]]
@@ -27,7 +25,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set input [$buffer findITerm A]
 
-  # back through any repeaters to the partition pin
+  # back to the partition pin
   set net [$input getNet]
   set source ""
   while {$source eq "" && $net ne "NULL"} {
@@ -53,9 +51,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend ends [list $chain $input [lindex [center [$source getBBox]] 0] [lindex [center [$buffer getBBox]] 0]]
 }
 
-# the top's scan flops in x order, cut into equal groups; the groups go to
-# the chains in the x order of their partition pins, so that each group
-# lies beside the partition whose chain it extends
+# flop groups by x
 set flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -73,8 +69,7 @@ if {$total < $chains} {
 }
 set ends [lsort -integer -index 2 $ends]
 
-# within a group, columns of fixed width walked up and down in turn, the
-# last column nearest the scan_out port, which stands at the channel mouth
+# columns walked up and down
 set column [expr {round($::env(SCAN_COLUMN_UM) * $dbu)}]
 set group 0
 foreach end $ends {

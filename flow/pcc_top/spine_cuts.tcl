@@ -3,15 +3,14 @@ file delete $report_file
 file mkdir [file dirname $report_file]
 set lines {}
 
-# the verdict goes last, to the report and to the log, which stays when the
-# target fails
+# verdict last
 proc finish {verdict} {
   lappend ::lines $verdict
   set report [open $::report_file w]
   puts $report [join $::lines \n]
   close $report
-  # one line a puts, and a flush before exit, since the report as a single
-  # write came out twice or garbled in a log file
+  # one line a puts and a flush before exit, since the report written at once
+  # came out twice or garbled in a log file
   foreach line $::lines {
     puts $line
   }
@@ -35,9 +34,7 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 
-# spine from the partitions
-# the spine runs the core's width between the south pair's top edge and
-# the north pair's bottom edge
+# spine
 set die [$block getDieArea]
 set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
 set spine_bottom [$die yMin]
@@ -58,7 +55,7 @@ if {$count != 4} {
 }
 set core [$block getCoreArea]
 
-# tracks of each layer across the spine
+# tracks across the spine
 set layers $::env(SPINE_LAYERS)
 if {![llength $layers]} {
   fail "no spine layers given"
@@ -84,7 +81,6 @@ foreach name $layers {
 }
 
 # macros in the spine
-# a halo SRAM's obstruction takes the tracks of its layers where it stands
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} continue
@@ -101,9 +97,9 @@ foreach name $layers {
 }
 
 # supply shapes in the spine
-# a strap or via pad takes every track whose minimum-width wire would come
-# closer than the layer's spacing at the shape's width, which is 0.072 um
-# beside the M6 straps against 0.032 um between signals
+# a strap blocks every track whose minimum-width wire would break the
+# spacing at the strap's width, which is 0.072 um beside M6 straps against
+# 0.032 um between signals
 proc add_power_shape {name x0 y0 x1 y1} {
   global spine_bottom spine_top tech half_width blockages power_shapes
   set width [expr {min($x1 - $x0, $y1 - $y0)}]
@@ -147,8 +143,6 @@ foreach name $::env(SPINE_STRAP_LAYERS) {
 }
 
 # cuts at gcell centres
-# a guide box that spans a cut is one track of its layer, one for each net,
-# so a cut never falls on a guide's edge
 set grid [$block getGCellGrid]
 if {$grid eq "NULL" || [llength [$grid getGridX]] < 2} {
   fail "no global routing grid in $::env(ROUTED_DB)"
@@ -170,7 +164,6 @@ if {![llength $cuts]} {
 }
 
 # blocked tracks at each cut
-# a track blocked by a macro and a supply shape counts once, as the macro's
 foreach x $cuts {
   foreach name $layers {
     set tracks $track_y($name)

@@ -1,13 +1,8 @@
-# long wires split on the routed top, after the clean-up route
-# The clean-up route routes every net again, and a long wire can come out on
-# a resistive layer beside more neighbours than the ECO saw: on the top
-# rebuilt at 187b00d the 136 um wire from the rst_n port buffer ran on M3
-# beside new wires, its capacitance doubled (14.2 to 29.3 fF on 4.7 kOhm),
-# its wire delay reached 94.9 ps with a slew of 287 ps at its load, and
-# seven groups of rst_n paths missed setup by up to 36.8 ps, all of whose
-# cells were LVT already. Each path that misses setup by SPLIT_SETUP_MARGIN_PS
-# at SS gets its slowest wire, if that wire takes more than SPLIT_WIRE_PS,
-# split by a buffer halfway along; only the split nets are routed again.
+# long wire split
+# The clean-up route can put a long wire on a resistive layer beside more
+# neighbours than the ECO saw: on one rebuilt top the 136 um rst_n wire ran
+# on M3 and seven groups of rst_n paths, all in LVT, missed setup by up to
+# 36.8 ps. Such a wire is split halfway by a buffer.
 set ::clock_tree_built 1
 source flow/common.tcl
 source flow/pcc_top/corners.tcl
@@ -18,7 +13,7 @@ open_design $results/7_eco_clean.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# global routes first, for the incremental route of the split nets
+# global routes first
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
@@ -46,9 +41,8 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# the violating paths as lists of the slack in ps and the pin names from
-# start to end; a path end goes stale at the next timing query, so each is
-# read out at once
+# violating paths
+# a path end goes stale at the next timing query, so each is read at once
 proc violating_paths {margin_ps} {
   set paths {}
   foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count 1000 \
@@ -59,8 +53,7 @@ proc violating_paths {margin_ps} {
   return $paths
 }
 
-# the slowest wire of a path: the driver pin, the load pin on the path and
-# the wire's delay in ps; a port's own net, whose driver is outside, is left
+# slowest wire of a path
 proc slowest_wire {names} {
   set worst {}
   set worst_ps 0
@@ -102,8 +95,7 @@ while {[llength $buffers] < $::env(SPLIT_MAX_BUFFERS)} {
       continue
     }
     set fanout [llength [get_pins -of_objects $net -filter "direction == input"]]
-    # the buffer halfway between the driver and the load on the path drives
-    # every load of the net at least as far from the driver as that point
+    # buffer halfway to the load
     set from [pin_point [get_pins $driver]]
     set to [pin_point [get_pins $load]]
     set half [expr {[distance $from $to] / 2}]
@@ -133,8 +125,7 @@ while {[llength $buffers] < $::env(SPLIT_MAX_BUFFERS)} {
 puts "split: [llength $buffers] wires split"
 
 if {[llength $buffers]} {
-  # legalize the new buffers only; insert_buffer appends a number to the
-  # name that it is given
+  # legalize the new buffers
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $existing [$inst getName]]} {

@@ -12,8 +12,6 @@ foreach lib $::env(MACRO_LIBS) {
 }
 
 # partition ports
-# the top sees the partition as a black box, so only the port list of its
-# RTL is read, without its parameters, which the top never overrides
 set source [open $::env(PARTITION_RTL)]
 set text [read $source]
 close $source
@@ -51,7 +49,7 @@ dfflibmap -liberty $::env(SYNTH_FLOP_LIB) {*}$dont_use
 opt
 setundef -zero
 
-# logic timed against the clock period
+# mapping
 set constraints [open $out_dir/abc.constr w]
 puts $constraints "set_driving_cell $::env(SYNTH_DRIVER_CELL)"
 puts $constraints "set_load $::env(SYNTH_LOAD_FF)"

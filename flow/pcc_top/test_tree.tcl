@@ -1,5 +1,4 @@
-# loads split in two along the longer side of their bounding box until each
-# group is small enough, so that a group is a compact patch of the spine
+# loads split in halves
 proc split_loads {loads size} {
   if {[llength $loads] <= $size} {
     return [list $loads]
@@ -9,7 +8,7 @@ proc split_loads {loads size} {
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
-  # halves of whole groups, so that no group is left nearly empty
+  # whole groups to each half
   set groups [expr {int(ceil(double([llength $loads]) / $size))}]
   set cut [expr {($groups / 2) * [llength $loads] / $groups}]
   return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $size] \
@@ -26,9 +25,8 @@ proc net_loads {net} {
 }
 
 # test trees
-# the scan enable and the test mode reach thousands of flops and every
-# clock gate; each gets a tree of fixed depth, built from its loads upwards,
-# in place of the chains that repair would string along the spine
+# the scan enable and test mode reach thousands of flops, so each gets a
+# fixed-depth tree instead of the chains that repair strings along the spine
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach port $::env(TEST_TREE_PORTS) {
   set buffer [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -quiet $port] -filter "direction == input"]]

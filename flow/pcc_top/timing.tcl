@@ -1,4 +1,4 @@
-# one corner and one mode a session, as sign-off reads them
+# one corner and mode
 set_thread_count $::env(THREADS)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib [concat $::env(LIBS) $::env(MACRO_LIBS)] {

@@ -17,9 +17,7 @@ $(TOP_NETLIST): $(TOP_DIR)/stamps/1_synth.hash
 	$(call run_logged,env $(TOP_SYNTH_ENV) $(YOSYS) -c flow/pcc_top/synth.tcl,$(TOP_DIR)/logs/1_synth.log)
 
 # partition views
-# the top is built on the routed partition's views; CI, which routes no
-# partition, sets TOP_VIEWS_FROM=placed and gets views written from the
-# placed partition, one corner a session, the LEF with the slow corner
+# CI routes no partition, so it sets TOP_VIEWS_FROM=placed
 ifeq ($(TOP_VIEWS_FROM),placed)
 $(TOP_DIR)/stamps/views.hash: FORCE flow/views.tcl $(PARTITION_PLACED) constraints/pcc_partition_func.sdc
 	$(call update_stamp,$(TOP_VIEWS_ENV))
@@ -43,8 +41,7 @@ $(eval $(call openroad_stage,$(TOP_DIR),5_2_repair,flow/pcc_top/repair.tcl,$(TOP
 $(eval $(call openroad_stage,$(TOP_DIR),5_3_place,flow/place_detail.tcl,$(TOP_DIR)/5_2_repair.odb,$(TOP_PLACE_SETTINGS),flow/common.tcl $(TOP_SDC)))
 $(eval $(call openroad_stage,$(TOP_DIR),6_1_global_route,flow/pcc_top/global_route.tcl,$(TOP_DIR)/5_3_place.odb,$(TOP_ROUTE_SETTINGS),flow/common.tcl))
 
-# placed timing, one corner and one mode a session, with that corner's
-# partition view
+# placed timing
 TOP_TIMING_RUNS := SS_func SS_shift FF_func FF_shift
 $(TOP_DIR)/reports/timing_%.txt: flow/pcc_top/timing.tcl $(TOP_DIR)/5_3_place.odb $(TOP_SDC) $(TOP_VIEW_FILES)
 	$(call run_logged,env THREADS=4 PLATFORM_DIR=$(TOP_PLATFORM_DIR) CORNER=$(firstword $(subst _, ,$*)) \
@@ -53,19 +50,18 @@ $(TOP_DIR)/reports/timing_%.txt: flow/pcc_top/timing.tcl $(TOP_DIR)/5_3_place.od
 	  TIMING_DB=$(TOP_DIR)/5_3_place.odb MODE_SDC=constraints/pcc_top_$(lastword $(subst _, ,$*)).sdc TIMING_REPORT=$@ \
 	  $(TOP_OPENROAD) flow/pcc_top/timing.tcl,$(TOP_DIR)/logs/timing_$*.log)
 
-# halo SRAM pin access, routed on the floorplan with its grid
+# halo SRAM pin access
 $(TOP_DIR)/pin_access/summary.txt: $(wildcard flow/pcc_top/pin_access_*.tcl) $(TOP_DIR)/4_pdn.odb
 	$(call run_logged,env $(foreach v,$(TOP_PDN_SETTINGS),$($(v))) TRIAL_DIR=$(TOP_DIR)/pin_access $(TOP_OPENROAD) flow/pcc_top/pin_access_trial.tcl,$(TOP_DIR)/logs/pin_access.log)
 
-# spine tracks after the first global route
-# the check walks the database in Tcl and needs no more than one thread
+# spine track check
 TOP_ROUTED ?= $(TOP_DIR)/6_1_global_route.odb
 SPINE_OPENROAD := openroad -exit -no_init -no_splash -threads 1
 $(TOP_DIR)/reports/spine_cuts.txt: flow/pcc_top/spine_cuts.tcl $(TOP_ROUTED)
 	$(call run_logged,env $(TOP_COMMON_ENV) $(TOP_ROUTE_ENV) ROUTED_DB=$(TOP_ROUTED) SPINE_REPORT=$@ \
 	  $(SPINE_OPENROAD) flow/pcc_top/spine_cuts.tcl,$(TOP_DIR)/logs/spine_cuts.log)
 
-# the same check on bad inputs, each of which must fail
+# bad inputs
 top-spine-cuts-cases: flow/pcc_top/spine_cuts.tcl scripts/spine_cuts_cases.sh $(TOP_ROUTED)
 	@env $(TOP_COMMON_ENV) $(TOP_ROUTE_ENV) OPENROAD="$(SPINE_OPENROAD)" CASE_DB=$(TOP_ROUTED) \
 	  CASE_DIR=$(TOP_DIR)/spine_cuts_cases bash scripts/spine_cuts_cases.sh $(wildcard tests/cases/spine_cuts_*)
@@ -80,8 +76,7 @@ runs/pcc_top_place.png: flow/pcc_top/image.py $(TOP_DIR)/5_3_place.odb
 	  -rd lefs="$(abspath $(TOP_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,$(call vt_tag,$(TOP_VT_FLAVOURS)),$(TOP_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_LEF_DIR)/fakeram_256x128.lef $(TOP_VIEWS)/pcc_partition.lef)" \
 	  -rd png=$@ -rd width=900 -rd height=750,$(TOP_DIR)/logs/image.log)
 
-# the congestion picture comes from the global route session, reduced to
-# a small palette
+# congestion picture
 runs/pcc_top_congestion.png: $(TOP_DIR)/6_1_global_route.odb
 	convert $(TOP_DIR)/reports/6_1_congestion.png -colors 64 $@
 

@@ -1,7 +1,5 @@
-# threshold swaps on the routed top, after the split of long wires
-# A swap between the kit's LVT and RVT flavours keeps a cell's footprint and
-# pins, so no wire changes. The stage reads the split stage's extracted
-# parasitics.
+# threshold swaps
+# LVT and RVT cells share footprints, so a swap changes no wire
 set ::clock_tree_built 1
 source flow/common.tcl
 source flow/pcc_top/corners.tcl
@@ -26,7 +24,7 @@ proc swap_flavour {inst from to} {
   return 1
 }
 
-# pins over the slew limit at SS
+# slew violators
 proc slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators -scenes ss -digits 3
@@ -41,10 +39,9 @@ proc slew_violators {} {
 }
 
 # slew
-# the clean-up route reroutes every net after the ECO's repair, and three
-# partition import nets, driven by RVT inverters from the middle of the
-# spine to the south-east partition's pins 155 um away, ended 20 to 46 ps
-# over the 320 ps limit at SS; their drivers take the LVT flavour
+# three partition import nets, driven by RVT inverters 155 um from their
+# pins, ended 20 to 46 ps over the limit after the clean-up route, so drivers
+# over the limit take LVT
 set swapped 0
 foreach pin [slew_violators] {
   set inst [$block findInst [regsub {/[^/]+$} $pin {}]]
@@ -60,12 +57,9 @@ if {[llength $left]} {
 puts "trim: $swapped drivers swapped for slew"
 
 # partition trunk
-# the tree stage balanced the two trunk branches on estimated wires; routed,
-# the east branch reached its partitions' clock pins 10.8 ps before the west
-# branch on average (187.0 and 197.0 against 204.4 and 201.1 ps at SS), and
-# the north-east partition's SRAMs set the flat clock's earliest sink.
-# A branch whose partitions come more than TRUNK_SKEW_PS before the other's
-# gets its end buffer, which drives its two partitions' clock pins, in RVT.
+# routed, the east branch reached its partitions 10.8 ps before the west one
+# and the north-east SRAMs set the flat clock's earliest sink, so the early
+# branch's end buffer goes to RVT
 proc branch_arrivals {} {
   set arrivals [dict create]
   foreach inst [$::block getInsts] {

@@ -6,8 +6,8 @@ foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 
-# a netlist written in the session that added the supply pins lists them
-# as ports, so the views come from the saved database, as in the flow
+# views from the saved database, since a netlist written in the session that
+# added the supply pins lists them as ports
 read_db $out/handoff_tiny.odb
 source $platform/setRC.tcl
 estimate_parasitics -placement -spef_file $out/handoff_tiny.spef

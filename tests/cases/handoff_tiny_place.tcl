@@ -15,7 +15,7 @@ initialize_floorplan -die_area {0 0 21.6 21.6} -core_area {1.08 1.08 20.52 20.52
 source $platform/openRoad/make_tracks.tcl
 place_pins -hor_layers M4 -ver_layers M5
 
-# supply pins on M6, as in the partition
+# supply pins on M6
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect

@@ -39,12 +39,11 @@ def main():
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     read_libs = "; ".join(f"read_liberty -lib {lib}" for lib in LIBS)
     # the default ABC script's &nf mapper segfaults on this small netlist with
-    # some builds of yosys-abc, whichever libraries it gets, so the cases map
-    # with the classic mapper to the flow's four libraries at SS without the
-    # fractional drives
+    # some yosys-abc builds, so the classic mapper is used, on the flow's four
+    # libraries at SS without the fractional drives
     abc_libs = " ".join(f"-liberty {lib}" for lib in LIBS[1:]) + " -dont_use *xp*_ASAP7* -dont_use *x1p*_ASAP7*"
 
-    # plain synthesis to the kit's flops
+    # plain synthesis
     with open(work + ".constr", "w") as constraints:
         constraints.write("set_driving_cell BUFx2_ASAP7_75t_R\nset_load 4.0\n")
     yosys(f"{read_libs}; read_verilog -sv {args.rtl}; synth -flatten -top {args.top}; "
@@ -56,7 +55,7 @@ def main():
     ports = module["ports"]
     cells = module["cells"]
 
-    # swap to scan twins and stitch in name order
+    # scan stitching
     flops = sorted(name for name, cell in cells.items() if re.fullmatch(r"DFFHQNx[123]_ASAP7_75t_R", cell["type"]))
     if len(flops) < 2 * args.chains:
         sys.exit(f"only {len(flops)} flops for {args.chains} chains")
