@@ -1,10 +1,7 @@
-# detailed routing of an ECO that, when the router stops on a pin that it
-# finds no access point for (DRT-1231), takes the wires of that pin's net out
-# and routes again, up to ECO_ROUTE_ATTEMPTS times in all
-# flow/eco_route.tcl and flow/eco_clean.tcl keep their own copies of this
-# until the partition is next rebuilt, since a change to them would redo the
-# signed-off partition's ECO stages; flow/pcc_top/eco_clean.tcl is the top's
-# copy of flow/eco_clean.tcl with this retry
+# ECO detailed route with retries
+# when the router stops on a pin with no access point (DRT-1231), that pin's
+# net loses its wires and the route runs again, up to ECO_ROUTE_ATTEMPTS
+# times in all
 proc detailed_route_retrying {report} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
@@ -15,8 +12,8 @@ proc detailed_route_retrying {report} {
     } message]
     set output [utl::teeStringEnd]
     if {!$failed} {
-      # after a restart the router can leave violations against wires that
-      # it kept; those nets lose their wires and are routed once more
+      # after a restart the router can leave violations against wires that it
+      # kept, so those nets lose their wires and are routed once more
       set nets [drc_nets $report]
       if {![llength $nets] || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
         return

@@ -59,11 +59,13 @@ PARTITION_ECO_ENV := \
   ECO_ENDPOINT_SETUP_ROOM_PS=0 \
   ECO_ROUTE_ATTEMPTS=6
 PARTITION_ECO_SETTINGS := $(PARTITION_ROUTE_SETTINGS) PARTITION_ECO_ENV
+# clean-up route: nets in violations, one attempt
+PARTITION_ECO_CLEAN_ENV := ECO_CLEAN_NETS=violations ECO_CLEAN_RETRY=0
 
 $(PARTITION_DIR)/eco/7_route.spef: $(PARTITION_DIR)/7_route.odb flow/eco.tcl flow/common.tcl
 	$(call run_logged,env $(foreach v,$(PARTITION_ECO_SETTINGS),$($(v))) $(OPENROAD) flow/eco.tcl,$(PARTITION_DIR)/logs/7_eco_extract.log)
 $(eval $(call openroad_stage,$(PARTITION_DIR),7_eco,flow/eco_route.tcl,$(PARTITION_DIR)/7_route.odb,$(PARTITION_ECO_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl $(PARTITION_SDC) $(PARTITION_DIR)/eco/7_route.spef))
-$(eval $(call openroad_stage,$(PARTITION_DIR),7_eco_clean,flow/eco_clean.tcl,$(PARTITION_DIR)/7_eco.odb,$(PARTITION_ECO_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl $(PARTITION_SDC)))
+$(eval $(call openroad_stage,$(PARTITION_DIR),7_eco_clean,flow/eco_clean.tcl,$(PARTITION_DIR)/7_eco.odb,$(PARTITION_ECO_SETTINGS) PARTITION_ECO_CLEAN_ENV,flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl flow/eco_retry.tcl $(PARTITION_SDC)))
 $(PARTITION_DIR)/eco/7_eco.spef: $(PARTITION_DIR)/7_eco_clean.odb ;
 
 # second round
@@ -83,7 +85,7 @@ PARTITION_FIX_ENV := \
 PARTITION_FIX_SETTINGS := $(PARTITION_ECO_SETTINGS) PARTITION_FIX_ENV
 
 $(eval $(call openroad_stage,$(PARTITION_DIR),7_fix,flow/eco_route.tcl,$(PARTITION_DIR)/7_eco_clean.odb,$(PARTITION_FIX_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl $(PARTITION_SDC) $(PARTITION_DIR)/eco/7_eco.spef))
-$(eval $(call openroad_stage,$(PARTITION_DIR),7_fix_clean,flow/eco_clean.tcl,$(PARTITION_DIR)/7_fix.odb,$(PARTITION_FIX_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl $(PARTITION_SDC)))
+$(eval $(call openroad_stage,$(PARTITION_DIR),7_fix_clean,flow/eco_clean.tcl,$(PARTITION_DIR)/7_fix.odb,$(PARTITION_FIX_SETTINGS) PARTITION_ECO_CLEAN_ENV,flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl flow/eco_retry.tcl $(PARTITION_SDC)))
 
 # finishing
 PARTITION_FINAL := $(PARTITION_DIR)/final

@@ -69,15 +69,15 @@ TOP_ECO_ENV := \
   ECO_ROUTE_ATTEMPTS=12 \
   DROUTE_END_ITER=1
 TOP_ECO_SETTINGS := $(TOP_BACK_ROUTE_SETTINGS) TOP_ECO_ENV
-# the clean-up stage routes every net again from the ECO's guides, so the
-# ECO's own route stops after one iteration
-TOP_ECO_CLEAN_ENV := DROUTE_END_ITER=64
+# the clean-up stage routes every net again from the ECO's guides, with
+# retries; the ECO's own route therefore stops after one iteration
+TOP_ECO_CLEAN_ENV := DROUTE_END_ITER=64 ECO_CLEAN_NETS=all ECO_CLEAN_RETRY=1
 TOP_ECO_CLEAN_SETTINGS := $(TOP_ECO_SETTINGS) TOP_ECO_CLEAN_ENV
 
 $(TOP_DIR)/eco/7_route.spef: $(TOP_DIR)/7_route.odb flow/eco.tcl flow/common.tcl
 	$(call run_logged,env $(foreach v,$(TOP_ECO_SETTINGS),$($(v))) $(OPENROAD) flow/eco.tcl,$(TOP_DIR)/logs/7_eco_extract.log)
 $(eval $(call openroad_stage,$(TOP_DIR),7_eco,flow/eco_route.tcl,$(TOP_DIR)/7_route.odb,$(TOP_ECO_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl $(TOP_SDC) $(TOP_DIR)/eco/7_route.spef))
-$(eval $(call openroad_stage,$(TOP_DIR),7_eco_clean,flow/pcc_top/eco_clean.tcl,$(TOP_DIR)/7_eco.odb,$(TOP_ECO_CLEAN_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl flow/eco_retry.tcl $(TOP_SDC)))
+$(eval $(call openroad_stage,$(TOP_DIR),7_eco_clean,flow/eco_clean.tcl,$(TOP_DIR)/7_eco.odb,$(TOP_ECO_CLEAN_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl flow/eco_retry.tcl $(TOP_SDC)))
 
 # long wire split
 TOP_SPLIT_ENV := SPLIT_SETUP_MARGIN_PS=10 SPLIT_WIRE_PS=40 SPLIT_MAX_BUFFERS=8 SPLIT_BUFFER=BUFx12f_ASAP7_75t_L
