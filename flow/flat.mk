@@ -33,7 +33,7 @@ flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).txt)
 	exit $$status
 
 # bad inputs
-flat-timing-cases: scripts/flat_timing.tcl scripts/flat_timing_cases.sh $(FLAT_INPUTS) $(FLAT_SDC)
+flat-timing-cases: scripts/flat_timing.tcl scripts/flat_timing_cases.sh scripts/cases.sh $(FLAT_INPUTS) $(FLAT_SDC)
 	@env $(call flat_env,SS_func) STA="$(FLAT_STA)" CASE_DIR=$(FLAT_DIR)/cases \
 	  bash scripts/flat_timing_cases.sh $(wildcard tests/cases/flat_timing_*)
 

@@ -155,7 +155,7 @@ partition-check-placed: $(PARTITION_PLACED) scripts/check_floorplan.tcl
 check-floorplan: partition-check-placed
 
 # bad inputs
-check-floorplan-cases: $(PARTITION_DIR)/5_1_global.odb scripts/check_floorplan.tcl scripts/check_floorplan_cases.sh
+check-floorplan-cases: $(PARTITION_DIR)/5_1_global.odb scripts/check_floorplan.tcl scripts/check_floorplan_cases.sh scripts/cases.sh
 	@env $(PARTITION_CHECK_ENV) OPENROAD="$(OPENROAD)" CASE_DB=$< CASE_DIR=build/flow_scratch/floorplan_cases \
 	  bash scripts/check_floorplan_cases.sh $(wildcard tests/cases/floorplan_*)
 

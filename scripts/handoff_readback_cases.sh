@@ -1,6 +1,7 @@
 #!/bin/bash
 set -u
 cd "$(dirname "$0")/.."
+source scripts/cases.sh
 out=${CASE_DIR:-build/checks/handoff_readback_cases}
 if [ $# -eq 0 ]; then
   set -- tests/cases/handoff_*.sed tests/cases/handoff_*.env
@@ -9,8 +10,6 @@ rm -rf "$out"
 mkdir -p "$out"
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 openroad=(openroad -exit -no_init -no_splash -threads 1)
-caught=0
-missed=0
 
 corner_libs() {
   local lib=$platform/lib/NLDM
@@ -19,7 +18,7 @@ corner_libs() {
     "$lib/asap7sc7p5t_SEQ_RVT_$1_nldm_220123.lib"
 }
 
-# a step of the tiny level's build; without it no case can run
+# tiny level build step, which every case needs
 build() {
   local log=$1
   shift
@@ -31,7 +30,7 @@ build() {
   fi
 }
 
-# the tiny level and its hand-off views, made as the flow makes them
+# tiny level and its hand-off views, as in the flow
 tiny=$out/tiny
 mkdir -p "$tiny"
 build "$out/tiny.log" env PLATFORM_DIR="$platform" TINY_DIR="$tiny" LIBS="$(corner_libs SS)" \
@@ -52,7 +51,7 @@ for mode in func shift; do
     REFERENCE="$tiny/handoff_tiny_$mode.reference" "${openroad[@]}" flow/handoff_sdc.tcl
 done
 
-# the read-back of one mode, with settings given after the defaults
+# read-back of one mode, settings after the defaults
 readback() {
   local mode=$1 log=$2
   shift 2
@@ -64,33 +63,29 @@ readback() {
     SUPPLY_LAYER=M6 "$@" "${openroad[@]}" scripts/handoff_readback.tcl > "$log" 2>&1
 }
 
-# the views as built must pass in both modes
+# the views as built pass in both modes
 for mode in func shift; do
   name=handoff_tiny_$mode
   readback $mode "$out/$name.log"
   status=$?
   if [ "$status" -eq 0 ] && [ "$(tail -n 1 "$out/$name.log")" = "PASS handoff_readback handoff_tiny $mode" ]; then
-    echo "$name: passed as expected"
-    caught=$((caught + 1))
+    case_caught "$name: passed as expected"
   else
-    echo "$name: should pass (exit $status)"
+    case_missed "$name: should pass (exit $status)"
     grep '^FAIL' "$out/$name.log" || tail -n 5 "$out/$name.log"
-    missed=$((missed + 1))
   fi
 done
 
-# each bad input must fail on the text of its first line
+# bad inputs
+found_expected() {
+  grep '^FAIL' "$log" | grep -qF -- "$expected"
+}
+
 for case in "$@"; do
-  name=$(basename "${case%.*}")
-  expected=$(sed -n '1s/^# fails: //p' "$case")
+  read_case "$case" '.*' '#' || continue
   mode=$(sed -n 's/^# mode: //p' "$case")
   mode=${mode:-func}
   log="$out/$name.log"
-  if [ -z "$expected" ]; then
-    echo "$name: no 'fails:' line"
-    missed=$((missed + 1))
-    continue
-  fi
 
   # a damaged copy of one view, or other settings
   settings=()
@@ -99,16 +94,7 @@ for case in "$@"; do
       target=$(sed -n 's/^# damages: //p' "$case")
       original=$tiny/$target
       copy=$out/$name.${target##*.}
-      if [ -z "$target" ] || [ ! -f "$original" ] || ! sed -f "$case" "$original" > "$copy"; then
-        echo "$name: the damaged copy was not built"
-        missed=$((missed + 1))
-        continue
-      fi
-      if cmp -s "$original" "$copy"; then
-        echo "$name: the damaged copy is unchanged"
-        missed=$((missed + 1))
-        continue
-      fi
+      damaged_copy "$original" "$case" "$copy" || continue
       case "$target" in
         handoff_tiny.lef) settings=("LEVEL_LEF=$copy") ;;
         handoff_tiny_SS.lib) settings=("LEVEL_LIBS=$copy $tiny/handoff_tiny_TT.lib $tiny/handoff_tiny_FF.lib") ;;
@@ -116,29 +102,21 @@ for case in "$@"; do
         handoff_tiny.spef) settings=("SPEF=$copy") ;;
         handoff_tiny_$mode.sdc) settings=("SDC=$copy") ;;
         handoff_tiny_$mode.reference) settings=("REFERENCE=$copy") ;;
-        *) echo "$name: no setting names $target"; missed=$((missed + 1)); continue ;;
+        *) case_missed "$name: no setting names $target"; continue ;;
       esac ;;
     *.env)
       read -r -a settings < <(grep -v '^#' "$case" | sed "s#\$TINY#$tiny#g" | tr '\n' ' ') ;;
-    *) echo "$name: unknown kind of case"; missed=$((missed + 1)); continue ;;
+    *) case_missed "$name: unknown kind of case"; continue ;;
   esac
 
   readback "$mode" "$log" "${settings[@]}"
   status=$?
   if [ "$status" -eq 124 ]; then
-    echo "$name: timed out"
-    missed=$((missed + 1))
+    case_missed "$name: timed out"
   elif [ "$status" -eq 0 ]; then
-    echo "$name: passed the check, should fail on '$expected'"
-    missed=$((missed + 1))
-  elif grep '^FAIL' "$log" | grep -qF -- "$expected"; then
-    echo "$name: failed as expected on '$expected'"
-    caught=$((caught + 1))
+    case_missed "$name: passed the check, should fail on '$expected'"
   else
-    echo "$name: failed without '$expected' (exit $status)"
-    tail -n 5 "$log"
-    missed=$((missed + 1))
+    judge_failure " (exit $status)"
   fi
 done
-echo "$caught passed, $missed failed"
-[ "$missed" -eq 0 ]
+cases_done

@@ -62,7 +62,7 @@ $(TOP_DIR)/reports/spine_cuts.txt: flow/pcc_top/spine_cuts.tcl $(TOP_ROUTED)
 	  $(SPINE_OPENROAD) flow/pcc_top/spine_cuts.tcl,$(TOP_DIR)/logs/spine_cuts.log)
 
 # bad inputs
-top-spine-cuts-cases: flow/pcc_top/spine_cuts.tcl scripts/spine_cuts_cases.sh $(TOP_ROUTED)
+top-spine-cuts-cases: flow/pcc_top/spine_cuts.tcl scripts/spine_cuts_cases.sh scripts/cases.sh $(TOP_ROUTED)
 	@env $(TOP_COMMON_ENV) $(TOP_ROUTE_ENV) OPENROAD="$(SPINE_OPENROAD)" CASE_DB=$(TOP_ROUTED) \
 	  CASE_DIR=$(TOP_DIR)/spine_cuts_cases bash scripts/spine_cuts_cases.sh $(wildcard tests/cases/spine_cuts_*)
 
