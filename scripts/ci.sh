@@ -6,7 +6,7 @@ out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
 
-# a step's verdict goes to a file, since the two groups run in subshells
+# a step's verdict goes to a file, since the groups run in subshells
 step() {
   local name=$1
   shift

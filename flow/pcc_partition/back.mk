@@ -62,8 +62,8 @@ PARTITION_ECO_SETTINGS := $(PARTITION_ROUTE_SETTINGS) PARTITION_ECO_ENV
 # clean-up route: nets in violations, one attempt
 PARTITION_ECO_CLEAN_ENV := ECO_CLEAN_NETS=violations ECO_CLEAN_RETRY=0
 
-# the extraction's date line is blanked, so that a new checkout, which
-# extracts again, leaves the stamp of the next stage as it was
+# date line blanked, so that a new checkout's extraction leaves the next
+# stage's stamp as it was
 $(PARTITION_DIR)/eco/7_route.spef: $(PARTITION_DIR)/7_route.odb flow/eco.tcl flow/common.tcl
 	$(call run_logged,env $(foreach v,$(PARTITION_ECO_SETTINGS),$($(v))) $(OPENROAD) flow/eco.tcl,$(PARTITION_DIR)/logs/7_eco_extract.log)
 	@sed -i '1,10s/^\*DATE .*/*DATE ""/' $@

@@ -74,8 +74,8 @@ TOP_ECO_SETTINGS := $(TOP_BACK_ROUTE_SETTINGS) TOP_ECO_ENV
 TOP_ECO_CLEAN_ENV := DROUTE_END_ITER=64 ECO_CLEAN_NETS=all ECO_CLEAN_RETRY=1
 TOP_ECO_CLEAN_SETTINGS := $(TOP_ECO_SETTINGS) TOP_ECO_CLEAN_ENV
 
-# the extraction's date line is blanked, so that a new checkout, which
-# extracts again, leaves the stamp of the next stage as it was
+# date line blanked, so that a new checkout's extraction leaves the next
+# stage's stamp as it was
 $(TOP_DIR)/eco/7_route.spef: $(TOP_DIR)/7_route.odb flow/eco.tcl flow/common.tcl
 	$(call run_logged,env $(foreach v,$(TOP_ECO_SETTINGS),$($(v))) $(OPENROAD) flow/eco.tcl,$(TOP_DIR)/logs/7_eco_extract.log)
 	@sed -i '1,10s/^\*DATE .*/*DATE ""/' $@
