@@ -12,7 +12,9 @@ MODEL_CFLAGS := -O2 -mcx16
 MODEL_RUNS := \
   messages_reset:pcc_messages: \
   messages_no_reset:pcc_messages:RESET_IN_TRAFFIC \
-  bin_pipeline:pcc_bin_pipeline:
+  bin_pipeline:pcc_bin_pipeline: \
+  command_path_reset:pcc_command_path: \
+  command_path_no_reset:pcc_command_path:RESET_IN_TRAFFIC
 
 # each fault is name:model:constants set to false:expected error, dots for spaces
 MODEL_FAULTS := \
@@ -25,7 +27,16 @@ MODEL_FAULTS := \
   pipeline_no_pointer:pcc_bin_pipeline:WRITEBACK_POINTER_RULE:writeback \
   pipeline_no_forwarding:pcc_bin_pipeline:WRITE_FORWARDING:stale.record \
   pipeline_refill_with_update:pcc_bin_pipeline:REFILL_YIELDS_TO_UPDATES:every.atom.is.away \
-  pipeline_insert_with_writeback:pcc_bin_pipeline:INSERTION_YIELDS_TO_WRITEBACK:every.live.slot.holds
+  pipeline_insert_with_writeback:pcc_bin_pipeline:INSERTION_YIELDS_TO_WRITEBACK:every.live.slot.holds \
+  command_order_at_issue:pcc_command_path:ORDER_AT_ACCEPT:follows.the.sources \
+  command_head_passes_store:pcc_command_path:STORE_BEFORE_HEAD:follows.the.cells \
+  command_no_credit_check:pcc_command_path:CREDIT_CHECK,RESET_IN_TRAFFIC:streams.more.than.two \
+  command_store_overrun:pcc_command_path:STORE_ROOM_CHECK:store.holds.more \
+  command_order_overrun:pcc_command_path:ORDER_ROOM_CHECK:order.queue.holds.more \
+  command_buffer_overrun:pcc_command_path:STREAM_CREDIT_CHECK:stream.credits.and.buffer \
+  command_advance_each_record:pcc_command_path:ADVANCE_ON_LAST:whole.cells \
+  command_credits_not_reset:pcc_command_path:COMMAND_CREDIT_RESET:command.credits.and.stream \
+  command_order_not_reset:pcc_command_path:ORDER_QUEUE_RESET:follows.the.sources
 
 # one verifier: name, model, constants
 define model_verify

@@ -4,6 +4,9 @@
 # buffers every 90 um brought the east partitions' pins 10 ps earlier than
 # every 60 um. Groups within 25 ps of the partitions' mean flop arrival spend
 # some 70 ps of the 100 ps flat skew limit, with the partitions' flops.
+# far flops of one leaf share a buffer only in the top built after the
+# freeze, so that the frozen top builds as it was
+TOP_CLOCK_SINK_GROUP_UM ?= 0
 TOP_CTS_ENV := \
   TIMING_CORNERS="ss ff" \
   LIBS_FF="$(call top_corner_libs,FF)" \
@@ -21,6 +24,7 @@ TOP_CTS_ENV := \
   CTS_CLUSTER_DIAMETER_UM=25 \
   CTS_OPTIONS= \
   CLOCK_SINK_REACH_UM=50 \
+  CLOCK_SINK_GROUP_UM=$(TOP_CLOCK_SINK_GROUP_UM) \
   CLOCK_GROUP_TOLERANCE_PS=25 \
   CLOCK_GROUP_PASSES=4 \
   CLOCK_DELAY_BUFFERS="$(foreach size,2 3 4f 6f 12,BUFx$(size)_ASAP7_75t_$(TOP_PRIMARY_TAG))" \

@@ -59,7 +59,7 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 # slow clock edge (up to 101.8 ps of slew at TT). It gets a buffer beside it,
 # fed from the net above its leaf or from the branch net, which puts it at
 # the leaves' depth.
-proc split_far_sinks {max_um buffer_master} {
+proc split_far_sinks {max_um group_um buffer_master} {
   set block [ord::get_db_block]
   set limit [expr {$max_um * $::dbu}]
   set moves {}
@@ -94,24 +94,65 @@ proc split_far_sinks {max_um buffer_master} {
       }
     }
   }
-  set count 0
+
+  # far flops of one net within group_um of the first share a buffer at
+  # their centre: sixteen output flops of the patched top, each with its
+  # own buffer on one net 85 um from its driver, came 50 ps after the others
+  set group_limit [expr {$group_um * $::dbu}]
+  set groups {}
   foreach move $moves {
     lassign $move iterm feed x y
+    set index -1
+    for {set i 0} {$i < [llength $groups] && $group_limit > 0} {incr i} {
+      lassign [lindex $groups $i] group_feed group_x group_y
+      if {$group_feed eq $feed && abs($x - $group_x) + abs($y - $group_y) <= $group_limit} {
+        set index $i
+        break
+      }
+    }
+    if {$index < 0} {
+      lappend groups [list $feed $x $y {}]
+      set index [expr {[llength $groups] - 1}]
+    }
+    set group [lindex $groups $index]
+    lset groups $index 3 [concat [lindex $group 3] [list [list $iterm $x $y]]]
+  }
+
+  set count 0
+  set flops 0
+  foreach group $groups {
+    lassign $group feed - - members
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member iterm x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set size [llength $members]
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_near_$count]
-    $buffer setLocation $x $y
+    $buffer setLocation [expr {$sum_x / $size}] [expr {$sum_y / $size}]
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block clknet_near_$count]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $feed
-    $iterm disconnect
-    $iterm connect $net
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $net
+      if {$size == 1} {
+        puts [format "clock leaves: %s fed beside it" [[$iterm getInst] getName]]
+      } else {
+        puts [format "clock leaves: %s fed with %d others" [[$iterm getInst] getName] [expr {$size - 1}]]
+      }
+      incr flops
+    }
     [$buffer findITerm Y] connect $net
-    puts [format "clock leaves: %s fed beside it" [[$iterm getInst] getName]]
     incr count
   }
-  puts "clock leaves: $count flops over $max_um um from their leaf buffer or on a branch net"
+  puts "clock leaves: $flops flops over $max_um um from their leaf buffer or on a branch net, $count buffers"
 }
-split_far_sinks $::env(CLOCK_SINK_REACH_UM) [[ord::get_db] findMaster $::env(CTS_BUFFERS)]
+split_far_sinks $::env(CLOCK_SINK_REACH_UM) $::env(CLOCK_SINK_GROUP_UM) [[ord::get_db] findMaster $::env(CTS_BUFFERS)]
 balance_ungated_flops
 estimate_parasitics -placement
 set register_loads [$clock_net getITerms]
