@@ -390,7 +390,7 @@ index 3c7ba2d..eaca9e1 100644
      drive_command();
      drive_writeback();
 diff --git a/tb/pcc_tests.svh b/tb/pcc_tests.svh
-index f82745a..ab89907 100644
+index f82745a..6c0fe56 100644
 --- a/tb/pcc_tests.svh
 +++ b/tb/pcc_tests.svh
 @@ -95,12 +95,13 @@
@@ -429,7 +429,7 @@ index f82745a..ab89907 100644
    task held_stream_meets_vacate(int partition, int output_index);
      int c = (5 << 4) | (1 << 2) | partition;
      stream_result held;
-@@ -1910,6 +1911,503 @@
+@@ -1910,6 +1911,551 @@
      final_check();
    endtask
  
@@ -687,6 +687,54 @@ index f82745a..ab89907 100644
 +    final_check();
 +  endtask
 +
++  // Output 0 runs again with a command of partition 0 waiting in its store,
++  // and a command of partition 0 for output 1 reaches the command register
++  // at each offset after. At one offset both are ready in the same cycle and
++  // the one that loses its turn starts a cycle late. The outputs take turns,
++  // so two rounds at one offset must not both delay output 1.
++  task test_alternating_outputs();
++    int latencies[$];
++    int fastest;
++    int delayed = 0;
++    stream_result probe;
++
++    fresh_tile();
++    for (int k = 0; k < 3; k++)
++      fill_cell(cell_in(0, k, 2), 20);
++    fill_cell(cell_in(0, 3, 2), 4);
++    wait_network();
++    wait_idle();
++
++    for (int offset = 0; offset < 40; offset++)
++      for (int round = 0; round < 2; round++) begin
++        ready_mode[0] = READY_STALL;
++        for (int k = 0; k < 3; k++)
++          void'(stream_cell(cell_in(0, k, 2), 0));
++        wait_commands();
++        tick(40);
++        ready_mode[0] = READY_ALWAYS;
++        tick(offset);
++        probe = stream_cell(cell_in(0, 3, 2), 1);
++        wait_streams();
++        latencies.push_back(int'(probe.first - probe.accepted));
++        wait_idle();
++      end
++    fastest = latencies[0];
++    foreach (latencies[i])
++      if (latencies[i] < fastest)
++        fastest = latencies[i];
++    foreach (latencies[i])
++      if (latencies[i] > fastest)
++        delayed++;
++    if (delayed == 0)
++      fail("bench: no offset brought the commands of both outputs of partition 0 together");
++    for (int offset = 0; offset < 40; offset++)
++      if (latencies[2 * offset] > fastest && latencies[2 * offset + 1] > fastest)
++        fail($sformatf("output 1 lost its turn in partition 0 to output 0 in two rounds in a row, %0d cycles after output 0 ran",
++                       offset));
++    final_check();
++  endtask
++
 +  task fill_for_stores();
 +    for (int p = 0; p < 4; p++)
 +      for (int o = 0; o < 2; o++)
@@ -933,7 +981,7 @@ index f82745a..ab89907 100644
    // random traffic
  
    task test_random(int seed);
-@@ -2004,15 +2502,37 @@
+@@ -2004,15 +2550,39 @@
    task run_test(string name, int seed);
      case (name)
        "workload": test_workload();
@@ -941,6 +989,7 @@ index f82745a..ab89907 100644
 +      "order": begin
 +        test_order();
 +        test_busy_partition();
++        test_alternating_outputs();
 +        test_full_stores();
 +        test_blocked_head();
 +      end
@@ -966,6 +1015,7 @@ index f82745a..ab89907 100644
 +      end
        "random": test_random(seed);
 +      "busy_partition": test_busy_partition();
++      "alternating_outputs": test_alternating_outputs();
 +      "full_stores": test_full_stores();
 +      "blocked_head": test_blocked_head();
 +      "store_reset": test_store_reset();

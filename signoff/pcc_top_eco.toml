@@ -222,3 +222,40 @@ sources.VDD = [
   ["M9", 398.870, 266.260], ["M9", 398.870, 272.260], ["M9", 398.870, 278.260],
   ["M9", 398.870, 306.260], ["M9", 398.870, 312.260], ["M9", 398.870, 318.260],
 ]
+
+# hand-written mutants of the command stores, each of which the bench must catch
+[[fault]]
+patch = "tests/cases/eco_mutant_store_order.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_mutant_head_bypass.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_mutant_priority_fixed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_mutant_order_at_issue.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_mutant_ready_no_fall.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_mutant_store_no_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_mutant_credit_eight.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_mutant_order_depth.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_mutant_halo_slots.patch"
+fails = "bench"
