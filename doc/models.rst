@@ -311,6 +311,40 @@ Write forwarding off, pipeline model:
 #. In the next cycle the stream read of slot 2 wins the bank over the queued
    write and reads the array, which does not hold atom 2 yet.
 
+Command path model
+------------------
+
+The command stores of release 1.1 are checked with a third model
+(``model/pcc_command_path.m``). It holds the command register and its skid,
+a store of two commands for each source and output, the command credits of
+each source's two stream registers, one order queue for each output, stream
+buffers with stream credits, and the outputs. Two partitions and the halo
+reader stand for the five sources, cells are one or two records long, and
+the order queues and buffers hold two entries. Each output keeps a list of
+its accepted commands, and every record it returns is checked against the
+head of that list.
+
+=========================== =================================================
+property                    check
+=========================== =================================================
+order                       each output returns the cells of its commands,
+                            whole and in command order
+stores and queues           no store holds more than two commands, and no
+                            order queue more than its depth
+credits                     command credits and stream registers add up to
+                            two, and stream credits and buffer entries to
+                            the buffer depth, before and after a reset
+deadlock                    every accepted command is delivered, and every
+                            credit comes back
+=========================== =================================================
+
+A reset can happen once at any time, in the reset run. The model leaves out
+cycle timing (the lag of ``command_ready`` behind the skid, the latency and
+the credit pulse in flight), the release bit of halo commands, the stream
+merge's stages and a stalled output. Turns between the two outputs of one
+source are modelled but have no fault, because a liveness property cannot
+show that one output starves.
+
 Results
 -------
 
@@ -324,6 +358,8 @@ run                states     time (s)   result
 messages, reset    7,705,276  173        no error
 messages, no reset 7,218,704  238        no error
 pipeline           767,426    50         no error
+commands, reset    2,317,796  80         no error
+commands, no reset 609,140    27         no error
 ================== ========== ========== ===========
 
 Each fault run stopped with its expected error. The runs that end on a
@@ -344,6 +380,9 @@ pipeline, no forwarding         15        0.0        2 steps
 pipeline, refill with update    198       0.0        10 steps
 pipeline, insert with writeback 402       0.0        8 steps
 =============================== ========= ========== ========
+
+The nine fault runs of the command path model (``make model-faults``, names
+``command_*``) each stopped with its own error within 3.2 s.
 
 Running the models
 ------------------

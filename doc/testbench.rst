@@ -55,6 +55,47 @@ cycle. Commands are issued in pairs (home cell on output 0, a neighbor on
 output 1) as far ahead as ``command_ready`` allows, with home cells
 interleaved so that no bank is read for two successive cell times.
 
+Command store runs
+~~~~~~~~~~~~~~~~~~
+
+The bench of release 1.1 is applied with the RTL by ``eco/stream_commands.patch``.
+The sign-off tool allows twelve runs, so each command store test runs after
+the test of an existing run on the same subject. Each starts from a reset and
+can also run alone with ``+test=NAME``.
+
+===================== ======== ===============================================
+test                  run      checks
+===================== ======== ===============================================
+busy_partition        order    third and fourth cells of one partition and
+                               output wait in their store, later commands for
+                               other partitions and the other output are
+                               taken one a cycle and start first, and
+                               ``command_ready`` stays high
+alternating_outputs   order    both outputs of one partition ready in the same
+                               cycle take turns
+full_stores           order    every store of both outputs holds two commands;
+                               whole cells in command order on each output
+blocked_head          order    a fifth command of one store stays in the
+                               command register, the skid fills and
+                               ``command_ready`` falls the cycle after, and
+                               rises as the store drains; the same with 32
+                               cells waiting in an order queue
+halo_stores           halo     four halo commands of each output with and
+                               without release, tile cells passing them, the
+                               freed halo cells
+store_reset           reset    ``rst_n`` with commands in every store: no
+                               stale stream, the reset rules, full rate and
+                               latency after the reset
+stream_credits        reset    a stream reads only as far as its nine stream
+                               credits allow, in every partition and output
+idle_stores           idle     ``cache_idle`` with 16 commands waiting in the
+                               stores
+===================== ======== ===============================================
+
+The workload's consumer holds a pair while either command would be a fifth
+outstanding command of its output in one partition, the limit that the
+interface gives for the stores. The traffic is otherwise as before.
+
 Results
 -------
 
@@ -78,6 +119,28 @@ window, 16 are stream reads held by a refill that started on the bank while
 the stream waited for credits, and one is a full write queue. Three changes
 were tried (1986.8, 1987.0 and 1992.0), and none was kept. The trace of each
 lost cycle and the attempts are in ``runs/stream_throughput.rst``.
+
+From ``signoff run signoff/pcc_top_eco.toml --only bench,coverage,mutants``
+on the patched sources of commit f2239e2:
+
+======================================= ========== ============
+figure                                  measured   limit
+======================================= ========== ============
+stream records per kcycle (workload)    2000.0     at least 2000
+migrations per kcycle, least partition  250.0      at least 250
+first record after a command (cycles)   9          at most 9
+line coverage                           100%       90%
+branch coverage                         100%       90%
+mutants caught, all modules             29 of 30   26
+mutants caught, control logic           18 of 20   14
+======================================= ========== ============
+
+Every drawn mutant in the command decoder, the order queue and the stream
+merge is caught. The survivors are the three below, in logic that the change
+did not touch, and one mutant was proved to change no output. Nine mutants
+of the new logic are written by hand (``tests/cases/eco_mutant_*.patch``) and
+run as faults of the release 1.1 sign-off, which the bench must catch. Each
+was caught in a trial run of the faults check.
 
 The partition-level run (``signoff run signoff/pcc_partition.toml --only
 mutants``, the same twelve runs on ``u_partition_nw``) catches 30 of 30 and
