@@ -9,7 +9,8 @@ nothing was run. Rows T1 to T14 come from working cases through the
 specification as written ("Natoma-PCC design plan" and "Natoma-PCC
 interface"). Rows U1 to U14 come from a review of the plan with the halo SRAMs
 in a west column. That review was made from the requirements, the plan and
-the kit's LEF and Liberty files alone, and nothing was run in it.
+the kit's LEF and Liberty files alone, and nothing was run in it. Rows V1 to
+V12 come from a review of the command stores of release 1.1.
 
 Severity is high for lost or wrong data, a deadlock or a floorplan that cannot
 be routed, medium for a throughput or margin loss in a case the specification
@@ -557,6 +558,114 @@ Review of the column floorplan
      - The SLVT share is checked on every netlist at both levels. Of the
        top's cells, 16,713 are flops, most of them in the stream buffers.
      - SLVT share check, in CI and on the final netlists.
+
+Review of the command stores
+----------------------------
+
+Rows V1 to V12 come from a review of release 1.1's command stores, made from
+the requirements, "Natoma-PCC interface" and the RTL and bench patch alone.
+Each case was run by the review in a copy of the bench with its own tests
+and with a checker bound into the bench that sums every credit loop each
+cycle (command credits to two, stream credits to nine, halo slots to two and
+halo credits to three) and checks every store, queue and buffer against its
+depth. Four deliberately broken copies of the new logic (store order, halo
+release lost in a store, one extra command credit, ten stream credits) were
+each caught by these runs, so the checker and the tests were seen to fail.
+None of the cases found a fault in the RTL. The review's tests and checker
+are not part of the bench, so a case whose last column names only the review
+is covered in the bench by the runs named there, or not at all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 10 40
+
+   * - id
+     - case
+     - outcome
+     - covered by
+   * - V1
+     - ``rst_n`` low for one cycle, then two, at 30 offsets into traffic on
+       both outputs with a halo stream, then two stored commands in each
+       partition store with the outputs held and released.
+     - holds
+     - The review's reset sweep. In the bench, ``store_reset`` (reset run)
+       and the reset run's resets of one, six and ten cycles.
+   * - V2
+     - A command in the first cycle that ``command_ready`` is high after a
+       reset of one and of ten cycles, for each source and output, with
+       three more for the same store.
+     - holds
+     - The review only. ``store_reset`` checks full rate and latency after
+       one reset length.
+   * - V3
+     - A second reset 0 to 14 cycles after the first, while the partitions
+       are still returning their credits.
+     - holds
+     - The review only. No bench run resets twice in that window.
+   * - V4
+     - The consumer rule: at most four commands of one store and four halo
+       commands of one output outstanding, each offered as early as
+       possible, with random output ready from 10% to 100%, eight seeds of
+       20,000 cycles.
+     - holds, ``command_ready`` never low with a command offered
+     - The review only. In the bench, the workload run feeds to this limit
+       at full ready, and ``blocked_head`` checks the fifth command.
+   * - V5
+     - Random traffic with passes, migrations, halo releases, the reserved
+       bits and bit 9 set on tile commands, halo bits [6:4] set, and a reset
+       of one to three cycles on even seeds, 14 seeds.
+     - holds
+     - The review only. In the bench, the random runs (seeds 1 to 3, a
+       reset in seed 2) on the patched RTL.
+   * - V6
+     - An order queue full with 32 cells waiting, small cells and halo
+       cells, output 0 mostly held, six seeds.
+     - holds
+     - ``blocked_head`` (order run) fills the order queue once.
+   * - V7
+     - First-record latency into an idle cache on every partition, bank and
+       output, cells of 1 and 32 records, halo cells in both banks, and
+       output 1 beside a full output-0 store of partition 0.
+     - holds, 9 cycles at worst
+     - The order run's latency checks on every partition and output;
+       ``busy_partition`` checks output 1 beside a busy store.
+   * - V8
+     - ``cache_idle`` with all ten stores full and both outputs held,
+       partition status reads, atoms inserted into cells with commands
+       waiting.
+     - holds
+     - ``idle_stores`` (idle run), with 16 commands waiting.
+   * - V9
+     - A stream of an open halo cell that waits in the halo store while
+       atoms arrive after its acceptance returned five atoms where two were
+       held at acceptance. Release 1.0 does the same. The interface said
+       "when the command is accepted".
+     - document
+     - "Natoma-PCC interface", section "Halo cells", now says that the
+       stream returns the atoms held when the halo reader takes the
+       command. No bench run checks the count of an open halo cell's
+       stream against a waiting command.
+   * - V10
+     - A release of a halo cell while a stream of the same cell waits in the
+       other output's store. The interface forbade a release only while
+       another stream of it runs.
+     - document
+     - "Natoma-PCC interface", section "Halo cells", now forbids it while
+       another stream of it is outstanding on either output. Not run.
+   * - V11
+     - A command offered in the cycle that ``rst_n`` falls, while the
+       registered ``command_ready`` may still be high.
+     - not run
+     - Neither the bench nor the review drives ``command_valid`` while
+       ``rst_n`` is low.
+   * - V12
+     - The four-state values of the new stores and order queue after reset,
+       scan through the ninth buffer entries and their clock gates, and the
+       timing of the new paths.
+     - not run by the review
+     - The reset check (Icarus, four-state) on the patched RTL and on the
+       release 1.1 netlist, the scan shift simulation and sign-off timing
+       of the release 1.1 layout.
 
 Checked without a fault
 -----------------------

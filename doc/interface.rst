@@ -360,11 +360,12 @@ ends.
 
 A halo cell that already holds 32 atoms drops further atoms and counts a halo
 error. A stream of a halo cell that is not yet closed returns the atoms it
-holds when the command is accepted. A stream of a free halo cell returns one
+holds when the halo reader takes the command. A command that waits in its
+store is taken later than it is accepted. A stream of a free halo cell returns one
 transfer with ``last`` and ``empty``. An end marker that arrives with no halo
 cell being filled claims the next index and closes it empty. A release of a
-halo cell that is still being filled, or while another stream of it runs, is
-not allowed.
+halo cell that is still being filled, or while another stream of it is
+outstanding on either output, is not allowed.
 
 Configuration
 -------------
