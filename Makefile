@@ -9,6 +9,11 @@ PYTHON ?= python3
 # repeatable runs
 THREADS := 8
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
+OPENROAD_BIN := $(firstword $(shell command -v openroad.bin openroad))
+
+# a flow script's optional settings come from its stage's settings only,
+# never from the caller's shell or the make command line
+unexport MAX_FANOUT REPORT_PATHS CORE_SIZE_UM ROUTE_LAST_STEP
 YOSYS := yosys
 
 # filled by the level fragments

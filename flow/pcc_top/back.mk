@@ -52,7 +52,12 @@ TOP_BACK_ROUTE_ENV := \
   DROUTE_END_ITER=64
 TOP_BACK_ROUTE_SETTINGS := $(TOP_CTS_SETTINGS) TOP_BACK_ROUTE_ENV
 
-$(eval $(call openroad_stage,$(TOP_DIR),7_1_groute,flow/pcc_top/groute.tcl,$(TOP_DIR)/6_cts.odb,$(TOP_BACK_ROUTE_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl $(TOP_SDC)))
+# what the global route reads besides its database and scripts, in its
+# stamp, so that two machines' stamps name any input that differs
+TOP_HOST_INPUTS = $(TOP_VIEW_FILES) $(call top_corner_libs,SS) $(call top_corner_libs,FF) \
+  $(TOP_LIB_DIR)/fakeram_256x128.lib $(TOP_PLATFORM_DIR)/setRC.tcl \
+  $(TOP_PLATFORM_DIR)/liberty_suppressions.tcl /opt/signoff/sdc.tcl $(OPENROAD_BIN)
+$(eval $(call openroad_stage,$(TOP_DIR),7_1_groute,flow/pcc_top/groute.tcl,$(TOP_DIR)/6_cts.odb,$(TOP_BACK_ROUTE_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl $(TOP_SDC) $(TOP_HOST_INPUTS)))
 $(eval $(call openroad_stage,$(TOP_DIR),7_route,flow/pcc_top/route.tcl,$(TOP_DIR)/7_1_groute.odb,$(TOP_BACK_ROUTE_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl $(TOP_SDC)))
 
 # repair on extracted parasitics
