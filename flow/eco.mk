@@ -22,7 +22,7 @@ $(ECO_SOURCE)/patched: $(ECO_DIR)/stamps/source.hash
 ECO_MAKE = $(MAKE) --no-print-directory TOP_DIR=$(ECO_TOP_DIR) TOP_DESIGN=eco/design.json \
   TOP_ROUTE_IMAGE=runs/pcc_top_eco_route.png HANDOFF=$(ECO_DIR)/handoff HANDOFF_CHECK=$(ECO_DIR)/handoff_check \
   CHECKS=$(ECO_CHECKS) FLAT_DIR=$(ECO_DIR)/flat_timing PORT_SPLIT_DIR=$(ECO_DIR)/port_split \
-  TOP_SIGNOFF=signoff/pcc_top_eco.toml TOP_SIGNOFF_AFTER=$(ECO_SOURCE)/patched TOP_CLOCK_SINK_GROUP_UM=25
+  TOP_SIGNOFF=signoff/pcc_top_eco.toml TOP_SIGNOFF_AFTER=$(ECO_SOURCE)/patched TOP_CLOCK_SINK_GROUP_UM=25 TOP_FIX=1
 
 # the frozen top's layout is the start that the sign-off compares the pins
 # and outline with

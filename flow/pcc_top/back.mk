@@ -92,9 +92,39 @@ $(eval $(call openroad_stage,$(TOP_DIR),7_eco,flow/eco_route.tcl,$(TOP_DIR)/7_ro
 $(eval $(call openroad_stage,$(TOP_DIR),7_eco_clean,flow/eco_clean.tcl,$(TOP_DIR)/7_eco.odb,$(TOP_ECO_CLEAN_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl flow/eco_retry.tcl $(TOP_SDC)))
 
 # long wire split
-TOP_SPLIT_ENV := SPLIT_SETUP_MARGIN_PS=10 SPLIT_WIRE_PS=40 SPLIT_MAX_BUFFERS=8 SPLIT_BUFFER=BUFx12f_ASAP7_75t_L
+# a second round on the first's extracted result, in the top built after
+# the freeze only
+# the clean-up route of that top left 14.7 ps of hold at FF on the command
+# input's skid flops, which are clocked about 23 ps after the budget's
+# reference flop at SS, since the first round's hold repair judged the nets
+# that it changed by estimates. As in the partition's second round, a delay
+# cell goes at each endpoint under the hold margin where its setup slack
+# leaves 60 ps.
+TOP_FIX ?=
+ifneq ($(TOP_FIX),)
+TOP_FIX_ENV := \
+  ECO_INPUT=7_eco_clean \
+  ECO_SPEF=eco/7_eco.spef \
+  ECO_NAME=7_fix \
+  ECO_SETUP_MARGIN_PS=10 \
+  ECO_HOLD_MARGIN_PS=3 \
+  ECO_ENDPOINT_CELL=HB1xp67_ASAP7_75t_R \
+  ECO_ENDPOINT_SETUP_ROOM_PS=60
+TOP_FIX_SETTINGS := $(TOP_ECO_SETTINGS) TOP_FIX_ENV
+$(TOP_DIR)/eco/7_eco.spef: $(TOP_DIR)/7_eco_clean.odb ;
+$(eval $(call openroad_stage,$(TOP_DIR),7_fix,flow/eco_route.tcl,$(TOP_DIR)/7_eco_clean.odb,$(TOP_FIX_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl $(TOP_SDC) $(TOP_DIR)/eco/7_eco.spef))
+$(eval $(call openroad_stage,$(TOP_DIR),7_fix_clean,flow/eco_clean.tcl,$(TOP_DIR)/7_fix.odb,$(TOP_FIX_SETTINGS) TOP_ECO_CLEAN_ENV,flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl flow/eco_retry.tcl $(TOP_SDC)))
+TOP_SPLIT_INPUT := 7_fix_clean
+TOP_SPLIT_SPEF := eco/7_fix.spef
+else
+TOP_SPLIT_INPUT := 7_eco_clean
+TOP_SPLIT_SPEF := eco/7_eco.spef
+endif
+
+TOP_SPLIT_ENV := SPLIT_SETUP_MARGIN_PS=10 SPLIT_WIRE_PS=40 SPLIT_MAX_BUFFERS=8 SPLIT_BUFFER=BUFx12f_ASAP7_75t_L \
+  SPLIT_INPUT=$(TOP_SPLIT_INPUT) SPLIT_SPEF=$(TOP_SPLIT_SPEF)
 TOP_SPLIT_SETTINGS := $(TOP_ECO_CLEAN_SETTINGS) TOP_SPLIT_ENV
-$(eval $(call openroad_stage,$(TOP_DIR),7_split,flow/pcc_top/split.tcl,$(TOP_DIR)/7_eco_clean.odb,$(TOP_SPLIT_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl flow/eco_retry.tcl $(TOP_SDC)))
+$(eval $(call openroad_stage,$(TOP_DIR),7_split,flow/pcc_top/split.tcl,$(TOP_DIR)/$(TOP_SPLIT_INPUT).odb,$(TOP_SPLIT_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl flow/eco_retry.tcl $(TOP_SDC)))
 
 # threshold swaps
 TOP_TRIM_ENV := SLOW_TAG=R FAST_TAG=L TRUNK_SKEW_PS=8

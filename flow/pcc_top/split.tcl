@@ -9,7 +9,7 @@ source flow/pcc_top/corners.tcl
 source flow/eco_reports.tcl
 source flow/eco_retry.tcl
 set stage 7_split
-open_design $results/7_eco_clean.odb
+open_design $results/$::env(SPLIT_INPUT).odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -22,7 +22,7 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
 global_route -congestion_iterations 50
 
 foreach corner [split $::env(TIMING_CORNERS)] {
-  read_spef -corner $corner $results/eco/7_eco.spef
+  read_spef -corner $corner $results/$::env(SPLIT_SPEF)
 }
 report_stage ${stage}_before
 report_corners ${stage}_before
