@@ -360,8 +360,13 @@ integrator and the network.
   source, with no halo atom of another source in between (row
   T5). The type 8'hFF is reserved for the halo end marker.
 * The host issues the two commands of each pair of cells one after the other
-  (row T12). One command input serves both outputs, and a command
-  that waits for its partition holds back the commands behind it.
+  (row T12). One command input serves both outputs. In release 1.1 a command
+  that waits for its partition's stream registers waits in its store, and
+  later commands pass it. A host that keeps at most four commands of one
+  output outstanding in one partition, and four halo commands of one output,
+  never sees ``command_ready`` fall on account of a store ("Natoma-PCC
+  interface", section "Command stores"). In release 1.0 such a command held
+  back every command behind it.
 
 Power
 -----
