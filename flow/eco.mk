@@ -24,16 +24,19 @@ ECO_MAKE = $(MAKE) --no-print-directory TOP_DIR=$(ECO_TOP_DIR) TOP_DESIGN=eco/de
   CHECKS=$(ECO_CHECKS) FLAT_DIR=$(ECO_DIR)/flat_timing PORT_SPLIT_DIR=$(ECO_DIR)/port_split \
   TOP_SIGNOFF=signoff/pcc_top_eco.toml TOP_SIGNOFF_AFTER=$(ECO_SOURCE)/patched TOP_CLOCK_SINK_GROUP_UM=25 TOP_FIX=1
 
-# the frozen top's layout is the start that the sign-off compares the pins
-# and outline with
 .PHONY: eco-source eco-top-synth eco-top eco-signoff
 eco-source: $(ECO_SOURCE)/patched
 eco-top-synth: $(ECO_SOURCE)/patched
 	+@$(ECO_MAKE) top-views top-synth
-eco-top: $(ECO_SOURCE)/patched $(call handoff_files,pcc_partition)
-	+@$(ECO_MAKE) top-final top-own-views
+
+# the top is built beside the frozen top, and its sign-off waits for the
+# frozen top's layout, the start that it compares the pins and outline with
+eco-top: $(CHECKS)/eco_top_build.status
+$(CHECKS)/eco_top_build.status: $(ECO_SOURCE)/patched $(call handoff_files,pcc_partition) FORCE
+	@mkdir -p $(@D)
+	+@$(call verdict,$(ECO_MAKE) top-final top-own-views,$@)
 eco-signoff: $(CHECKS)/eco_top.status
-$(CHECKS)/eco_top.status: $(ECO_SOURCE)/patched $(call handoff_files,pcc_partition) $(TOP_FINAL)/pcc_top.odb FORCE
+$(CHECKS)/eco_top.status: $(CHECKS)/eco_top_build.status $(TOP_FINAL)/pcc_top.odb FORCE
 	@mkdir -p $(@D)
 	+@$(call verdict,$(ECO_MAKE) signoff-top,$@)
 ALL_TARGETS += eco-top
