@@ -4,76 +4,95 @@
 # extraction does: their leaf buffer's input sees a 170 ps clock slew at FF
 # on a 24-load branch. Here each endpoint under the hold margin is judged on
 # the extracted database, and gets a delay cell at its pin where its setup
-# slack allows it.
+# slack allows it. A round that adds cells is routed and extracted again,
+# since the new wires moved another endpoint by 5 ps; at most three rounds.
 set ::clock_tree_built 1
 source flow/common.tcl
 source flow/pcc_top/corners.tcl
 source flow/eco_reports.tcl
 source flow/eco_retry.tcl
-set eco 7_hold
+set stage 7_hold
 open_design $results/7_fix_clean.odb
 set block [ord::get_db_block]
 foreach corner [split $::env(TIMING_CORNERS)] {
   read_spef -corner $corner $results/eco/7_fix.spef
 }
-report_stage ${eco}_before
-report_corners ${eco}_before
+report_stage ${stage}_before
+report_corners ${stage}_before
+define_process_corner -ext_model_index 0 X
 
-set places [dict create]
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] 1
-}
-global_route -start_incremental
-hold_endpoint_cells $::env(HOLD_ENDPOINT_CELL) $::env(HOLD_ENDPOINT_MARGIN_PS) $::env(HOLD_ENDPOINT_SETUP_ROOM_PS)
-
-# legalize the new cells only
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+for {set round 1} {$round <= 3} {incr round} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] 1
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# the nets at the new cells lose their wires and are routed again
-set rerouted 0
-foreach inst [$block getInsts] {
-  if {[dict exists $places [$inst getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [set wire [$net getWire]] ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
+  # delay cells, named by round
+  set eco ${stage}_$round
+  global_route -start_incremental
+  hold_endpoint_cells $::env(HOLD_ENDPOINT_CELL) $::env(HOLD_ENDPOINT_MARGIN_PS) $::env(HOLD_ENDPOINT_SETUP_ROOM_PS)
+  set new {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $places [$inst getName]]} {
+      lappend new $inst
     }
   }
-}
-puts "eco hold: $rerouted nets rerouted"
-global_route -end_incremental
+  puts "eco hold round $round: [llength $new] delay cells"
+  if {![llength $new]} {
+    global_route -end_incremental
+    break
+  }
 
-detailed_route_retrying $results/reports/${eco}_drc.rpt
-set left [llength [drc_nets $results/reports/${eco}_drc.rpt]]
-if {$left} {
-  error "$left nets still in routing violations"
-}
-check_antennas -report_file $results/reports/${eco}_antennas.rpt
-if {![design_is_routed -verbose]} {
-  error "nets left unrouted"
-}
-save_stage $eco
+  # legalize the new cells only
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 
-# extraction drops the router's patches, so it follows the saved database
-define_process_corner -ext_model_index 0 X
+  # the nets at the new cells lose their wires and are routed again
+  foreach inst $new {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [set wire [$net getWire]] ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route_retrying $results/reports/${eco}_drc.rpt
+  set left [llength [drc_nets $results/reports/${eco}_drc.rpt]]
+  if {$left} {
+    error "$left nets still in routing violations"
+  }
+  if {![design_is_routed -verbose]} {
+    error "nets left unrouted"
+  }
+
+  # extraction drops the router's patches, so it follows the saved database
+  save_stage $stage
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $results/eco/$stage.spef
+  foreach corner [split $::env(TIMING_CORNERS)] {
+    read_spef -corner $corner $results/eco/$stage.spef
+  }
+  report_corners ${stage}_$round
+}
+
+set eco $stage
+check_antennas -report_file $results/reports/${stage}_antennas.rpt
+save_stage $stage
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/eco/$eco.spef
+write_spef $results/eco/$stage.spef
 foreach corner [split $::env(TIMING_CORNERS)] {
-  read_spef -corner $corner $results/eco/$eco.spef
+  read_spef -corner $corner $results/eco/$stage.spef
 }
-report_stage $eco
-report_corners $eco
+report_stage $stage
+report_corners $stage

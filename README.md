@@ -118,31 +118,52 @@ Rumur (Debian package `rumur`), and CI installs `tcl`, `tcllib` and `xvfb`.
 
     make ci
 
-It runs two groups side by side. One runs `signoff run --only
-lock,design,bench,coverage,mutants` on the top and `--only lock,design,bench`
-on the partition, the four-state reset check, and the bad-input cases of the
-project's own checks (reset, SLVT share, scan shift, port budget, stream
-trace and hand-off read-back). The other runs the partition flow through
-global placement with the floorplan and scan check, the top's synthesis with
+It applies the release 1.1 patch (`make eco-source`) and then runs three
+groups side by side. The first runs `signoff run --only
+lock,design,bench,coverage,mutants` on the frozen top and `--only
+lock,design,bench` on the partition, the four-state reset check, and the
+bad-input cases of the project's own checks (reset, SLVT share, scan shift,
+port budget, stream trace and hand-off read-back). The second runs the same
+function checks on the release 1.1 top (`signoff/pcc_top_eco.toml`), its
+stream trace and its reset check. The third runs the partition flow through
+global placement with the floorplan and scan check, both tops' synthesis with
 the placed partition's views, the SLVT share of the partition's netlist and
-an early sign-off run on the top's synthesized netlist. It ends with a line
-`N passed, N failed` and takes about 12 minutes on 15 cores.
+an early sign-off run on each top's synthesized netlist. It ends with a line
+`N passed, N failed`. On a clean clone of commit e09d94f it gave 20 passed,
+0 failed in 22.5 minutes on 15 cores, with two layout runs sharing the
+machine.
 
 ## Building
 
 `make` builds every stage from the committed files into `build/` (make it a
-link to a folder outside the checkout) and ends with the hand-off views of
-both levels in `build/handoff/` (GDS, the top's with the partitions merged
-in, LEF abstract with supply pins, Liberty at SS, TT and FF, netlist, SPEF
-from the flow's one extraction corner, and stand-alone SDC for `func` and
-`shift` written by `write_sdc`), which it then reads back in OpenROAD.
-Each stage saves a database, and a stage is rebuilt
-when the content of its inputs changes. `make signoff` runs `signoff` on
-the partition and then the top, and the project's own checks on the layouts
-(flat timing, floorplan, SLVT share, scan shift, reset, hand-off read-back),
-and prints each verdict. A level's verdict is the word of its SIGNOFF line,
-so the summary fails unless both levels give PASS. With `make -j3 signoff`
-the partition's run and checks go on while the top is built. Other targets are `partition-route`, `partition-eco`,
+link to a folder outside the checkout). Each stage saves a database, and a
+stage is rebuilt when the content of its inputs changes. The frozen design
+builds from `rtl/` into `build/pcc_partition` and `build/pcc_top`, and
+`make handoff` gives its views in `build/handoff/` (GDS, the top's with the
+partitions merged in, LEF abstract with supply pins, Liberty at SS, TT and
+FF, netlist, SPEF from the flow's one extraction corner, and stand-alone SDC
+for `func` and `shift` written by `write_sdc`), which it then reads back in
+OpenROAD.
+
+Release 1.1 is a change after the freeze. `make eco-source` applies the
+patches in `eco/` to a copy of `rtl/` and `tb/` in `build/eco/source`, and
+`make eco-top` builds the top again from that copy with the same scripts in
+`build/pcc_top_eco`, on the frozen top's floorplan and with the partition as
+built. Two settings apply to that top only: far flops of one clock leaf share
+a buffer, and two ECO stages follow the clean-up route (a second ECO round
+and endpoint delay cells judged on extracted parasitics). Its hand-off views
+are in `build/eco/handoff/`.
+
+`make signoff` runs `signoff` on the partition and on the release 1.1 top
+(`signoff/pcc_top_eco.toml`, whose `[frozen]` table compares its pins and
+outline with the frozen top's layout), and the project's own checks on both
+layouts (flat timing, floorplan, SLVT share, scan shift, reset, hand-off
+read-back), and prints each verdict. The release 1.1 top's checks go to
+`build/eco/checks`. A level's verdict is the word of its SIGNOFF line, so the
+summary fails unless every run and check gives PASS. With `make -j3 signoff`
+the partition's run and checks and the frozen top go on while the release
+1.1 top is built. `make signoff-top` runs the top's sign-off and checks on
+the frozen top. Other targets are `partition-route`, `partition-eco`,
 `partition-final`, `partition-views`, `top-cts`, `top-route`, `top-eco`,
 `top-final`, `flat-timing`, `handoff-readback`, `handoff-readback-cases`,
 `top-spine-cuts`, `top-spine-cuts-cases`, `top-pin-access` and `model`. The
