@@ -27,8 +27,8 @@ for {set round 1} {$round <= 3} {incr round} {
     dict set places [$inst getName] 1
   }
 
-  # delay cells, named by round
-  set eco ${stage}_$round
+  # delay cells, named by round; a Verilog name cannot begin with a digit
+  set eco hold_$round
   global_route -start_incremental
   hold_endpoint_cells $::env(HOLD_ENDPOINT_CELL) $::env(HOLD_ENDPOINT_MARGIN_PS) $::env(HOLD_ENDPOINT_SETUP_ROOM_PS)
   set new {}

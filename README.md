@@ -23,56 +23,63 @@ and its results, `doc/checks.rst` the project's own check scripts, and
 
 ## Status
 
-Release 1.0 rests on one `make -j3 signoff` from an empty build folder on
-the files of commit a8e69f5 (`runs/release.rst`). The design is not signed
-off: `pcc_partition` gives SIGNOFF PASS (28 checks), and `pcc_top` gives
-SIGNOFF OPEN with 28 checks passed and one goal open, stream throughput. All
-ten of the project's own checks pass on the final layouts. No `signoff run
---release` was made, since the top is not at PASS. RTL freeze is declared
-at commit f8a2ccd: the RTL in `rtl/` is not changed after it without a new
-full run of both levels.
+Release 1.1 adds command stores to the top's command path, a change after
+the freeze with the stream throughput goal as its reason. It is not signed
+off yet. The change is the patch `eco/stream_commands.patch` on the frozen
+`rtl/` and `tb/`; the partition is unchanged, and the top is synthesized
+again from the patched copy and built on the release 1.0 floorplan with its
+own sign-off configuration (`signoff/pcc_top_eco.toml`, same limits, a
+`[frozen]` table on the frozen top's pins and outline). The figures of
+release 1.1 below come from a development build, in which the release 1.1
+top was built from synthesis on the partition of the release 1.0 build
+(`runs/release_1_1.rst`). The release run of `make -j3 signoff` from a clean
+checkout with an empty build folder was started on this release's files and
+had not ended when these figures were recorded.
 
-Closed in this release:
+Release 1.0 rests on commit ac71691, whose stage inputs are those of
+a8e69f5 (`runs/release.rst`): `pcc_partition` SIGNOFF PASS, `pcc_top`
+SIGNOFF OPEN on the throughput goal alone. Its RTL and bench stay in `rtl/`
+and `tb/`, and make still builds its top, as the start that the release 1.1
+sign-off compares with. Since ac71691 the scripts had a style pass that
+changed only comments and layout, the two ECO clean-up scripts became one,
+and the stamps of some stages hold more of their inputs. The flow's stages
+were rebuilt on these files for the partition in the release 1.1 run, which
+gave SIGNOFF PASS with the release 1.0 figures.
 
-* Both levels are built, routed and checked from an empty build folder in
-  about 4 hours, and the partition's figures equal those of its earlier
-  sign-off at fc96162 exactly.
-* The top meets setup (+7.4 ps at SS) and hold (+4.2 ps at FF) in sign-off,
-  and flat timing across both levels meets both in both modes at SS and FF
-  (setup +6.8 ps, hold +2.4 ps at FF), with 459.0 to 542.7 ps of clock
-  insertion and 83.7 ps of skew over 46,897 flops and 18 SRAM clock pins.
-* The top's static IR drop passes at 1.65% (VDD) and 1.60% (VSS) against
-  2.5%, with the partitions' 37.92 mW each counted. The M7 strap pair over
-  the partitions' supply pin middles and M8 straps every 10 um feed them
-  (`runs/top_clock_route.rst`, section "Power feed over the partitions").
-* The top's clock slew is 35.1 ps at TT against 60 ps. The flop that had
-  101.8 ps on a branch net has its own buffer.
-* A stage after the top's clean-up route splits long wires on paths within
-  10 ps of a setup miss. It fixed the `rst_n` wire of an earlier build
-  (-36.8 to +5.5 ps) and finds nothing to split in the release build.
-* The hand-off views of both levels (`make handoff`: GDS, LEF, Liberty at
-  SS, TT and FF, netlists, SPEF, stand-alone SDC by mode) are built from the
-  final layouts and read back in OpenROAD in both modes.
+Closed in release 1.1:
+
+* Stream throughput: 2,000.0 records per kcycle in the workload run, with no
+  lost cycle (`runs/stream_throughput.rst`, four RTL and bench pairs traced).
+  The latency stays at 9 cycles and migrations at 250.0 per kcycle.
+* Bench, coverage and mutants of the release 1.1 top: 100% lines and
+  branches, 29 of 30 and 18 of 20 mutants, and nine hand-written mutants of
+  the new logic as sign-off faults (`doc/testbench.rst`).
+* A third Murphi model holds the command path, with order, credit and
+  deadlock properties and nine faults (`doc/models.rst`).
+* A review of the change from the requirements, the interface and the patch
+  ran ten cases and found no RTL fault (`doc/design_review.rst`, V1 to V12).
+* Scripts: style pass, one ECO clean-up script for both levels, and one
+  shared part of the bad-input case scripts.
+* The top's flow repeats on this machine: two runs of its clock tree and
+  global route stages, at 1, 4 and 8 threads, gave byte-identical
+  databases. The spread between machines (see Open) comes from an input
+  that the stamps did not hold, and the global route's stamp now holds the
+  views, libraries, parasitics rules, constraint helper and tool that it
+  reads.
 
 Open:
 
-* Stream throughput is 1,995.8 records per kcycle against 2,000. Every lost
-  cycle is traced to its cause and three changes were tried and not kept
-  (`runs/stream_throughput.rst`). This goal alone keeps the top at SIGNOFF
-  OPEN.
+* Release 1.1 sign-off and the release run: see the results table and
+  `runs/release_1_1.rst` for what was run.
+* The top's flow gave different figures on another machine from the same
+  stage inputs (release 1.0 record against a clean checkout of ac71691):
+  global route setup +6.0 against +9.4 ps, sign-off setup +7.4 against
+  +28.6 ps, flat hold at FF +2.4 against +1.1 ps, flat skew 83.7 against
+  93.2 ps. The cause was not found.
 * The requirements place the halo SRAMs in the spine. The column stands at
   the spine's west end beside it (review row U1).
-* The top's clock group balancing leaves one leaf of ungated flops about
-  44 ps late. The tree builder put half of the ungated tree about 35 ps
-  after the other half (`runs/top_clock_route.rst`). Flat skew stays within
-  its limit.
-* `flow/eco_clean.tcl` and `flow/pcc_top/eco_clean.tcl` share about 20
-  lines, as do other pairs of flow and case scripts that the `duplicates`
-  tool lists. They were left as they are so that the release build and its
-  stage inputs stay unchanged.
-* The documents had a style pass in this release. The scripts did not,
-  since their text is an input of the stages that the release was built
-  with.
+* Review cases V2 to V5 ran only in the review's own tests, not in the
+  bench, and V10 and V11 were not run.
 
 Figures below come from the release run (`runs/release.rst`), unless a row
 names another run or commit. Its partition is identical in its figures to
