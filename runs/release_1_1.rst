@@ -1,0 +1,126 @@
+Release 1.1
+===========
+
+Release 1.1 adds the command stores to the top (``eco/stream_commands.patch``,
+"Natoma-PCC interface", section "Command stores"). The partition is that of
+release 1.0, and the top is synthesized again from the patched copy of
+``rtl/`` and built in ``build/pcc_top_eco`` with the top's scripts, on the
+release 1.0 floorplan and constraints.
+
+Development build
+-----------------
+
+The release 1.1 top was built from synthesis in the build folder of the
+release 1.0 run, on that run's partition views and layout (make given
+``-o`` for the partition's views, final layout and clock report, so that no
+partition stage ran). Its stage inputs are those of the release commits in
+code, with comments of the scripts before the style pass. The build was
+stopped and continued three times from the stage that a fix changed: after
+the clock tree (far flops), after the clean-up route (second ECO round) and
+after that round (hold stage).
+
+Cells
+~~~~~
+
+Instances by unit after placement (``5_3_place``), frozen top against
+release 1.1. Synthesis flattens the logic, so only registers, clock gates and
+macros keep their unit's name, and combinational cells and buffers stand
+under "other cells".
+
+======================= ======== ============ ======
+unit                    frozen   release 1.1  change
+======================= ======== ============ ======
+``u_command_decoder``   201      407          +206
+``u_stream_merge``      10,046   11,158       +1,112
+five other units        3,997    3,997        0
+other cells             28,942   30,265       +1,323
+all instances           43,190   45,831       +2,641
+======================= ======== ============ ======
+
+The instances include the two halo SRAMs and the four partitions.
+
+Synthesis gave 42,490 cells against 40,188 (+5.7%) and 10,585 um2 of cell
+area against 10,075 um2.
+
+Placement
+~~~~~~~~~
+
+Placed timing at SS with ideal clocks was +18.8 ps (frozen top +22.5 ps).
+The worst paths are port paths of the network interface and the command
+input, as in the frozen top. The command decoder's own paths had at least
+38.4 ps (``u_order.count`` of output 0, through the head's decode), and the
+command input to the skid +21.2 ps.
+
+Clock tree
+~~~~~~~~~~
+
+The first tree put the top's flops at 468.9 to 576.8 ps (SS). Sixteen output
+data flops of ``stream0`` and eleven of ``stream1`` stood 50 um and more from
+their leaf buffers in two tight groups. Each had been given its own buffer on
+the feed net 85 um from its driver, and they came 50 ps after the other
+flops. Far flops of one net within 25 um of each other now share one buffer
+at their centre (``TOP_CLOCK_SINK_GROUP_UM``, set for this top only): 32
+flops in 9 buffers, and the top's flops at 468.9 to 544.7 ps, skew 75.7 ps
+with the partitions by their mean.
+
+After routing
+~~~~~~~~~~~~~
+
+============================ ======== ======== ======== =============================
+stage                        setup SS hold TT  hold FF  note
+============================ ======== ======== ======== =============================
+route (before the ECO)       -14.4    -2.1     -15.1    network to halo SRAM, stream
+                                                        buffer to ``stream1_slot``
+ECO and clean-up route       -1.7     -1.4     -14.7    ``command_data[4]`` to skid
+second ECO round             +11.0    -1.4     -14.7    hold repair judged on estimates
+hold stage                   +11.0    +10.8    +3.7     3 delay cells
+final (flow's extraction)    +11.0             -1.5     ``command_data[9]`` to skid
+============================ ======== ======== ======== =============================
+
+The skid flops of the command input hang on a leaf buffer whose input sees
+170 ps of clock slew at FF on a branch of 24 loads, and arrive about 23 ps
+after the budget's reference flop at SS. Their hold from ``command_data``,
+whose minimum input delay is 0, was -14.7 ps at FF. The ECO round's hold
+repair judged the nets it changed by estimates and saw no violation. The
+second round, as in the partition, and then the hold stage, which judges on
+the extracted database, added 3 delay cells at the skid flops. The flow's
+analysis in the next stage, which reads the written SPEF, still shows
+-1.5 ps at FF on ``skid[9]``.
+
+The top's GDS step failed on 14 notes of KLayout that it joins a wire
+segment shorter than its half width at the end of a path. The note is now
+accepted with its reason, and the GDS's DRC judges the shapes.
+
+Repeatability
+-------------
+
+On another machine, a clean checkout of ac71691 with an empty build folder
+gave the release 1.0 verdicts but other figures for the top from its global
+route on (global route setup +9.4 against +6.0 ps, 47,962 against 47,925
+placed cells, sign-off setup +28.6 against +7.4 ps, flat hold at FF +1.1
+against +2.4 ps, flat skew 93.2 against 83.7 ps).
+
+On this machine the top repeats:
+
+* The global route stage of the frozen top, run again twice at the same time
+  from the release 1.0 clock tree database with 8 threads, and once each with
+  1 thread, with 8 threads on 4 CPUs, with 4 and 48 CPUs reported to the
+  tool and with the maths library off its vector code, gave databases
+  byte-identical to the release 1.0 one. Five runs of the clock tree stage
+  from the placed database were byte-identical too. Only a ``MAX_FANOUT``
+  set in the caller's shell changed the result (+3.5 ps, 747 more buffers),
+  since make passed it on to the stage.
+* The release run of this release (a clean checkout with an empty build
+  folder, on the style-passed scripts and the shared ECO clean-up script)
+  rebuilt the partition's final database and the frozen top's databases from
+  synthesis through the ECO stage byte-identical to those of the release 1.0
+  build, and the release 1.1 top's databases from synthesis through the
+  global route byte-identical to those of the development build.
+
+The cause of the other machine's figures was therefore not found here. The
+caller's ``MAX_FANOUT``, ``REPORT_PATHS``, ``CORE_SIZE_UM`` and
+``ROUTE_LAST_STEP`` are no longer passed to the stages, and the global
+route's stamp now holds what the stage reads besides its database and
+scripts (the partition's views, the kit's libraries, the wire parasitics
+and Liberty suppressions, the constraints' helper and the tool's binary), so
+that the stamps of two machines name the input that differs.
