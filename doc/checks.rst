@@ -242,7 +242,8 @@ the command decoder and each partition's bank grants. It then runs the
 workload for the given seeds and assigns a cause to each cycle of the window
 without a transfer (a refill or a full write queue holding the bank, the other
 output, no credit, or a command that arrived late and why). ``--rtl`` traces
-another copy of ``rtl/`` with the same testbench. The script fails when a lost
+another copy of ``rtl/``, and ``--tb`` runs another copy of ``tb/``, such as
+the patched copies of release 1.1 in ``build/eco/source``. The script fails when a lost
 cycle has no cause or when its count of lost cycles differs from the figure in
 the bench's log. ``--cases`` runs two short traces from ``tests/cases/`` (one
 with a cycle that nothing explains, one whose count differs from its log),
