@@ -32,9 +32,15 @@ own sign-off configuration (`signoff/pcc_top_eco.toml`, same limits, a
 `[frozen]` table on the frozen top's pins and outline). The figures of
 release 1.1 below come from a development build, in which the release 1.1
 top was built from synthesis on the partition of the release 1.0 build
-(`runs/release_1_1.rst`). The release run of `make -j3 signoff` from a clean
-checkout with an empty build folder was started on this release's files and
-had not ended when these figures were recorded.
+(`runs/release_1_1.rst`). A release run of `make -j3 signoff` from a clean
+checkout with an empty build folder was started on this release's files. It
+was stopped and continued at a later commit three times as fixes of the
+release 1.1 top's stages landed, each time keeping the finished stages, whose
+inputs had not changed. It rebuilt the partition through its sign-off
+(SIGNOFF PASS, figures equal to release 1.0's) and was stopped for good with
+the release 1.1 top in detailed routing, so that the development build's
+sign-off could have the machine. No release run has reached the release 1.1
+top's sign-off, and no `signoff run --release` was made.
 
 Release 1.0 rests on commit ac71691, whose stage inputs are those of
 a8e69f5 (`runs/release.rst`): `pcc_partition` SIGNOFF PASS, `pcc_top`
