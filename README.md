@@ -87,6 +87,22 @@ Open:
 * Review cases V2 to V5 ran only in the review's own tests, not in the
   bench, and V10 and V11 were not run.
 
+Release 1.1 figures, from the development build (`runs/release_1_1.rst`):
+
+| target | specification | measured |
+|---|---|---|
+| stream throughput | 2,000 records per kcycle | 2,000.0, no lost cycle (bench, workload run) |
+| command to first record | <= 9 cycles | 9 |
+| migration absorption | 250 per kcycle per partition | 250.0 |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30, 18 of 20; nine hand-written mutants caught as faults in a trial run |
+| top setup at SS | slack >= 0 | +11.0 ps (flow's extraction, final stage) |
+| top hold at FF and TT | slack >= 0 | -1.5 ps at FF on `command_data[9]` to its skid flop in the flow's final analysis, +3.7 ps in the hold stage's own extraction; TT +10.8 ps |
+| frozen pins, pin order, outline | equal to the frozen top | pass (sign-off `frozen`) |
+| equivalence, gate simulation, RTL against layout | pass | pass (sign-off `equiv`, `gatesim`, `rtl`) |
+| SLVT share | <= 32% of cells | 0% of 51,254 cells |
+| scan shift, reset | every chain shifts; no unknown control output | 8 chains of 6,026 to 6,027 flops, 0 of 527 bits wrong; no unknown control output after reset (final netlist) |
+| cells | reported | 45,825 placed, 51,254 final (frozen top 43,184 and 47,925) |
+
 Figures below come from the release run (`runs/release.rst`), unless a row
 names another run or commit. Its partition is identical in its figures to
 that of fc96162.
