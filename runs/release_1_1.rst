@@ -124,3 +124,50 @@ route's stamp now holds what the stage reads besides its database and
 scripts (the partition's views, the kit's libraries, the wire parasitics
 and Liberty suppressions, the constraints' helper and the tool's binary), so
 that the stamps of two machines name the input that differs.
+
+Own checks on the development build
+-----------------------------------
+
+Flat timing (``make flat-timing`` on the release 1.1 top's final netlist and
+SPEF with the partition's, four instances)::
+
+    flat func SS: setup WNS 8.3 ps TNS 0.0 ps, hold WNS 20.2 ps TNS 0.0 ps, unconstrained endpoints 0
+    flat shift SS: setup WNS 6330.5 ps TNS 0.0 ps, hold WNS 20.2 ps TNS 0.0 ps, unconstrained endpoints 0
+    flat func FF: setup WNS 241.0 ps TNS 0.0 ps, hold WNS 3.8 ps TNS 0.0 ps, unconstrained endpoints 0
+    flat shift FF: setup WNS 6563.5 ps TNS 0.0 ps, hold WNS 3.7 ps TNS 0.0 ps, unconstrained endpoints 0
+    clock insertion: min 455.0 ps, max 573.3 ps, mean 497.5 ps, skew 118.3 ps
+      pcc_top           18027 sinks, insertion 465.5 to 573.3 ps
+      u_partition_ne     7550 sinks, insertion 460.4 to 521.0 ps
+      u_partition_nw     7550 sinks, insertion 462.6 to 523.3 ps
+      u_partition_se     7550 sinks, insertion 455.0 to 515.7 ps
+      u_partition_sw     7550 sinks, insertion 461.9 to 522.6 ps
+    flat clock: insertion max 573.3 ps (limit 600), skew 118.3 ps (limit 100): FAIL
+
+The flat check fails on skew alone. The latest sinks, at 573 ps, are control
+flops of the migration crossbar's export and import sides and of the stream
+merge's credits. At the clock tree stage the top's flops ended at 544.7 ps,
+so the routed clock adds about 30 ps to that group. One branch net of the
+routed tree (``clknet_3_6_0_clk_regs``, 24 leaf buffers, 37 fF of wire)
+brings 170 ps of slew and 56 ps of wire delay at FF to one of its leaves,
+the one of the command input's skid flops. Whether the latest sinks hang on
+the same branch was not checked. The release 1.0 top gave 459.0 to 542.7 ps
+(83.7 ps) on its routed tree.
+
+Port slack (``make port-budget``): setup +173.5 ps at SS (``rst_n``), hold
++5.5 ps at FF (``stream0_data[35]`` of ``u_partition_se``). The tables are
+``runs/port_slack_release_1_1.txt`` (every port) and
+``runs/port_budget_release_1_1.txt`` (by interface), beside the before and
+after tables of the budget revision.
+
+SLVT share 0% of 51,254 cells. Scan shift: 8 chains of 6,026 to 6,027 flops,
+0 of 527 shifted bits wrong at 100 MHz. Reset check: 0 of 11 control
+outputs unknown within 200 cycles after reset (final netlist).
+
+The hand-off read-back of the first attempt failed, because the hold
+stage's delay cells had names that began with a digit and the netlist
+could not be parsed; the cells are now named ``hold_1_hold_N``. In the same
+attempt the make of the flat run and of the read-back rebuilt the
+partition's ECO stage in the development folder (a nested make does not
+inherit the ``-o`` options), and the two extra routes took the memory that
+the sign-off run needed, which the system stopped. Both were stopped, and
+the sign-off run and the flat run were made again by hand.
