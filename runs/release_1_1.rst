@@ -170,4 +170,7 @@ attempt the make of the flat run and of the read-back rebuilt the
 partition's ECO stage in the development folder (a nested make does not
 inherit the ``-o`` options), and the two extra routes took the memory that
 the sign-off run needed, which the system stopped. Both were stopped, and
-the sign-off run and the flat run were made again by hand.
+the sign-off run and the flat run were made again by hand. The read-back made
+again on the renamed netlist passes all 24 items in both modes (setup
++11.0 ps and hold +22.1 ps at SS with the stand-alone constraints, 740
+signal pins against 740 ports).

@@ -75,8 +75,19 @@ Closed in release 1.1:
 
 Open:
 
-* Release 1.1 sign-off and the release run: see the results table and
-  `runs/release_1_1.rst` for what was run.
+* Release 1.1 is not signed off: no release run reached its sign-off, and
+  the development build's figures are in the table below.
+* Flat clock skew of the release 1.1 top is 118.3 ps against 100 ps (flat
+  check FAIL on the development build; insertion 455.0 to 573.3 ps). The
+  tree stage ended the top's flops at 544.7 ps, and the routed tree adds
+  about 30 ps to a group of crossbar and stream merge control flops. One
+  routed branch brings 170 ps of clock slew at FF to a leaf. The margin of
+  about 15 ps below the limit that a run-to-run spread would need, and a
+  floor for hold between the levels, are therefore not met or stated; flat
+  hold at FF is +3.8 ps on this build.
+* The command input's skid flops still show -1.5 ps of hold at FF in the
+  flow's final analysis, though the hold stage's own extraction and the flat
+  run give +3.7 and +3.8 ps.
 * The top's flow gave different figures on another machine from the same
   stage inputs (release 1.0 record against a clean checkout of ac71691):
   global route setup +6.0 against +9.4 ps, sign-off setup +7.4 against
@@ -101,6 +112,10 @@ Release 1.1 figures, from the development build (`runs/release_1_1.rst`):
 | equivalence, gate simulation, RTL against layout | pass | pass (sign-off `equiv`, `gatesim`, `rtl`) |
 | SLVT share | <= 32% of cells | 0% of 51,254 cells |
 | scan shift, reset | every chain shifts; no unknown control output | 8 chains of 6,026 to 6,027 flops, 0 of 527 bits wrong; no unknown control output after reset (final netlist) |
+| flat timing, both modes, SS and FF | slack >= 0 | setup +8.3 ps SS, hold +3.8 ps FF (func), +3.7 ps FF (shift) |
+| flat clock insertion, skew | <= 600 ps, <= 100 ps | 455.0 to 573.3 ps, skew 118.3 ps (FAIL) over 48,209 flops and 18 SRAM clock pins |
+| partition port slack, flat | >= 0 | setup +173.5 ps at SS, hold +5.5 ps at FF (`runs/port_slack_release_1_1.txt`) |
+| hand-off read-back | every item passes | 24 of 24, both modes |
 | cells | reported | 45,825 placed, 51,254 final (frozen top 43,184 and 47,925) |
 
 Figures below come from the release run (`runs/release.rst`), unless a row
