@@ -725,6 +725,15 @@ margin covers the difference between the views' boundary arcs and flat
 timing (4 to 6 ps of hold in the first flat run) and the clock wire
 that detailed routing adds over the estimate.
 
+Two builds of the same stage inputs gave 83.7 and 93.2 ps of flat skew and
++2.4 and +1.1 ps of flat hold at FF on two machines (release 1.0 and a clean
+checkout of it elsewhere), so the spread between runs can take about 10 ps of
+the 30 ps skew margin and all of a flat hold slack below about 2 ps. On one
+machine the flow repeats exactly. The top of release 1.1 is not yet within
+this budget: its routed tree gives 118.3 ps of flat skew ("Release 1.1", own
+checks). Its flat hold at FF is +3.8 ps against the 3 ps that its hold stage
+keeps at each endpoint.
+
 Clock trees
 ~~~~~~~~~~~
 
