@@ -11,6 +11,13 @@ clocking in "Natoma-PCC design plan".
 Status
 ------
 
+Release 1.1 adds the command stores to the top ("Natoma-PCC interface",
+section "Command stores"), with the partition unchanged, and is not signed
+off. Its figures, from a development build, are in the run record
+"Release 1.1" and the README. Its hand-off views are built in
+``build/eco/handoff``. The flat clock skew of its top is 118.3 ps against
+the 100 ps limit. The rest of this section is release 1.0's.
+
 Release 1.0 is not signed off. The partition gives SIGNOFF PASS. The top
 gives SIGNOFF OPEN, with every check passed and one goal open, stream
 throughput (1,995.8 against 2,000 records per kcycle). Both verdicts come

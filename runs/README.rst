@@ -50,6 +50,7 @@ top, partition power feed groute +6.0     0        --        0         --  413.6
 top, partition power feed eco    +7.4     0        +4.2      --        --  413.64 x 344.52 top_clock_route.rst
 partition, release 1.0    final  +7.9     0        +5.7      0         0   179.98 x 124.47 release.rst
 top, release 1.0          final  +7.4     0        +4.2      0         0   413.64 x 344.52 release.rst
+top, release 1.1 (dev)    final  +11.0    0        -1.5      0         --  413.64 x 344.52 release_1_1.rst
 ========================= ====== ======== ======== ========= ========= === =============== ===================
 
 The routed rows are sign-off's figures, except the column floorplan's top
