@@ -88,8 +88,10 @@ analysis in the next stage, which reads the written SPEF, still shows
 -1.5 ps at FF on ``skid[9]``.
 
 The top's GDS step failed on 14 notes of KLayout that it joins a wire
-segment shorter than its half width at the end of a path. The note is now
-accepted with its reason, and the GDS's DRC judges the shapes.
+segment shorter than its half width at the end of a path. For the
+development build the note was accepted, to go on to sign-off, whose LVS
+then found 11 wires of the database missing from the GDS, all on M2. The
+note is therefore not accepted in the flow, and the GDS step fails on it.
 
 Repeatability
 -------------

@@ -106,9 +106,7 @@ $(PARTITION_DIR)/reports/8_final_clock.txt: $(PARTITION_FINAL)/pcc_partition.odb
 # them by full path
 PARTITION_CELL_GDS := $(foreach vt,$(call vt_tag,$(VT_FLAVOURS)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 lyt_lefs = $(foreach lef,$(1),<lef-files>$(lef)</lef-files>)
-# KLayout joins a wire segment shorter than its half width at the end of a
-# path and says so; the shapes are as routed, and the GDS's DRC judges them
-GDS_LOG_ACCEPTED := GDS_ALLOW_EMPTY|DEF UNITS does not match reader DBU|Joining path .* because of short-edged
+GDS_LOG_ACCEPTED := GDS_ALLOW_EMPTY|DEF UNITS does not match reader DBU
 $(PARTITION_FINAL)/asap7.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	@mkdir -p $(@D)
 	sed 's#<lef-files>.*</lef-files>#$(call lyt_lefs,$(PARTITION_LEFS))#' $< > $@
