@@ -176,3 +176,52 @@ the sign-off run and the flat run were made again by hand. The read-back made
 again on the renamed netlist passes all 24 items in both modes (setup
 +11.0 ps and hold +22.1 ps at SS with the stand-alone constraints, 740
 signal pins against 740 ports).
+
+Sign-off of the development build
+---------------------------------
+
+``signoff run signoff/pcc_top_eco.toml -j 8 --record`` on the development
+build (the first attempt was stopped by the system for memory at the
+``grid`` check, see above; this is the second)::
+
+   SIGNOFF FAIL pcc_top_eco (not signed off): 27 passed; failed: routing, drc, lvs, clocks; not applicable: antenna, rebuilt, record
+   figures: bench_stream_records_per_kcycle=2000 setup_slack_ns=0.010982 hold_slack_ns=0.00344 power_mw=179.66 synth_cells=42484 timed_endpoints=76426 exceptions=4
+
+Passed, among the 27: bench, coverage, mutants, the nine hand-written
+faults, equiv, rtl, gatesim, frozen (pins, pin order and outline equal to
+the frozen top's), slack (setup +11.0 ps, hold +3.4 ps), ir, power, grid,
+electrical, crossings, constraints and goals. The stream throughput goal is
+met. Failed:
+
+=========== ===================================================================
+check       what failed
+=========== ===================================================================
+routing     5,136 corner spacing violations on M2 to M6 and 12 end-of-line
+            keep-out violations on M3
+drc         487 M2 and 2,545 M3 corner-to-corner spacings, 36,543 V1
+            enclosures by M2, one M2 and two M4 spacings, and the 11 missing
+            wires below
+lvs         11 M2 wires of the database missing from the GDS, at the ends that
+            KLayout joined (see "After routing")
+clocks      port register skew 63.9 ps at SS, 57.9 ps at TT and 55.4 ps at FF
+            against 50 ps, latest at the migration crossbar's export credit
+            flops (18 of 786 port registers over at SS)
+=========== ===================================================================
+
+The flow's own routes reported no violation after any stage, and the frozen
+top's routes, from the same scripts without the release 1.1 top's two extra
+stages, have none in sign-off. Which stage made the violations (the second
+ECO round's clean-up route, the hold stage's route or an earlier one) was
+not checked. The clock skew at the port registers and the flat skew have one
+group of late crossbar and merge flops in common. These four items stand in
+``signoff/pending``.
+
+Not done
+--------
+
+* No release run reached the release 1.1 top's sign-off, and no ``signoff
+  run --release`` was made.
+* The stage that made the routing violations was not found, and no ECO fixed
+  them, the port register skew or the flat skew.
+* The ungated leaf about 44 ps late in release 1.0's tree was not looked at
+  in the rebuilt tree.
