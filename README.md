@@ -75,8 +75,14 @@ Closed in release 1.1:
 
 Open:
 
-* Release 1.1 is not signed off: no release run reached its sign-off, and
-  the development build's figures are in the table below.
+* Release 1.1 is not signed off. Sign-off of its top on the development
+  build gives SIGNOFF FAIL with 27 checks passed (timing, IR, the throughput
+  goal, equivalence, bench, mutants and faults among them) and four failed:
+  routing and DRC (thousands of corner spacing and V1 enclosure violations
+  that the flow's routes did not report; the stage that made them was not
+  found), LVS (11 M2 wires missing from the GDS) and clocks (port register
+  skew 63.9 ps against 50 ps). No release run reached its sign-off. The
+  four items stand in `signoff/pending`.
 * Flat clock skew of the release 1.1 top is 118.3 ps against 100 ps (flat
   check FAIL on the development build; insertion 455.0 to 573.3 ps). The
   tree stage ended the top's flops at 544.7 ps, and the routed tree adds
@@ -106,8 +112,12 @@ Release 1.1 figures, from the development build (`runs/release_1_1.rst`):
 | command to first record | <= 9 cycles | 9 |
 | migration absorption | 250 per kcycle per partition | 250.0 |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30, 18 of 20; nine hand-written mutants caught as faults in a trial run |
-| top setup at SS | slack >= 0 | +11.0 ps (flow's extraction, final stage) |
-| top hold at FF and TT | slack >= 0 | -1.5 ps at FF on `command_data[9]` to its skid flop in the flow's final analysis, +3.7 ps in the hold stage's own extraction; TT +10.8 ps |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 27 passed; failed routing, drc, lvs, clocks |
+| top setup at SS | slack >= 0 | +11.0 ps (sign-off) |
+| top hold | slack >= 0 | +3.4 ps (sign-off); -1.5 ps at FF on `command_data[9]` in the flow's final analysis |
+| routing, DRC, LVS | no violation | 5,136 corner spacing and 12 end-of-line routing violations; M2/M3 corner spacing and 36,543 V1 enclosures in DRC; 11 M2 wires missing from the GDS (FAIL) |
+| port register skew | <= 50 ps | 63.9 ps at SS (FAIL) |
+| static IR drop, power | <= 2.5%; reported | pass; 179.66 mW at TT with the partitions |
 | frozen pins, pin order, outline | equal to the frozen top | pass (sign-off `frozen`) |
 | equivalence, gate simulation, RTL against layout | pass | pass (sign-off `equiv`, `gatesim`, `rtl`) |
 | SLVT share | <= 32% of cells | 0% of 51,254 cells |
