@@ -32,7 +32,9 @@ own sign-off configuration (`signoff/pcc_top_eco.toml`, same limits, a
 `[frozen]` table on the frozen top's pins and outline). The figures of
 release 1.1 below come from a development build, in which the release 1.1
 top was built from synthesis on the partition of the release 1.0 build
-(`runs/release_1_1.rst`). A release run of `make -j3 signoff` from a clean
+(`runs/release_1_1.rst`). Its stage inputs are the code of commit f149b1d,
+with the scripts' comments from before the style pass and KLayout's
+short-segment note accepted in its GDS step. A release run of `make -j3 signoff` from a clean
 checkout with an empty build folder was started on this release's files. It
 was stopped and continued at a later commit three times as fixes of the
 release 1.1 top's stages landed, each time keeping the finished stages, whose
@@ -66,10 +68,12 @@ Closed in release 1.1:
   ran ten cases and found no RTL fault (`doc/design_review.rst`, V1 to V12).
 * Scripts: style pass, one ECO clean-up script for both levels, and one
   shared part of the bad-input case scripts.
-* The top's flow repeats on this machine: two runs of its clock tree and
-  global route stages, at 1, 4 and 8 threads, gave byte-identical
-  databases. The spread between machines (see Open) comes from an input
-  that the stamps did not hold, and the global route's stamp now holds the
+* The top's flow repeats on this machine: runs of its clock tree and global
+  route stages at 1, 4 and 8 threads gave byte-identical databases, and the
+  release run rebuilt the partition's final database and the frozen top
+  through its ECO stage byte-identical to release 1.0. The spread between
+  machines (see Open) was not reproduced here. The caller's shell settings
+  no longer reach the stages, and the global route's stamp now holds the
   views, libraries, parasitics rules, constraint helper and tool that it
   reads.
 
@@ -103,6 +107,10 @@ Open:
   the spine's west end beside it (review row U1).
 * Review cases V2 to V5 ran only in the review's own tests, not in the
   bench, and V10 and V11 were not run.
+* The workload consumer's new feed rule is part of the release 1.1 patch,
+  in the same commit as the RTL change, not in a commit of its own.
+* The ungated leaf about 44 ps late in release 1.0's tree was not looked at
+  in the release 1.1 tree.
 
 Release 1.1 figures, from the development build (`runs/release_1_1.rst`):
 
