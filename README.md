@@ -136,7 +136,7 @@ Release 1.1 figures, from the development build (`runs/release_1_1.rst`):
 | hand-off read-back | every item passes | 24 of 24, both modes |
 | cells | reported | 45,825 placed, 51,254 final (frozen top 43,184 and 47,925) |
 
-Figures below come from the release run (`runs/release.rst`), unless a row
+Release 1.0 figures below come from its release run (`runs/release.rst`), unless a row
 names another run or commit. Its partition is identical in its figures to
 that of fc96162.
 
