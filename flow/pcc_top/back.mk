@@ -117,7 +117,7 @@ $(eval $(call openroad_stage,$(TOP_DIR),7_fix_clean,flow/eco_clean.tcl,$(TOP_DIR
 $(TOP_DIR)/eco/7_fix.spef: $(TOP_DIR)/7_fix_clean.odb ;
 TOP_HOLD_ENV := HOLD_ENDPOINT_CELL=HB1xp67_ASAP7_75t_R HOLD_ENDPOINT_MARGIN_PS=3 HOLD_ENDPOINT_SETUP_ROOM_PS=60
 TOP_HOLD_SETTINGS := $(TOP_FIX_SETTINGS) TOP_ECO_CLEAN_ENV TOP_HOLD_ENV
-$(eval $(call openroad_stage,$(TOP_DIR),7_hold,flow/pcc_top/hold.tcl,$(TOP_DIR)/7_fix_clean.odb,$(TOP_HOLD_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl flow/eco_retry.tcl $(TOP_SDC) $(TOP_DIR)/eco/7_fix.spef))
+$(eval $(call openroad_stage,$(TOP_DIR),7_hold,flow/pcc_top/hold.tcl,$(TOP_DIR)/7_fix_clean.odb,$(TOP_HOLD_SETTINGS),flow/common.tcl flow/extract.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl flow/eco_retry.tcl $(TOP_SDC) $(TOP_DIR)/eco/7_fix.spef))
 TOP_SPLIT_INPUT := 7_hold
 TOP_SPLIT_SPEF := eco/7_hold.spef
 else

@@ -6,6 +6,11 @@
 # the extracted database, and gets a delay cell at its pin where its setup
 # slack allows it. A round that adds cells is routed and extracted again,
 # since the new wires moved another endpoint by 5 ps; at most three rounds.
+# Each extraction runs on the saved database in a session of its own: in
+# this session it would drop the router's patches from every net, and the
+# next save would write the database without them (a first build saved so,
+# and sign-off then found some 35,000 minimum-area and 5,000 corner spacing
+# violations in its routes).
 set ::clock_tree_built 1
 source flow/common.tcl
 source flow/pcc_top/corners.tcl
@@ -19,7 +24,19 @@ foreach corner [split $::env(TIMING_CORNERS)] {
 }
 report_stage ${stage}_before
 report_corners ${stage}_before
-define_process_corner -ext_model_index 0 X
+
+proc extract_saved {stage} {
+  save_stage $stage
+  set spef $::results/eco/$stage.spef
+  set ::env(EXTRACT_DB) $::results/$stage.odb
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -exit -no_init -no_splash -threads $::env(THREADS) flow/extract.tcl >@ stdout 2>@ stderr
+  # date line blanked, so that a new checkout leaves the next stage's stamp
+  exec sed -i {1,10s/^\*DATE .*/*DATE ""/} $spef
+  foreach corner [split $::env(TIMING_CORNERS)] {
+    read_spef -corner $corner $spef
+  }
+}
 
 for {set round 1} {$round <= 3} {incr round} {
   set places [dict create]
@@ -76,23 +93,12 @@ for {set round 1} {$round <= 3} {incr round} {
     error "nets left unrouted"
   }
 
-  # extraction drops the router's patches, so it follows the saved database
-  save_stage $stage
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $results/eco/$stage.spef
-  foreach corner [split $::env(TIMING_CORNERS)] {
-    read_spef -corner $corner $results/eco/$stage.spef
-  }
+  extract_saved $stage
   report_corners ${stage}_$round
 }
 
 set eco $stage
 check_antennas -report_file $results/reports/${stage}_antennas.rpt
-save_stage $stage
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/eco/$stage.spef
-foreach corner [split $::env(TIMING_CORNERS)] {
-  read_spef -corner $corner $results/eco/$stage.spef
-}
+extract_saved $stage
 report_stage $stage
 report_corners $stage
