@@ -115,9 +115,21 @@ $(TOP_DIR)/eco/7_eco.spef: $(TOP_DIR)/7_eco_clean.odb ;
 $(eval $(call openroad_stage,$(TOP_DIR),7_fix,flow/eco_route.tcl,$(TOP_DIR)/7_eco_clean.odb,$(TOP_FIX_SETTINGS),flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl $(TOP_SDC) $(TOP_DIR)/eco/7_eco.spef))
 $(eval $(call openroad_stage,$(TOP_DIR),7_fix_clean,flow/eco_clean.tcl,$(TOP_DIR)/7_fix.odb,$(TOP_FIX_SETTINGS) TOP_ECO_CLEAN_ENV,flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl flow/eco_retry.tcl $(TOP_SDC)))
 $(TOP_DIR)/eco/7_fix.spef: $(TOP_DIR)/7_fix_clean.odb ;
-TOP_HOLD_ENV := HOLD_ENDPOINT_CELL=HB1xp67_ASAP7_75t_R HOLD_ENDPOINT_MARGIN_PS=3 HOLD_ENDPOINT_SETUP_ROOM_PS=60
+# a branch net of the register tree whose loads see more than
+# CLOCK_SPLIT_SLEW_PS of clock slew at SS gets a second driver (on the first
+# routed build, one branch of 24 leaves at 205 ps held the port register skew
+# and the flat skew over their limits)
+TOP_CLOCK_SPLIT_ENV := CLOCK_SPLIT_INPUT=7_fix_clean CLOCK_SPLIT_SPEF=eco/7_fix.spef CLOCK_SPLIT_SLEW_PS=100 \
+  CLOCK_SPLIT_CELLS=BUFx12_ASAP7_75t_$(TOP_PRIMARY_TAG) CLOCK_SPLIT_SETUP_MARGIN_PS=10
+TOP_CLOCK_SPLIT_SETTINGS := $(TOP_FIX_SETTINGS) TOP_ECO_CLEAN_ENV TOP_CLOCK_SPLIT_ENV
+TOP_STAGE_SCRIPTS := flow/common.tcl flow/extract.tcl flow/pcc_top/corners.tcl flow/pcc_top/eco_stage.tcl \
+  flow/eco_reports.tcl flow/eco_retry.tcl $(TOP_SDC)
+$(eval $(call openroad_stage,$(TOP_DIR),7_clock,flow/pcc_top/clock_split.tcl,$(TOP_DIR)/7_fix_clean.odb,$(TOP_CLOCK_SPLIT_SETTINGS),$(TOP_STAGE_SCRIPTS) $(TOP_DIR)/eco/7_fix.spef))
+$(TOP_DIR)/eco/7_clock.spef: $(TOP_DIR)/7_clock.odb ;
+TOP_HOLD_ENV := HOLD_INPUT=7_clock HOLD_SPEF=eco/7_clock.spef \
+  HOLD_ENDPOINT_CELL=HB1xp67_ASAP7_75t_R HOLD_ENDPOINT_MARGIN_PS=3 HOLD_ENDPOINT_SETUP_ROOM_PS=60
 TOP_HOLD_SETTINGS := $(TOP_FIX_SETTINGS) TOP_ECO_CLEAN_ENV TOP_HOLD_ENV
-$(eval $(call openroad_stage,$(TOP_DIR),7_hold,flow/pcc_top/hold.tcl,$(TOP_DIR)/7_fix_clean.odb,$(TOP_HOLD_SETTINGS),flow/common.tcl flow/extract.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl flow/eco_retry.tcl $(TOP_SDC) $(TOP_DIR)/eco/7_fix.spef))
+$(eval $(call openroad_stage,$(TOP_DIR),7_hold,flow/pcc_top/hold.tcl,$(TOP_DIR)/7_clock.odb,$(TOP_HOLD_SETTINGS),$(TOP_STAGE_SCRIPTS) $(TOP_DIR)/eco/7_clock.spef))
 TOP_SPLIT_INPUT := 7_hold
 TOP_SPLIT_SPEF := eco/7_hold.spef
 else

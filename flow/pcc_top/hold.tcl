@@ -6,37 +6,21 @@
 # the extracted database, and gets a delay cell at its pin where its setup
 # slack allows it. A round that adds cells is routed and extracted again,
 # since the new wires moved another endpoint by 5 ps; at most three rounds.
-# Each extraction runs on the saved database in a session of its own: in
-# this session it would drop the router's patches from every net, and the
-# next save would write the database without them (a first build saved so,
-# and sign-off then found some 35,000 minimum-area and 5,000 corner spacing
-# violations in its routes).
+# Each extraction runs on the saved database in a session of its own.
 set ::clock_tree_built 1
 source flow/common.tcl
 source flow/pcc_top/corners.tcl
 source flow/eco_reports.tcl
 source flow/eco_retry.tcl
+source flow/pcc_top/eco_stage.tcl
 set stage 7_hold
-open_design $results/7_fix_clean.odb
+open_design $results/$::env(HOLD_INPUT).odb
 set block [ord::get_db_block]
 foreach corner [split $::env(TIMING_CORNERS)] {
-  read_spef -corner $corner $results/eco/7_fix.spef
+  read_spef -corner $corner $results/$::env(HOLD_SPEF)
 }
 report_stage ${stage}_before
 report_corners ${stage}_before
-
-proc extract_saved {stage} {
-  save_stage $stage
-  set spef $::results/eco/$stage.spef
-  set ::env(EXTRACT_DB) $::results/$stage.odb
-  set ::env(EXTRACT_SPEF) $spef
-  exec openroad -exit -no_init -no_splash -threads $::env(THREADS) flow/extract.tcl >@ stdout 2>@ stderr
-  # date line blanked, so that a new checkout leaves the next stage's stamp
-  exec sed -i {1,10s/^\*DATE .*/*DATE ""/} $spef
-  foreach corner [split $::env(TIMING_CORNERS)] {
-    read_spef -corner $corner $spef
-  }
-}
 
 for {set round 1} {$round <= 3} {incr round} {
   set places [dict create]
@@ -60,19 +44,7 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 
-  # legalize the new cells only
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  legalize_new_cells $places
 
   # the nets at the new cells lose their wires and are routed again
   foreach inst $new {

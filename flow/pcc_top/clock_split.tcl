@@ -1,0 +1,196 @@
+# clock net split on the routed tree
+# On the first routed build of the release 1.1 top, one branch net of the
+# register tree (24 leaf buffers over 62 by 39 um) gave its loads a 205 ps
+# slew at SS and reached its far leaves 67 ps after its driver's output, where
+# the other branches take 2 to 28 ps: its 271 flops came 40 ps later than the
+# rest of the tree, and held the port register skew (63.9 ps) and the flat
+# skew over their limits. A branch net whose loads see more than
+# CLOCK_SPLIT_SLEW_PS at the slow corner gets a second driver of the same
+# cell, from the same input net: its loads are cut in two at the median of
+# the longer side of their box, each driver moves to the middle of its half,
+# and the three nets are routed again. Setup is then repaired by threshold
+# swaps on the extracted result.
+set ::clock_tree_built 1
+source flow/common.tcl
+source flow/pcc_top/corners.tcl
+source flow/eco_reports.tcl
+source flow/eco_retry.tcl
+source flow/pcc_top/eco_stage.tcl
+set stage 7_clock
+open_design $results/$::env(CLOCK_SPLIT_INPUT).odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# global routes first
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50
+
+foreach corner [split $::env(TIMING_CORNERS)] {
+  read_spef -corner $corner $results/$::env(CLOCK_SPLIT_SPEF)
+}
+report_stage ${stage}_before
+report_corners ${stage}_before
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# branch nets of the tree: a CLOCK_SPLIT_CELLS buffer that drives only such
+# buffers
+proc branch_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] < 2} {
+      continue
+    }
+    set buffers 1
+    foreach iterm [concat [list $driver] $loads] {
+      set master [[$iterm getInst] getMaster]
+      if {![string match $::env(CLOCK_SPLIT_CELLS) [$master getName]]} {
+        set buffers 0
+        break
+      }
+    }
+    if {$buffers} {
+      lappend nets [list $net $driver $loads]
+    }
+  }
+  return $nets
+}
+
+proc load_slew {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [get_property $pin slew_max_rise]
+}
+
+# the cells that are not in existing are legalized, and the nets in changed
+# are routed again
+proc reroute {existing changed} {
+  if {[llength $changed]} {
+    legalize_new_cells $existing
+    global_connect
+    foreach net $changed {
+      if {[set wire [$net getWire]] ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  global_route -end_incremental
+  if {[llength $changed]} {
+    set report $::results/reports/${::stage}_drc.rpt
+    detailed_route_retrying $report
+    set left [llength [drc_nets $report]]
+    if {$left} {
+      error "$left nets still in routing violations"
+    }
+  }
+}
+
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
+set split {}
+foreach item [branch_nets] {
+  lassign $item net driver loads
+  set worst 0
+  foreach iterm $loads {
+    set worst [expr {max($worst, [load_slew $iterm])}]
+  }
+  if {$worst <= $::env(CLOCK_SPLIT_SLEW_PS)} {
+    continue
+  }
+  lappend split [list $net $driver $loads $worst]
+}
+
+global_route -start_incremental
+set changed {}
+foreach item $split {
+  lassign $item net driver loads worst
+  set inst [$driver getInst]
+  set name [$inst getName]
+  set input [[$inst findITerm A] getNet]
+
+  # the longer side of the loads' box
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [inst_center [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set order [lsort -integer -index 1 [lmap iterm $loads {
+    list $iterm [lindex [inst_center [$iterm getInst]] $axis]
+  }]]
+  set half [expr {[llength $order] / 2}]
+  set moved [lmap pair [lrange $order $half end] { lindex $pair 0 }]
+  set kept [lmap pair [lrange $order 0 [expr {$half - 1}]] { lindex $pair 0 }]
+
+  # second driver, the same cell, on the same input net
+  set twin [odb::dbInst_create $block [$inst getMaster] ${name}_split]
+  set twin_net [odb::dbNet_create $block [$net getName]_split]
+  $twin_net setSigType CLOCK
+  if {[set rule [$net getNonDefaultRule]] ne "NULL"} {
+    $twin_net setNonDefaultRule $rule
+  }
+  [$twin findITerm A] connect $input
+  [$twin findITerm Y] connect $twin_net
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+
+  # each driver in the middle of its loads
+  foreach {cell group} [list $inst $kept $twin $moved] {
+    set sx 0
+    set sy 0
+    foreach iterm $group {
+      lassign [inst_center [$iterm getInst]] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set n [llength $group]
+    dict unset existing [$cell getName]
+    $cell setPlacementStatus PLACED
+    $cell setLocation [expr {$sx / $n}] [expr {$sy / $n}]
+  }
+  puts [format "clock split: %s, %d loads, worst load slew %.1f ps at SS; %d loads moved to %s" \
+    [$net getName] [llength $loads] $worst [llength $moved] [$twin getName]]
+  lappend changed $net $twin_net $input
+}
+puts "clock split: [llength $split] nets split"
+reroute $existing $changed
+
+# setup by threshold swaps, judged on the extracted split: the loads of a
+# split net come earlier, and the stream outputs' setup paths had 1 to 11 ps;
+# a swapped cell keeps its footprint and pins, so the routes stand
+extract_saved $stage
+report_corners ${stage}_split
+repair_timing -setup -setup_margin $::env(CLOCK_SPLIT_SETUP_MARGIN_PS) -skip_buffering -skip_buffer_removal \
+  -skip_gate_cloning -skip_pin_swap -match_cell_footprint
+check_antennas -report_file $results/reports/${stage}_antennas.rpt
+if {![design_is_routed -verbose]} {
+  error "nets left unrouted"
+}
+extract_saved $stage
+report_stage $stage
+report_corners $stage
