@@ -209,12 +209,87 @@ clocks      port register skew 63.9 ps at SS, 57.9 ps at TT and 55.4 ps at FF
 =========== ===================================================================
 
 The flow's own routes reported no violation after any stage, and the frozen
-top's routes, from the same scripts without the release 1.1 top's two extra
-stages, have none in sign-off. Which stage made the violations (the second
-ECO round's clean-up route, the hold stage's route or an earlier one) was
-not checked. The clock skew at the port registers and the flat skew have one
-group of late crossbar and merge flops in common. These four items stand in
-``signoff/pending``.
+top's routes, from the same scripts without the release 1.1 top's extra
+stages, have none in sign-off. The routing check's list above is not whole:
+it also failed on 35,030 minimum-area violations on M2 to M6 (29,589 on M2),
+and its note says that no wire of the database has a patch.
+
+Causes found after the development build
+----------------------------------------
+
+Routing, DRC and LVS
+~~~~~~~~~~~~~~~~~~~~
+
+``extract_parasitics`` drops the router's patches (the short pieces that
+fill minimum area and via enclosure) from the database in memory; the other
+stages therefore save before they extract, or extract in a session of their
+own. The hold stage saved its database after its first round's extraction:
+its first round added 3 delay cells, extracted, its second found nothing,
+and the stage saved again at its end, so every net of ``7_hold`` lost its
+patches. Minimum area, corner spacing and V1 enclosure by M2 are the rules
+that the patches serve. Each extraction of the hold stage now runs on the
+saved database in a session of its own (``flow/extract.tcl``, shared with
+the new clock stage in ``flow/pcc_top/eco_stage.tcl``). Whether the 11 M2
+wires that the GDS lost at KLayout's short-segment joins came from the same
+loss is judged by the release run below.
+
+Clocks
+~~~~~~
+
+Analysis of the development build's ``7_hold`` database with its extracted
+parasitics at SS (own scripts, not committed): one branch net of the
+register tree, ``clknet_3_6_0_clk_regs``, drives 24 leaf buffers over 62 by
+39 um (37 fF and 5.9 kOhm of wire). Its loads see 205 ps of slew and arrive
+465 to 515 ps, 17 to 67 ps after the driver's output, where the other
+branches of that level take 2 to 28 ps. Its 271 flops arrive at 513 to
+573 ps (mean 546 ps), against means of 479 to 520 ps under the other seven
+branches. All 97 sinks that sign-off put more than 50 ps after the port
+registers' mean hang on this branch. The latest sinks of the rest of the
+tree are the stream output registers behind two far-flop buffers at the end
+of 81 and 71 um feed nets (558 ps), and their setup paths bind the top
+(+11 ps).
+
+The clock stage (``7_clock``, ``flow/pcc_top/clock_split.tcl``, after the
+second ECO round's clean-up route and before the hold stage) gives each
+branch net of the register tree whose loads see more than 100 ps at SS a
+second driver of the same cell on the same input net, cuts the loads in two
+at the median of their box's longer side, moves each driver to the middle of
+its half and routes the three nets again; setup is then repaired by
+threshold swaps on the extracted result, whose cells keep their footprint
+and pins. Tried on the development build's ``7_fix_clean`` database:
+
+=============================== ============ ===========
+figure (own estimates, SS)      before       after
+=============================== ============ ===========
+nets split                      -            4
+port registers' latest arrival  +61.4 ps     +25.3 ps
+after their mean
+setup WNS, split only           +11.0 ps     -16.6 ps
+setup WNS after the swaps                    +12.7 ps
+hold WNS at FF                  -14.7 ps     -6.2 ps
+=============================== ============ ===========
+
+The port register set here is the flow's own (718 registers that a timing
+path joins to a data port, clock gates left out), not sign-off's 786, so the
+figures are estimates; sign-off's own figure for the development build was
+63.9 ps where this estimate gave 61.4 ps. The hold misses after the split
+are at scan inputs and at partition inputs, where the hold stage has room
+for its delay cells. Two other versions were run and not kept: the split
+alone at 150 ps (one net; port registers at +50.3 ps, setup +3.2 ps), and
+with it a swap of the buffers behind the latest port registers to BUFx12f,
+which the timer put 10 ps earlier with the old wires, but which once routed
+gained 4 ps at one buffer and slowed the other loads of the shared feed net
+by 8 ps (+54.8 ps).
+
+Development build and release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run's databases equal the development build's through the
+second ECO round (``7_fix``), and its clean-up route ``7_fix_clean`` differs
+(setup +1.0 ps against +11.0 ps at SS): the development build's clean-up
+route of that round ran before the stage was given the full re-route
+settings (``ECO_CLEAN_NETS=all``, ``ECO_CLEAN_RETRY=1``), as its stamp
+shows, and was not made again.
 
 Not done
 --------

@@ -118,8 +118,11 @@ $(TOP_DIR)/eco/7_fix.spef: $(TOP_DIR)/7_fix_clean.odb ;
 # a branch net of the register tree whose loads see more than
 # CLOCK_SPLIT_SLEW_PS of clock slew at SS gets a second driver (on the first
 # routed build, one branch of 24 leaves at 205 ps held the port register skew
-# and the flat skew over their limits)
-TOP_CLOCK_SPLIT_ENV := CLOCK_SPLIT_INPUT=7_fix_clean CLOCK_SPLIT_SPEF=eco/7_fix.spef CLOCK_SPLIT_SLEW_PS=100 \
+# and the flat skew over their limits). At 95 ps the split takes the two
+# stream output branches too, whose loads saw 97.5 and 99.6 ps in the
+# release run and 100.5 and 101.6 ps in the development build: without them
+# the stream output registers stay about 50 ps after the port registers' mean
+TOP_CLOCK_SPLIT_ENV := CLOCK_SPLIT_INPUT=7_fix_clean CLOCK_SPLIT_SPEF=eco/7_fix.spef CLOCK_SPLIT_SLEW_PS=95 \
   CLOCK_SPLIT_CELLS=BUFx12_ASAP7_75t_$(TOP_PRIMARY_TAG) CLOCK_SPLIT_SETUP_MARGIN_PS=10
 TOP_CLOCK_SPLIT_SETTINGS := $(TOP_FIX_SETTINGS) TOP_ECO_CLEAN_ENV TOP_CLOCK_SPLIT_ENV
 TOP_STAGE_SCRIPTS := flow/common.tcl flow/extract.tcl flow/pcc_top/corners.tcl flow/pcc_top/eco_stage.tcl \
