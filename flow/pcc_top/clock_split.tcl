@@ -8,7 +8,7 @@
 # CLOCK_SPLIT_SLEW_PS at the slow corner gets a second driver of the same
 # cell, from the same input net: its loads are cut in two at the median of
 # the longer side of their box, each driver moves to the middle of its half,
-# and the three nets are routed again. Setup is then repaired by threshold
+# and every net is routed again from the guides. Setup is then repaired by threshold
 # swaps on the extracted result.
 set ::clock_tree_built 1
 source flow/common.tcl
@@ -80,19 +80,27 @@ proc load_slew {iterm} {
   return [get_property $pin slew_max_rise]
 }
 
-# the cells that are not in existing are legalized, and the nets in changed
-# are routed again
+# the cells that are not in existing are legalized, and the nets are routed
+# again. In the release run, routing only the three nets of each split left 29
+# shorts of the split clock nets with their neighbours through 64 iterations
+# and every retry, so every net loses its wires and is routed again from the
+# guides, as in the clean-up routes.
 proc reroute {existing changed} {
   if {[llength $changed]} {
     legalize_new_cells $existing
     global_connect
-    foreach net $changed {
-      if {[set wire [$net getWire]] ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
   }
   global_route -end_incremental
+  if {[llength $changed]} {
+    set destroyed 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && [set wire [$net getWire]] ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+      }
+    }
+    puts "clock split: $destroyed nets routed again"
+  }
   if {[llength $changed]} {
     set report $::results/reports/${::stage}_drc.rpt
     detailed_route_retrying $report
