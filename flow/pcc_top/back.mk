@@ -123,16 +123,19 @@ $(TOP_DIR)/eco/7_fix.spef: $(TOP_DIR)/7_fix_clean.odb ;
 # release run and 100.5 and 101.6 ps in the development build: without them
 # the stream output registers stay about 50 ps after the port registers' mean
 TOP_CLOCK_SPLIT_ENV := CLOCK_SPLIT_INPUT=7_fix_clean CLOCK_SPLIT_SPEF=eco/7_fix.spef CLOCK_SPLIT_SLEW_PS=95 \
-  CLOCK_SPLIT_CELLS=BUFx12_ASAP7_75t_$(TOP_PRIMARY_TAG) CLOCK_SPLIT_SETUP_MARGIN_PS=10
+  CLOCK_SPLIT_CELLS=BUFx12_ASAP7_75t_$(TOP_PRIMARY_TAG)
 TOP_CLOCK_SPLIT_SETTINGS := $(TOP_FIX_SETTINGS) TOP_ECO_CLEAN_ENV TOP_CLOCK_SPLIT_ENV
 TOP_STAGE_SCRIPTS := flow/common.tcl flow/extract.tcl flow/pcc_top/corners.tcl flow/pcc_top/eco_stage.tcl \
   flow/eco_reports.tcl flow/eco_retry.tcl $(TOP_SDC)
 $(eval $(call openroad_stage,$(TOP_DIR),7_clock,flow/pcc_top/clock_split.tcl,$(TOP_DIR)/7_fix_clean.odb,$(TOP_CLOCK_SPLIT_SETTINGS),$(TOP_STAGE_SCRIPTS) $(TOP_DIR)/eco/7_fix.spef))
-$(TOP_DIR)/eco/7_clock.spef: $(TOP_DIR)/7_clock.odb ;
-TOP_HOLD_ENV := HOLD_INPUT=7_clock HOLD_SPEF=eco/7_clock.spef \
+# every net routed again from the guides, as after each ECO round
+TOP_CLOCK_CLEAN_ENV := ECO_NAME=7_clock
+$(eval $(call openroad_stage,$(TOP_DIR),7_clock_clean,flow/eco_clean.tcl,$(TOP_DIR)/7_clock.odb,$(TOP_FIX_SETTINGS) TOP_ECO_CLEAN_ENV TOP_CLOCK_CLEAN_ENV,flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl flow/eco_retry.tcl $(TOP_SDC)))
+$(TOP_DIR)/eco/7_clock.spef: $(TOP_DIR)/7_clock_clean.odb ;
+TOP_HOLD_ENV := HOLD_INPUT=7_clock_clean HOLD_SPEF=eco/7_clock.spef HOLD_SETUP_MARGIN_PS=10 \
   HOLD_ENDPOINT_CELL=HB1xp67_ASAP7_75t_R HOLD_ENDPOINT_MARGIN_PS=3 HOLD_ENDPOINT_SETUP_ROOM_PS=60
 TOP_HOLD_SETTINGS := $(TOP_FIX_SETTINGS) TOP_ECO_CLEAN_ENV TOP_HOLD_ENV
-$(eval $(call openroad_stage,$(TOP_DIR),7_hold,flow/pcc_top/hold.tcl,$(TOP_DIR)/7_clock.odb,$(TOP_HOLD_SETTINGS),$(TOP_STAGE_SCRIPTS) $(TOP_DIR)/eco/7_clock.spef))
+$(eval $(call openroad_stage,$(TOP_DIR),7_hold,flow/pcc_top/hold.tcl,$(TOP_DIR)/7_clock_clean.odb,$(TOP_HOLD_SETTINGS),$(TOP_STAGE_SCRIPTS) $(TOP_DIR)/eco/7_clock.spef))
 TOP_SPLIT_INPUT := 7_hold
 TOP_SPLIT_SPEF := eco/7_hold.spef
 else

@@ -7,9 +7,9 @@
 # skew over their limits. A branch net whose loads see more than
 # CLOCK_SPLIT_SLEW_PS at the slow corner gets a second driver of the same
 # cell, from the same input net: its loads are cut in two at the median of
-# the longer side of their box, each driver moves to the middle of its half,
-# and every net is routed again from the guides. Setup is then repaired by threshold
-# swaps on the extracted result.
+# the longer side of their box, and each driver moves to the middle of its
+# half. The clean-up stage (7_clock_clean) routes every net again, and the
+# hold stage first repairs setup by threshold swaps on its extraction.
 set ::clock_tree_built 1
 source flow/common.tcl
 source flow/pcc_top/corners.tcl
@@ -78,37 +78,6 @@ proc branch_nets {} {
 proc load_slew {iterm} {
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   return [get_property $pin slew_max_rise]
-}
-
-# the cells that are not in existing are legalized, and the nets are routed
-# again. In the release run, routing only the three nets of each split left 29
-# shorts of the split clock nets with their neighbours through 64 iterations
-# and every retry, so every net loses its wires and is routed again from the
-# guides, as in the clean-up routes.
-proc reroute {existing changed} {
-  if {[llength $changed]} {
-    legalize_new_cells $existing
-    global_connect
-  }
-  global_route -end_incremental
-  if {[llength $changed]} {
-    set destroyed 0
-    foreach net [[ord::get_db_block] getNets] {
-      if {![$net isSpecial] && [set wire [$net getWire]] ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-      }
-    }
-    puts "clock split: $destroyed nets routed again"
-  }
-  if {[llength $changed]} {
-    set report $::results/reports/${::stage}_drc.rpt
-    detailed_route_retrying $report
-    set left [llength [drc_nets $report]]
-    if {$left} {
-      error "$left nets still in routing violations"
-    }
-  }
 }
 
 set existing [dict create]
@@ -186,19 +155,19 @@ foreach item $split {
   lappend changed $net $twin_net $input
 }
 puts "clock split: [llength $split] nets split"
-reroute $existing $changed
 
-# setup by threshold swaps, judged on the extracted split: the loads of a
-# split net come earlier, and the stream outputs' setup paths had 1 to 11 ps;
-# a swapped cell keeps its footprint and pins, so the routes stand
-extract_saved $stage
-report_corners ${stage}_split
-repair_timing -setup -setup_margin $::env(CLOCK_SPLIT_SETUP_MARGIN_PS) -skip_buffering -skip_buffer_removal \
-  -skip_gate_cloning -skip_pin_swap -match_cell_footprint
-check_antennas -report_file $results/reports/${stage}_antennas.rpt
-if {![design_is_routed -verbose]} {
-  error "nets left unrouted"
+# the changed nets lose their wires and get global routes; the clean-up
+# stage routes every net again from the guides, since in the release run a
+# route of the split nets alone left 29 shorts of the split clock nets with
+# their neighbours through 64 iterations and every retry
+if {[llength $split]} {
+  legalize_new_cells $existing
+  global_connect
+  foreach net $changed {
+    if {[set wire [$net getWire]] ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
 }
-extract_saved $stage
-report_stage $stage
-report_corners $stage
+global_route -end_incremental
+save_stage $stage
