@@ -132,10 +132,19 @@ $(eval $(call openroad_stage,$(TOP_DIR),7_clock,flow/pcc_top/clock_split.tcl,$(T
 TOP_CLOCK_CLEAN_ENV := ECO_NAME=7_clock
 $(eval $(call openroad_stage,$(TOP_DIR),7_clock_clean,flow/eco_clean.tcl,$(TOP_DIR)/7_clock.odb,$(TOP_FIX_SETTINGS) TOP_ECO_CLEAN_ENV TOP_CLOCK_CLEAN_ENV,flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl flow/eco_retry.tcl $(TOP_SDC)))
 $(TOP_DIR)/eco/7_clock.spef: $(TOP_DIR)/7_clock_clean.odb ;
-TOP_HOLD_ENV := HOLD_INPUT=7_clock_clean HOLD_SPEF=eco/7_clock.spef HOLD_SETUP_MARGIN_PS=10 \
+# a third ECO round repairs setup (threshold swaps) and hold on the split
+# tree's extraction, and every net is routed again after it: in the release
+# run, threshold swaps inside the hold stage were followed by 241 shorts and
+# spacing violations that its route did not clear (the cause was not found;
+# the swapped cells' pins are those of the cells they replace)
+TOP_SWAP_ENV := ECO_INPUT=7_clock_clean ECO_SPEF=eco/7_clock.spef ECO_NAME=7_swap
+$(eval $(call openroad_stage,$(TOP_DIR),7_swap,flow/eco_route.tcl,$(TOP_DIR)/7_clock_clean.odb,$(TOP_FIX_SETTINGS) TOP_SWAP_ENV,flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl $(TOP_SDC) $(TOP_DIR)/eco/7_clock.spef))
+$(eval $(call openroad_stage,$(TOP_DIR),7_swap_clean,flow/eco_clean.tcl,$(TOP_DIR)/7_swap.odb,$(TOP_FIX_SETTINGS) TOP_SWAP_ENV TOP_ECO_CLEAN_ENV,flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl flow/eco_retry.tcl $(TOP_SDC)))
+$(TOP_DIR)/eco/7_swap.spef: $(TOP_DIR)/7_swap_clean.odb ;
+TOP_HOLD_ENV := HOLD_INPUT=7_swap_clean HOLD_SPEF=eco/7_swap.spef \
   HOLD_ENDPOINT_CELL=HB1xp67_ASAP7_75t_R HOLD_ENDPOINT_MARGIN_PS=3 HOLD_ENDPOINT_SETUP_ROOM_PS=60
 TOP_HOLD_SETTINGS := $(TOP_FIX_SETTINGS) TOP_ECO_CLEAN_ENV TOP_HOLD_ENV
-$(eval $(call openroad_stage,$(TOP_DIR),7_hold,flow/pcc_top/hold.tcl,$(TOP_DIR)/7_clock_clean.odb,$(TOP_HOLD_SETTINGS),$(TOP_STAGE_SCRIPTS) $(TOP_DIR)/eco/7_clock.spef))
+$(eval $(call openroad_stage,$(TOP_DIR),7_hold,flow/pcc_top/hold.tcl,$(TOP_DIR)/7_swap_clean.odb,$(TOP_HOLD_SETTINGS),$(TOP_STAGE_SCRIPTS) $(TOP_DIR)/eco/7_swap.spef))
 TOP_SPLIT_INPUT := 7_hold
 TOP_SPLIT_SPEF := eco/7_hold.spef
 else

@@ -8,8 +8,9 @@
 # CLOCK_SPLIT_SLEW_PS at the slow corner gets a second driver of the same
 # cell, from the same input net: its loads are cut in two at the median of
 # the longer side of their box, and each driver moves to the middle of its
-# half. The clean-up stage (7_clock_clean) routes every net again, and the
-# hold stage first repairs setup by threshold swaps on its extraction.
+# half. The clean-up stage (7_clock_clean) routes every net again, and a
+# third ECO round (7_swap, with its own clean-up) repairs setup and hold on
+# that stage's extraction.
 set ::clock_tree_built 1
 source flow/common.tcl
 source flow/pcc_top/corners.tcl

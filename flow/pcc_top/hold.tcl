@@ -31,14 +31,6 @@ for {set round 1} {$round <= 3} {incr round} {
   # delay cells, named by round; a Verilog name cannot begin with a digit
   set eco hold_$round
   global_route -start_incremental
-  # setup first, by threshold swaps, where a stage before moved clock arrivals
-  # (the clock split brings the loads of a split net earlier); a swapped cell
-  # keeps its footprint and pins, so its wires stand
-  if {$round == 1 && [info exists ::env(HOLD_SETUP_MARGIN_PS)]} {
-    repair_timing -setup -setup_margin $::env(HOLD_SETUP_MARGIN_PS) -skip_buffering -skip_buffer_removal \
-      -skip_gate_cloning -skip_pin_swap -match_cell_footprint
-    report_corners ${stage}_setup
-  }
   hold_endpoint_cells $::env(HOLD_ENDPOINT_CELL) $::env(HOLD_ENDPOINT_MARGIN_PS) $::env(HOLD_ENDPOINT_SETUP_ROOM_PS)
   set new {}
   foreach inst [$block getInsts] {
