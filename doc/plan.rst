@@ -730,9 +730,17 @@ Two builds of the same stage inputs gave 83.7 and 93.2 ps of flat skew and
 checkout of it elsewhere), so the spread between runs can take about 10 ps of
 the 30 ps skew margin and all of a flat hold slack below about 2 ps. On one
 machine the flow repeats exactly. The top of release 1.1 is not yet within
-this budget: its routed tree gives 118.3 ps of flat skew ("Release 1.1", own
-checks). Its flat hold at FF is +3.8 ps against the 3 ps that its hold stage
-keeps at each endpoint.
+this budget: its first routed tree gave 118.3 ps of flat skew ("Release
+1.1", own checks), from one branch net of 24 leaves whose loads saw 205 ps
+of slew. Its flow now splits each branch net whose loads see more than
+95 ps after routing. The stream output registers then stay the latest
+sinks, about 558 ps at SS on the development build against 455 ps for the
+earliest partition flops, and their setup paths bind the top, so the tree
+does not reach a flat skew of 85 ps, which would leave 15 ps for the spread
+between runs; that margin is not met. Hold between the levels keeps the
+3 ps that the hold stage leaves at each endpoint, which the spread seen
+between machines (1.3 ps of flat hold) does not use up; the development
+build had +3.8 ps of flat hold at FF.
 
 Clock trees
 ~~~~~~~~~~~

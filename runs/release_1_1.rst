@@ -250,18 +250,26 @@ of 81 and 71 um feed nets (558 ps), and their setup paths bind the top
 (+11 ps).
 
 The clock stage (``7_clock``, ``flow/pcc_top/clock_split.tcl``, after the
-second ECO round's clean-up route and before the hold stage) gives each
-branch net of the register tree whose loads see more than 100 ps at SS a
-second driver of the same cell on the same input net, cuts the loads in two
-at the median of their box's longer side, moves each driver to the middle of
-its half and routes the three nets again; setup is then repaired by
-threshold swaps on the extracted result, whose cells keep their footprint
-and pins. Tried on the development build's ``7_fix_clean`` database:
+second ECO round's clean-up route) gives each branch net of the register
+tree (a BUFx12 that drives only BUFx12s) whose loads see more than 95 ps at
+SS a second driver of the same cell on the same input net, cuts the loads in
+two at the median of their box's longer side and moves each driver to the
+middle of its half. The changed nets get global routes, and a clean-up stage
+(``7_clock_clean``, the ECO rounds' clean-up script) routes every net again
+from the guides. A third ECO round (``7_swap``, the ECO script with the
+second round's settings, and its clean-up route ``7_swap_clean``) then
+repairs setup by threshold swaps and hold on that extraction, and the hold
+stage follows as before.
+
+The stage was worked out on the development build's ``7_fix_clean``
+database, in a version that routed only the changed nets itself and then
+repaired setup (own runs, figures from the flow's reports and own estimates
+at SS):
 
 =============================== ============ ===========
-figure (own estimates, SS)      before       after
+figure                          before       after
 =============================== ============ ===========
-nets split                      -            4
+nets split (threshold 100 ps)   -            4
 port registers' latest arrival  +61.4 ps     +25.3 ps
 after their mean
 setup WNS, split only           +11.0 ps     -16.6 ps
@@ -281,6 +289,22 @@ which the timer put 10 ps earlier with the old wires, but which once routed
 gained 4 ps at one buffer and slowed the other loads of the shared feed net
 by 8 ps (+54.8 ps).
 
+In the release run the two stream output branches came at 97.5 and 99.6 ps
+(100.5 and 101.6 ps in the development build), so the threshold is 95 ps,
+and the split takes the same four nets. Three arrangements of the route
+after the split were stopped or failed there before the one above: a route
+of the changed nets alone inside the split stage left 29 shorts of the split
+clock nets with their neighbours through 64 iterations and every retry; a
+route of every net inside the split stage ended with 201 nets unrouted; and
+threshold swaps at the start of the hold stage, after the clean-up route,
+were followed by 241 shorts and spacing violations that the hold stage's
+route did not clear through 64 iterations and a retry. The causes of the
+last two were not found; the L and R cells' pins are the same. After the
+clean-up route the release run's top had setup -5.4 ps at SS and hold
+-3.3 ps at FF (flow's extraction), and the port registers' latest arrival
+was +24.2 ps at SS and +18.6 ps at FF after their mean (own estimate as
+above).
+
 Development build and release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -291,12 +315,37 @@ route of that round ran before the stage was given the full re-route
 settings (``ECO_CLEAN_NETS=all``, ``ECO_CLEAN_RETRY=1``), as its stamp
 shows, and was not made again.
 
+Release run
+-----------
+
+``make -j3 signoff`` from a clean checkout with an empty build folder
+(``/var/cache`` on this machine), begun on the style-passed files before the
+development build's sign-off and continued at later commits as the fixes
+above landed: each continuation kept the finished stages whose inputs had
+not changed, by their content stamps. The last continuation runs at commit
+feea012, whose stage inputs are those of every stage's last run.
+
+* The partition: rebuilt from synthesis, its final database byte-identical
+  to release 1.0's; sign-off SIGNOFF PASS with 27 checks passed and the
+  release 1.0 figures (setup +7.9 ps, hold +5.7 ps), and its five own checks
+  pass. ``signoff run signoff/pcc_partition.toml --release`` on that build:
+  ``SIGNOFF PASS pcc_partition: 28 passed; not applicable: lock, frozen,
+  antenna, rebuilt, levels, faults`` (``lock`` not applicable there, since
+  that checkout has no lock beside it; ``signoff lock`` in the project's own
+  checkout gives LOCK PASS).
+* The frozen top: rebuilt through its final database, byte-identical to
+  release 1.0's at every stage compared (``7_eco_clean``, ``7_split``,
+  ``7_trim`` and the final database).
+* The release 1.1 top: its databases through the second ECO round
+  (``7_fix``) are byte-identical to the development build's; from there on
+  it follows the stages above.
+
 Not done
 --------
 
-* No release run reached the release 1.1 top's sign-off, and no ``signoff
-  run --release`` was made.
-* The stage that made the routing violations was not found, and no ECO fixed
-  them, the port register skew or the flat skew.
+* The release run's sign-off of the release 1.1 top and its own checks had
+  not finished when this record was written; no ``signoff run --release``
+  was made for the top.
 * The ungated leaf about 44 ps late in release 1.0's tree was not looked at
-  in the rebuilt tree.
+  again in that tree. In the release 1.1 tree the latest ungated flops hung
+  on the 24-leaf branch above, which the clock stage splits.

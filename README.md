@@ -29,20 +29,35 @@ off yet. The change is the patch `eco/stream_commands.patch` on the frozen
 `rtl/` and `tb/`; the partition is unchanged, and the top is synthesized
 again from the patched copy and built on the release 1.0 floorplan with its
 own sign-off configuration (`signoff/pcc_top_eco.toml`, same limits, a
-`[frozen]` table on the frozen top's pins and outline). The figures of
-release 1.1 below come from a development build, in which the release 1.1
-top was built from synthesis on the partition of the release 1.0 build
-(`runs/release_1_1.rst`). Its stage inputs are the code of commit f149b1d,
+`[frozen]` table on the frozen top's pins and outline).
+
+The release 1.1 figures below come from a development build, in which the
+release 1.1 top was built on the partition of the release 1.0 build
+(`runs/release_1_1.rst`); its stage inputs are the code of commit f149b1d,
 with the scripts' comments from before the style pass and KLayout's
-short-segment note accepted in its GDS step. A release run of `make -j3 signoff` from a clean
-checkout with an empty build folder was started on this release's files. It
-was stopped and continued at a later commit three times as fixes of the
-release 1.1 top's stages landed, each time keeping the finished stages, whose
-inputs had not changed. It rebuilt the partition through its sign-off
-(SIGNOFF PASS, figures equal to release 1.0's) and was stopped for good with
-the release 1.1 top in detailed routing, so that the development build's
-sign-off could have the machine. No release run has reached the release 1.1
-top's sign-off, and no `signoff run --release` was made.
+short-segment note accepted in its GDS step. Its sign-off failed on routing,
+DRC, LVS and clocks. The causes were found after it, and the flow changed:
+
+* The hold stage saved its database after an extraction in the same session,
+  which drops the router's patches, so every net lost them (35,030
+  minimum-area and 5,136 corner spacing violations in sign-off's routing
+  check). Its extractions now run in a session of their own.
+* One branch net of the register tree drove 24 leaf buffers with 205 ps of
+  load slew at SS, and all 97 sinks that came more than 50 ps after the port
+  registers' mean hung on it. A clock stage after the second ECO round now
+  gives each branch net whose loads see more than 95 ps a second driver; a
+  clean-up route and a third ECO round (setup and hold) follow it.
+
+A release run of `make -j3 signoff` from a clean checkout with an empty
+build folder was begun on this release's files and continued at later
+commits as these fixes landed, each time keeping the finished stages whose
+inputs had not changed; its last continuation runs at commit feea012. It
+gave the partition SIGNOFF PASS with the release 1.0 figures, and
+`signoff run --release` on the partition gives SIGNOFF PASS (28 passed). The
+frozen top rebuilt byte-identical to release 1.0's. The release 1.1 top's
+sign-off in that run had not finished when this was written; after the
+clock stage's clean-up route its port registers came within 24.2 ps of
+their mean at SS (own estimate, against sign-off's limit of 50 ps).
 
 Release 1.0 rests on commit ac71691, whose stage inputs are those of
 a8e69f5 (`runs/release.rst`): `pcc_partition` SIGNOFF PASS, `pcc_top`
@@ -79,25 +94,21 @@ Closed in release 1.1:
 
 Open:
 
-* Release 1.1 is not signed off. Sign-off of its top on the development
-  build gives SIGNOFF FAIL with 27 checks passed (timing, IR, the throughput
-  goal, equivalence, bench, mutants and faults among them) and four failed:
-  routing and DRC (thousands of corner spacing and V1 enclosure violations
-  that the flow's routes did not report; the stage that made them was not
-  found), LVS (11 M2 wires missing from the GDS) and clocks (port register
-  skew 63.9 ps against 50 ps). No release run reached its sign-off. The
-  four items stand in `signoff/pending`.
-* Flat clock skew of the release 1.1 top is 118.3 ps against 100 ps (flat
-  check FAIL on the development build; insertion 455.0 to 573.3 ps). The
-  tree stage ended the top's flops at 544.7 ps, and the routed tree adds
-  about 30 ps to a group of crossbar and stream merge control flops. One
-  routed branch brings 170 ps of clock slew at FF to a leaf. The margin of
-  about 15 ps below the limit that a run-to-run spread would need, and a
-  floor for hold between the levels, are therefore not met or stated; flat
-  hold at FF is +3.8 ps on this build.
-* The command input's skid flops still show -1.5 ps of hold at FF in the
-  flow's final analysis, though the hold stage's own extraction and the flat
-  run give +3.7 and +3.8 ps.
+* Release 1.1 is not signed off: the release run's sign-off of its top had
+  not finished, and no `signoff run --release` was made for the top. The
+  development build's sign-off (SIGNOFF FAIL, 27 passed; failed routing,
+  drc, lvs and clocks) is the last complete one of the release 1.1 top.
+* Flat clock skew of the release 1.1 top was 118.3 ps against 100 ps on the
+  development build (insertion 455.0 to 573.3 ps); the release run's flat
+  check had not finished. The stream output registers, whose setup paths
+  bind the top, are the latest sinks after the split (558 ps on the
+  development build), so a flat skew at or below about 85 ps, the margin
+  that the spread between machines would need, is not expected from this
+  tree.
+* On the development build the command input's skid flops showed -1.5 ps
+  of hold at FF in the flow's final analysis, though the hold stage's own
+  extraction and the flat run gave +3.7 and +3.8 ps. They hang on the split
+  branch.
 * The top's flow gave different figures on another machine from the same
   stage inputs (release 1.0 record against a clean checkout of ac71691):
   global route setup +6.0 against +9.4 ps, sign-off setup +7.4 against
@@ -110,9 +121,14 @@ Open:
 * The workload consumer's new feed rule is part of the release 1.1 patch,
   in the same commit as the RTL change, not in a commit of its own.
 * The ungated leaf about 44 ps late in release 1.0's tree was not looked at
-  in the release 1.1 tree.
+  again there. In the release 1.1 tree the latest ungated flops hung on the
+  24-leaf branch that the clock stage now splits.
+* The hold stage repeats the lock-and-legalize lines of the ECO and split
+  scripts, and the clock stage their routing-layer setup (`duplicates`);
+  shared procedures there would change the partition's and the frozen
+  top's stage inputs.
 
-Release 1.1 figures, from the development build (`runs/release_1_1.rst`):
+Release 1.1 figures, from the development build of f149b1d, before the fixes above (`runs/release_1_1.rst`):
 
 | target | specification | measured |
 |---|---|---|
@@ -123,7 +139,7 @@ Release 1.1 figures, from the development build (`runs/release_1_1.rst`):
 | sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 27 passed; failed routing, drc, lvs, clocks |
 | top setup at SS | slack >= 0 | +11.0 ps (sign-off) |
 | top hold | slack >= 0 | +3.4 ps (sign-off); -1.5 ps at FF on `command_data[9]` in the flow's final analysis |
-| routing, DRC, LVS | no violation | 5,136 corner spacing and 12 end-of-line routing violations; M2/M3 corner spacing and 36,543 V1 enclosures in DRC; 11 M2 wires missing from the GDS (FAIL) |
+| routing, DRC, LVS | no violation | 35,030 minimum-area, 5,136 corner spacing and 12 end-of-line routing violations; M2/M3 corner spacing and 36,543 V1 enclosures in DRC; 11 M2 wires missing from the GDS (FAIL) |
 | port register skew | <= 50 ps | 63.9 ps at SS (FAIL) |
 | static IR drop, power | <= 2.5%; reported | pass; 179.66 mW at TT with the partitions |
 | frozen pins, pin order, outline | equal to the frozen top | pass (sign-off `frozen`) |
