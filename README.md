@@ -55,7 +55,10 @@ inputs had not changed; its last continuation runs at commit feea012. It
 gave the partition SIGNOFF PASS with the release 1.0 figures, and
 `signoff run --release` on the partition gives SIGNOFF PASS (28 passed). The
 frozen top rebuilt byte-identical to release 1.0's. The release 1.1 top's
-sign-off in that run had not finished when this was written; after the
+sign-off in that run gives SIGNOFF PASS (pcc_top_eco: 30 passed; not
+applicable: lock, antenna, rebuilt, record), and its own checks pass (flat
+clock insertion max 548.4 ps, skew 93.5 ps against 100 ps). No `signoff run
+--release` was made for the top: the session ended first. After the
 clock stage's clean-up route its port registers came within 24.2 ps of
 their mean at SS (own estimate, against sign-off's limit of 50 ps).
 
@@ -94,8 +97,9 @@ Closed in release 1.1:
 
 Open:
 
-* Release 1.1 is not signed off: the release run's sign-off of its top had
-  not finished, and no `signoff run --release` was made for the top. The
+* Release 1.1's top gives SIGNOFF PASS in the release run, but no `signoff
+  run --release` was made for it, and its figures are not yet in the tables
+  below or in runs/release_1_1.rst. The
   development build's sign-off (SIGNOFF FAIL, 27 passed; failed routing,
   drc, lvs and clocks) is the last complete one of the release 1.1 top.
 * Flat clock skew of the release 1.1 top was 118.3 ps against 100 ps on the
