@@ -12,11 +12,14 @@ Status
 ------
 
 Release 1.1 adds the command stores to the top ("Natoma-PCC interface",
-section "Command stores"), with the partition unchanged, and is not signed
-off. Its figures, from a development build, are in the run record
-"Release 1.1" and the README. Its hand-off views are built in
-``build/eco/handoff``. The flat clock skew of its top is 118.3 ps against
-the 100 ps limit. The rest of this section is release 1.0's.
+section "Command stores"), with the partition unchanged. It is signed off in
+the release run of the run record "Release 1.1" (stage inputs of commit
+feea012): SIGNOFF PASS and ``signoff run --release`` PASS at both levels,
+and every own check passes. Its hand-off views are built in
+``build/eco/handoff``. The flat clock skew of its top is 93.5 ps against the
+100 ps limit (insertion 454.8 to 548.4 ps at SS), and flat hold at FF is
++4.3 ps (func) and +3.4 ps (shift); the margin of about 15 ps that the plan
+wants for the skew is not met there. The rest of this section is release 1.0's.
 
 Release 1.0 is not signed off. The partition gives SIGNOFF PASS. The top
 gives SIGNOFF OPEN, with every check passed and one goal open, stream

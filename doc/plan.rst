@@ -729,18 +729,21 @@ Two builds of the same stage inputs gave 83.7 and 93.2 ps of flat skew and
 +2.4 and +1.1 ps of flat hold at FF on two machines (release 1.0 and a clean
 checkout of it elsewhere), so the spread between runs can take about 10 ps of
 the 30 ps skew margin and all of a flat hold slack below about 2 ps. On one
-machine the flow repeats exactly. The top of release 1.1 is not yet within
-this budget: its first routed tree gave 118.3 ps of flat skew ("Release
-1.1", own checks), from one branch net of 24 leaves whose loads saw 205 ps
-of slew. Its flow now splits each branch net whose loads see more than
-95 ps after routing. The stream output registers then stay the latest
-sinks, about 558 ps at SS on the development build against 455 ps for the
-earliest partition flops, and their setup paths bind the top, so the tree
-does not reach a flat skew of 85 ps, which would leave 15 ps for the spread
-between runs; that margin is not met. Hold between the levels keeps the
-3 ps that the hold stage leaves at each endpoint, which the spread seen
-between machines (1.3 ps of flat hold) does not use up; the development
-build had +3.8 ps of flat hold at FF.
+machine the flow repeats exactly. The first routed tree of the release 1.1
+top gave 118.3 ps of flat skew ("Release 1.1", own checks), from one branch
+net of 24 leaves whose loads saw 205 ps of slew. Its flow now splits each
+branch net whose loads see more than 95 ps after routing; the release run
+then gave 454.8 to 548.4 ps, 93.5 ps of flat skew. The earliest sinks are
+the partitions' SRAM clock pins, the latest 675 gated flops of one stream
+merge buffer, held 27 ps late by two delay buffers of the tree. A flat skew
+at or below about 85 ps, which leaves 15 ps for the spread between runs, is
+not met there. The clock stage now also takes out a delay buffer whose
+registers all arrive more than 20 ps after the mean; on the release run's
+layout that edit puts the latest sinks at 531.8 ps, about 77 ps of flat
+skew, before the repair rounds that follow it. Hold between the levels keeps
+the 3 ps that the hold stage leaves at each endpoint, which the spread seen
+between machines (1.3 ps of flat hold) does not use up; the release run had
++4.3 ps (func) and +3.4 ps (shift) of flat hold at FF.
 
 Clock trees
 ~~~~~~~~~~~

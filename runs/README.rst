@@ -51,10 +51,11 @@ top, partition power feed eco    +7.4     0        +4.2      --        --  413.6
 partition, release 1.0    final  +7.9     0        +5.7      0         0   179.98 x 124.47 release.rst
 top, release 1.0          final  +7.4     0        +4.2      0         0   413.64 x 344.52 release.rst
 top, release 1.1 (dev)    final  +11.0    0        -1.5      0         --  413.64 x 344.52 release_1_1.rst
+top, release 1.1 feea012  final  +8.4     0        +3.4      0         0   413.64 x 344.52 release_1_1.rst
 ========================= ====== ======== ======== ========= ========= === =============== ===================
 
-The routed rows are sign-off's figures, except the release 1.1 row (the
-flow's final stage) and the column floorplan's top rows, which are the flow's timing after the ECO (the top's functional setup
+The routed rows are sign-off's figures, except the release 1.1 development
+row (the flow's final stage) and the column floorplan's top rows, which are the flow's timing after the ECO (the top's functional setup
 of the first routed top read -60.7 ps in flow timing with the test ports
 free). Hold is at FF, with
 ideal clocks before the clock tree. The top's overflow is that of its first

@@ -338,14 +338,54 @@ feea012, whose stage inputs are those of every stage's last run.
   ``7_trim`` and the final database).
 * The release 1.1 top: its databases through the second ECO round
   (``7_fix``) are byte-identical to the development build's; from there on
-  it follows the stages above.
+  it follows the stages above. The clock stage split four branch nets
+  (``clknet_3_1_0_clk_regs``, ``clknet_3_6_0_clk_regs`` and the two stream
+  output branches); after its clean-up route setup was -5.4 ps at SS and
+  hold -3.3 ps at FF, after the third ECO round and its clean-up route
+  +8.4 ps and +3.4 ps, and the hold stage added no cell (flow's extraction).
+
+Sign-off of the release 1.1 top in the release run (``make -j3 signoff`` at
+feea012): ``SIGNOFF PASS pcc_top_eco: 30 passed; not applicable: lock,
+antenna, rebuilt, record``. ``signoff run signoff/pcc_top_eco.toml
+--release`` on the same build, in the same checkout, against the figures
+that the first run recorded: ``SIGNOFF PASS pcc_top_eco: 31 passed; not
+applicable: lock, antenna, rebuilt`` (``lock`` not applicable there, as for
+the partition).
+
+=============================== =========================================
+figure                          release run at feea012 (sign-off)
+=============================== =========================================
+setup at SS                     +8.4 ps (``stream0_data[90]``)
+hold at FF, TT, SS              +3.4 ps, +11.7 ps, +19.2 ps
+port register skew              23.1 ps at SS, 20.2 ps at FF (limit 50)
+clock slew at TT                43.8 ps (limit 60)
+routing, DRC, LVS               0 router violations; DRC and LVS pass
+static IR drop                  1.655% (limit 2.5%)
+power at TT                     179.63 mW with the partitions
+cells, wire                     51,260 placed; 930,417 um
+=============================== =========================================
+
+Own checks on that build, all PASS:
+
+* Flat timing (both netlists): setup +8.3 ps at SS inside the partitions,
+  hold +4.3 ps at FF (func) and +3.4 ps at FF (shift); clock insertion 454.8
+  to 548.4 ps, skew 93.5 ps (limit 100) over 48,209 flops and 18 SRAM
+  clock pins. The earliest sinks are the partitions' SRAM clock pins (454.8
+  to 461.9 ps), the latest 675 flops of the gated entries of one stream
+  merge buffer (``u_stream_merge.g_output[0].g_partition[3].u_buffer``,
+  532.9 to 548.4 ps), behind two delay buffers of the tree. Partition port
+  slack: setup +194.2 ps at SS, hold +4.3 ps at FF (``stream0_data[35]`` of
+  ``u_partition_se``), 773 of 786 ports timed, 13 with a reason.
+* SLVT share 0% of 51,260 cells; scan shift 8 chains of 6,026 to 6,027
+  flops, 0 of 527 bits wrong; reset: 0 of 11 control outputs unknown after
+  reset; hand-off read-back 24 of 24 items in both modes.
 
 Not done
 --------
 
-* The release run's sign-off of the release 1.1 top and its own checks had
-  not finished when this record was written; no ``signoff run --release``
-  was made for the top.
+* At feea012 the flat skew, 93.5 ps, leaves 6.5 ps of the 100 ps limit,
+  less than the spread seen between machines (9.5 ps); the plan's margin of
+  about 15 ps (a flat skew at or below about 85 ps) is not met there.
 * The ungated leaf about 44 ps late in release 1.0's tree was not looked at
   again in that tree. In the release 1.1 tree the latest ungated flops hung
   on the 24-leaf branch above, which the clock stage splits.

@@ -32,15 +32,15 @@ pcc_top,wire_length_um,862337
 pcc_top_eco,bench_first_record_cycles,9
 pcc_top_eco,bench_migrations_per_kcycle,250
 pcc_top_eco,bench_stream_records_per_kcycle,2000
-pcc_top_eco,cell_area_um2,10417.6
+pcc_top_eco,cell_area_um2,10418.9
 pcc_top_eco,core_area_um2,136432
 pcc_top_eco,die_area_um2,142507
 pcc_top_eco,excepted_endpoints,0
 pcc_top_eco,exceptions,4
-pcc_top_eco,hold_slack_ns,0.00344
+pcc_top_eco,hold_slack_ns,0.003388
 pcc_top_eco,period_ns,1
-pcc_top_eco,power_mw,179.663
-pcc_top_eco,setup_slack_ns,0.010982
+pcc_top_eco,power_mw,179.629
+pcc_top_eco,setup_slack_ns,0.008402
 pcc_top_eco,synth_cells,42484
 pcc_top_eco,timed_endpoints,76426
-pcc_top_eco,wire_length_um,930277
+pcc_top_eco,wire_length_um,930417

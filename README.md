@@ -24,59 +24,50 @@ and its results, `doc/checks.rst` the project's own check scripts, and
 ## Status
 
 Release 1.1 adds command stores to the top's command path, a change after
-the freeze with the stream throughput goal as its reason. It is not signed
-off yet. The change is the patch `eco/stream_commands.patch` on the frozen
-`rtl/` and `tb/`; the partition is unchanged, and the top is synthesized
-again from the patched copy and built on the release 1.0 floorplan with its
-own sign-off configuration (`signoff/pcc_top_eco.toml`, same limits, a
-`[frozen]` table on the frozen top's pins and outline).
+the freeze with the stream throughput goal as its reason. The change is the
+patch `eco/stream_commands.patch` on the frozen `rtl/` and `tb/`; the
+partition is unchanged, and the top is synthesized again from the patched
+copy and built on the release 1.0 floorplan with its own sign-off
+configuration (`signoff/pcc_top_eco.toml`, same limits, a `[frozen]` table
+on the frozen top's pins and outline).
 
-The release 1.1 figures below come from a development build, in which the
-release 1.1 top was built on the partition of the release 1.0 build
-(`runs/release_1_1.rst`); its stage inputs are the code of commit f149b1d,
-with the scripts' comments from before the style pass and KLayout's
-short-segment note accepted in its GDS step. Its sign-off failed on routing,
-DRC, LVS and clocks. The causes were found after it, and the flow changed:
+Release 1.1 is signed off at commit feea012's stage inputs (record commit
+6c4d0b4). A release run of `make -j3 signoff` from a clean checkout with an
+empty build folder, continued at later commits as fixes landed (finished
+stages kept by their content stamps; last continuation at feea012), gave:
 
-* The hold stage saved its database after an extraction in the same session,
-  which drops the router's patches, so every net lost them (35,030
-  minimum-area and 5,136 corner spacing violations in sign-off's routing
-  check). Its extractions now run in a session of their own.
-* One branch net of the register tree drove 24 leaf buffers with 205 ps of
-  load slew at SS, and all 97 sinks that came more than 50 ps after the port
-  registers' mean hung on it. A clock stage after the second ECO round now
-  gives each branch net whose loads see more than 95 ps a second driver; a
-  clean-up route and a third ECO round (setup and hold) follow it.
+* `pcc_partition`: SIGNOFF PASS (27 passed) with the release 1.0 figures,
+  its final database byte-identical to release 1.0's; `signoff run
+  --release`: SIGNOFF PASS (28 passed; not applicable: lock, frozen,
+  antenna, rebuilt, levels, faults).
+* `pcc_top_eco` (the release 1.1 top): SIGNOFF PASS (30 passed); `signoff
+  run --release` on the same build: SIGNOFF PASS (31 passed; not applicable:
+  lock, antenna, rebuilt). `lock` is not applicable in that checkout, which
+  has no lock beside it; `signoff lock` in the project gives LOCK PASS.
+* Every own check passes on both levels (flat timing, floorplan, SLVT
+  share, scan shift, reset, hand-off read-back).
+* The frozen top rebuilt byte-identical to release 1.0's through its final
+  database.
 
-A release run of `make -j3 signoff` from a clean checkout with an empty
-build folder was begun on this release's files and continued at later
-commits as these fixes landed, each time keeping the finished stages whose
-inputs had not changed; its last continuation runs at commit feea012. It
-gave the partition SIGNOFF PASS with the release 1.0 figures, and
-`signoff run --release` on the partition gives SIGNOFF PASS (28 passed). The
-frozen top rebuilt byte-identical to release 1.0's. The release 1.1 top's
-sign-off in that run gives SIGNOFF PASS (pcc_top_eco: 30 passed; not
-applicable: lock, antenna, rebuilt, record), and its own checks pass (flat
-clock insertion max 548.4 ps, skew 93.5 ps against 100 ps). No `signoff run
---release` was made for the top: the session ended first. After the
-clock stage's clean-up route its port registers came within 24.2 ps of
-their mean at SS (own estimate, against sign-off's limit of 50 ps).
-
-Release 1.0 rests on commit ac71691, whose stage inputs are those of
-a8e69f5 (`runs/release.rst`): `pcc_partition` SIGNOFF PASS, `pcc_top`
-SIGNOFF OPEN on the throughput goal alone. Its RTL and bench stay in `rtl/`
-and `tb/`, and make still builds its top, as the start that the release 1.1
-sign-off compares with. Since ac71691 the scripts had a style pass that
-changed only comments and layout, the two ECO clean-up scripts became one,
-and the stamps of some stages hold more of their inputs. The flow's stages
-were rebuilt on these files for the partition in the release 1.1 run, which
-gave SIGNOFF PASS with the release 1.0 figures.
+The figures are in the table below and in `runs/release_1_1.rst`. The flat
+clock skew there is 93.5 ps against the limit of 100 ps. The clock stage now
+also takes out tree delay buffers whose registers all arrive late (commit
+1115c79): two such buffers held the latest 675 sinks. The release run is
+being continued at that commit to bring the flat skew to about 77 ps; its
+figures are not in this README yet.
 
 Closed in release 1.1:
 
 * Stream throughput: 2,000.0 records per kcycle in the workload run, with no
   lost cycle (`runs/stream_throughput.rst`, four RTL and bench pairs traced).
   The latency stays at 9 cycles and migrations at 250.0 per kcycle.
+* The release 1.1 top's sign-off failures in the development build
+  (routing, DRC, LVS and clocks) were traced and fixed in the flow
+  (`runs/release_1_1.rst`): the hold stage saved its database after an
+  extraction in the same session, which drops the router's patches, and one
+  branch net of the register tree drove 24 leaf buffers with 205 ps of
+  load slew. Extractions now run in a session of their own, and a clock
+  stage splits each branch net whose loads see more than 95 ps.
 * Bench, coverage and mutants of the release 1.1 top: 100% lines and
   branches, 29 of 30 and 18 of 20 mutants, and nine hand-written mutants of
   the new logic as sign-off faults (`doc/testbench.rst`).
@@ -89,72 +80,61 @@ Closed in release 1.1:
 * The top's flow repeats on this machine: runs of its clock tree and global
   route stages at 1, 4 and 8 threads gave byte-identical databases, and the
   release run rebuilt the partition's final database and the frozen top
-  through its ECO stage byte-identical to release 1.0. The spread between
-  machines (see Open) was not reproduced here. The caller's shell settings
-  no longer reach the stages, and the global route's stamp now holds the
-  views, libraries, parasitics rules, constraint helper and tool that it
-  reads.
+  through its final database byte-identical to release 1.0. The caller's
+  shell settings no longer reach the stages, and the global route's stamp
+  now holds the views, libraries, parasitics rules, constraint helper and
+  tool that it reads.
 
 Open:
 
-* Release 1.1's top gives SIGNOFF PASS in the release run, but no `signoff
-  run --release` was made for it, and its figures are not yet in the tables
-  below or in runs/release_1_1.rst. The
-  development build's sign-off (SIGNOFF FAIL, 27 passed; failed routing,
-  drc, lvs and clocks) is the last complete one of the release 1.1 top.
-* Flat clock skew of the release 1.1 top was 118.3 ps against 100 ps on the
-  development build (insertion 455.0 to 573.3 ps); the release run's flat
-  check had not finished. The stream output registers, whose setup paths
-  bind the top, are the latest sinks after the split (558 ps on the
-  development build), so a flat skew at or below about 85 ps, the margin
-  that the spread between machines would need, is not expected from this
-  tree.
-* On the development build the command input's skid flops showed -1.5 ps
-  of hold at FF in the flow's final analysis, though the hold stage's own
-  extraction and the flat run gave +3.7 and +3.8 ps. They hang on the split
-  branch.
+* The plan's skew margin: a flat skew at or below about 85 ps, which would
+  leave room for the spread seen between machines, is not met at feea012
+  (93.5 ps). The continuation at 1115c79 is meant to close it.
 * The top's flow gave different figures on another machine from the same
   stage inputs (release 1.0 record against a clean checkout of ac71691):
   global route setup +6.0 against +9.4 ps, sign-off setup +7.4 against
   +28.6 ps, flat hold at FF +2.4 against +1.1 ps, flat skew 83.7 against
-  93.2 ps. The cause was not found.
+  93.2 ps. The cause was not found; the spread was not reproduced here.
 * The requirements place the halo SRAMs in the spine. The column stands at
   the spine's west end beside it (review row U1).
 * Review cases V2 to V5 ran only in the review's own tests, not in the
   bench, and V10 and V11 were not run.
 * The workload consumer's new feed rule is part of the release 1.1 patch,
   in the same commit as the RTL change, not in a commit of its own.
-* The ungated leaf about 44 ps late in release 1.0's tree was not looked at
-  again there. In the release 1.1 tree the latest ungated flops hung on the
-  24-leaf branch that the clock stage now splits.
+* The causes of two failed route arrangements were not found: a full route
+  inside the clock split stage (201 nets unrouted) and threshold swaps
+  inside the hold stage (241 violations) (`runs/release_1_1.rst`).
 * The hold stage repeats the lock-and-legalize lines of the ECO and split
   scripts, and the clock stage their routing-layer setup (`duplicates`);
   shared procedures there would change the partition's and the frozen
   top's stage inputs.
+* Three mutants survive in the release 1.1 top's sign-off (29 of 30 and
+  18 of 20 control mutants caught, against limits of 26 and 14). No test
+  catches them; `doc/testbench.rst` says for each why no port shows it.
 
-Release 1.1 figures, from the development build of f149b1d, before the fixes above (`runs/release_1_1.rst`):
+Release 1.1 figures, from the release run at feea012 (`runs/release_1_1.rst`):
 
 | target | specification | measured |
 |---|---|---|
+| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS, release 1.1 top SIGNOFF PASS; `--release` PASS on both |
 | stream throughput | 2,000 records per kcycle | 2,000.0, no lost cycle (bench, workload run) |
 | command to first record | <= 9 cycles | 9 |
 | migration absorption | 250 per kcycle per partition | 250.0 |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30, 18 of 20; nine hand-written mutants caught as faults in a trial run |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 27 passed; failed routing, drc, lvs, clocks |
-| top setup at SS | slack >= 0 | +11.0 ps (sign-off) |
-| top hold | slack >= 0 | +3.4 ps (sign-off); -1.5 ps at FF on `command_data[9]` in the flow's final analysis |
-| routing, DRC, LVS | no violation | 35,030 minimum-area, 5,136 corner spacing and 12 end-of-line routing violations; M2/M3 corner spacing and 36,543 V1 enclosures in DRC; 11 M2 wires missing from the GDS (FAIL) |
-| port register skew | <= 50 ps | 63.9 ps at SS (FAIL) |
-| static IR drop, power | <= 2.5%; reported | pass; 179.66 mW at TT with the partitions |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 29 of 30, 18 of 20 (sign-off) |
+| top setup at SS | slack >= 0 | +8.4 ps (sign-off) |
+| top hold at FF, TT, SS | slack >= 0 | +3.4, +11.7, +19.2 ps (sign-off) |
+| routing, DRC, LVS | no violation | 0 router violations; DRC and LVS pass (sign-off) |
+| port register skew | <= 50 ps | 23.1 ps at SS, 20.2 ps at FF (sign-off) |
+| clock slew at TT | <= 60 ps | 43.8 ps (sign-off) |
+| static IR drop, power | <= 2.5%; reported | 1.655%; 179.63 mW at TT with the partitions (sign-off) |
 | frozen pins, pin order, outline | equal to the frozen top | pass (sign-off `frozen`) |
-| equivalence, gate simulation, RTL against layout | pass | pass (sign-off `equiv`, `gatesim`, `rtl`) |
-| SLVT share | <= 32% of cells | 0% of 51,254 cells |
-| scan shift, reset | every chain shifts; no unknown control output | 8 chains of 6,026 to 6,027 flops, 0 of 527 bits wrong; no unknown control output after reset (final netlist) |
-| flat timing, both modes, SS and FF | slack >= 0 | setup +8.3 ps SS, hold +3.8 ps FF (func), +3.7 ps FF (shift) |
-| flat clock insertion, skew | <= 600 ps, <= 100 ps | 455.0 to 573.3 ps, skew 118.3 ps (FAIL) over 48,209 flops and 18 SRAM clock pins |
-| partition port slack, flat | >= 0 | setup +173.5 ps at SS, hold +5.5 ps at FF (`runs/port_slack_release_1_1.txt`) |
+| SLVT share | <= 32% of cells | 0% of 51,260 cells |
+| scan shift, reset | every chain shifts; no unknown control output | 8 chains of 6,026 to 6,027 flops, 0 of 527 bits wrong; 0 of 11 control outputs unknown after reset |
+| flat timing, both modes, SS and FF | slack >= 0 | setup +8.3 ps SS; hold +4.3 ps FF (func), +3.4 ps FF (shift) |
+| flat clock insertion, skew | <= 600 ps, <= 100 ps | 454.8 to 548.4 ps, skew 93.5 ps over 48,209 flops and 18 SRAM clock pins |
+| partition port slack, flat | >= 0 | setup +194.2 ps at SS, hold +4.3 ps at FF; 773 of 786 ports timed, 13 with a reason |
 | hand-off read-back | every item passes | 24 of 24, both modes |
-| cells | reported | 45,825 placed, 51,254 final (frozen top 43,184 and 47,925) |
+| cells | reported | 51,260 placed in the final layout (frozen top 47,925) |
 
 Release 1.0 figures below come from its release run (`runs/release.rst`), unless a row
 names another run or commit. Its partition is identical in its figures to
@@ -211,9 +191,8 @@ stream trace and its reset check. The third runs the partition flow through
 global placement with the floorplan and scan check, both tops' synthesis with
 the placed partition's views, the SLVT share of the partition's netlist and
 an early sign-off run on each top's synthesized netlist. It ends with a line
-`N passed, N failed`. On a clean clone of commit e09d94f it gave 20 passed,
-0 failed in 22.5 minutes on 15 cores, with two layout runs sharing the
-machine.
+`N passed, N failed`. On a clean clone of commit 6c4d0b4 it gave 20 passed,
+0 failed in 12.4 minutes on 15 cores.
 
 ## Building
 
