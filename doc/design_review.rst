@@ -595,13 +595,14 @@ is covered in the bench by the runs named there, or not at all.
        reset of one and of ten cycles, for each source and output, with
        three more for the same store.
      - holds
-     - The review only. ``store_reset`` checks full rate and latency after
-       one reset length.
+     - ``ready_after_reset`` (reset run), for every store after resets of
+       one and of ten cycles.
    * - V3
      - A second reset 0 to 14 cycles after the first, while the partitions
        are still returning their credits.
      - holds
-     - The review only. No bench run resets twice in that window.
+     - ``second_reset`` (reset run), with ``rst_n`` high for 1 to 15 cycles
+       between the two resets.
    * - V4
      - The consumer rule: at most four commands of one store and four halo
        commands of one output outstanding, each offered as early as
@@ -656,8 +657,8 @@ is covered in the bench by the runs named there, or not at all.
      - A command offered in the cycle that ``rst_n`` falls, while the
        registered ``command_ready`` may still be high.
      - not run
-     - Neither the bench nor the review drives ``command_valid`` while
-       ``rst_n`` is low.
+     - ``command_in_reset`` (reset run), for every store through resets of
+       one and of ten cycles.
    * - V12
      - The four-state values of the new stores and order queue after reset,
        scan through the ninth buffer entries and their clock gates, and the

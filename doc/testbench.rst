@@ -58,7 +58,8 @@ interleaved so that no bank is read for two successive cell times.
 Command store runs
 ~~~~~~~~~~~~~~~~~~
 
-The bench of release 1.1 is applied with the RTL by ``eco/stream_commands.patch``.
+The bench of release 1.1 is applied with the RTL by ``eco/stream_commands.patch``,
+and its last three tests by ``eco/stream_commands_tests.patch``.
 The sign-off tool allows twelve runs, so each command store test runs after
 the test of an existing run on the same subject. Each starts from a reset and
 can also run alone with ``+test=NAME``.
@@ -88,9 +89,32 @@ store_reset           reset    ``rst_n`` with commands in every store: no
                                latency after the reset
 stream_credits        reset    a stream reads only as far as its nine stream
                                credits allow, in every partition and output
+ready_after_reset     reset    after resets of one and of ten cycles, the
+                               first command of each store waits at the port
+                               and is taken in the first cycle that
+                               ``command_ready`` is high, and three more in
+                               the next three cycles. Each returns one empty
+                               transfer, the first by cycle 9, and the store
+                               then returns filled cells whole and in order
+second_reset          reset    ``rst_n`` high for 1 to 15 cycles between two
+                               resets while the credits return, then two
+                               held stores of four commands, streams at full
+                               rate and a writeback burst into one partition
+command_in_reset      reset    a command offered in the cycle that ``rst_n``
+                               falls and through the reset, for each store.
+                               Nothing of it comes out, and the store and
+                               the cell start empty
 idle_stores           idle     ``cache_idle`` with 16 commands waiting in the
                                stores
 ===================== ======== ===============================================
+
+The interface does not say what becomes of a command that meets
+``command_ready`` in the cycle that ``rst_n`` falls. ``command_in_reset``
+follows its reset rules instead. Records in flight are lost, so no transfer
+may come of the command, and ``command_ready`` is low while any part is in
+reset, which for the top is from the reset's second cycle. In half of the
+rounds the port goes on offering the command after the reset, and it must
+then be taken once and return the emptied cell.
 
 The workload's consumer holds a pair while either command would be a fifth
 outstanding command of its output in one partition, the limit that the
