@@ -210,9 +210,12 @@ Release 1.1 is a change after the freeze. `make eco-source` applies the
 patches in `eco/` to a copy of `rtl/` and `tb/` in `build/eco/source`, and
 `make eco-top` builds the top again from that copy with the same scripts in
 `build/pcc_top_eco`, on the frozen top's floorplan and with the partition as
-built. Two settings apply to that top only: far flops of one clock leaf share
-a buffer, and two ECO stages follow the clean-up route (a second ECO round
-and endpoint delay cells judged on extracted parasitics). Its hand-off views
+built. Settings that apply to that top only: far flops of one clock leaf
+share a buffer, and after the clean-up route come a second ECO round with
+endpoint delay cells judged on extracted parasitics, a clock stage (a second
+driver for each branch net whose loads see more than 95 ps of slew, and tree
+delay buffers whose registers all arrive more than 20 ps after the mean taken
+out), a full re-route, a third ECO round and the hold stage. Its hand-off views
 are in `build/eco/handoff/`.
 
 `make signoff` runs `signoff` on the partition and on the release 1.1 top
