@@ -59,7 +59,8 @@ Command store runs
 ~~~~~~~~~~~~~~~~~~
 
 The bench of release 1.1 is applied with the RTL by ``eco/stream_commands.patch``,
-and its last three tests by ``eco/stream_commands_tests.patch``.
+its last three tests by ``eco/stream_commands_tests.patch``, and the workload
+consumer's feed rule by ``eco/stream_feed_rule.patch``.
 The sign-off tool allows twelve runs, so each command store test runs after
 the test of an existing run on the same subject. Each starts from a reset and
 can also run alone with ``+test=NAME``.

@@ -390,29 +390,10 @@ index 3c7ba2d..eaca9e1 100644
      drive_command();
      drive_writeback();
 diff --git a/tb/pcc_tests.svh b/tb/pcc_tests.svh
-index f82745a..6c0fe56 100644
+index f82745a..75301dd 100644
 --- a/tb/pcc_tests.svh
 +++ b/tb/pcc_tests.svh
-@@ -95,12 +95,13 @@
-   endfunction
- 
-   // The two commands of a pair go together, as far ahead as command_ready
--  // allows. A pair waits while either command would be a third stream of its
--  // output in one partition, which would stop at the command input with every
--  // later command, the other output's included, behind it.
-+  // allows. A pair waits only while either command would be a fifth
-+  // outstanding command of its output in one partition: its store would be
-+  // full, and it would stop in the command register with every later command
-+  // behind it.
-   function int feed_pairs(ref int homes[$], ref int neighbors[$], input int position);
--    if (command_queue.size() > 0 || command_holding || outstanding_in(0, homes[position] & 3) >= 2 ||
--        outstanding_in(1, neighbors[position] & 3) >= 2)
-+    if (command_queue.size() > 0 || command_holding || outstanding_in(0, homes[position] & 3) >= 4 ||
-+        outstanding_in(1, neighbors[position] & 3) >= 4)
-       return position;
-     void'(stream_cell(homes[position], 0, 1));
-     void'(stream_cell(neighbors[position], 1, 1));
-@@ -348,11 +349,11 @@
+@@ -348,11 +348,11 @@
    endfunction
  
    // Output o takes two records of a cell of 24 and is then held. The stream
@@ -429,7 +410,7 @@ index f82745a..6c0fe56 100644
    task held_stream_meets_vacate(int partition, int output_index);
      int c = (5 << 4) | (1 << 2) | partition;
      stream_result held;
-@@ -1910,6 +1911,551 @@
+@@ -1910,6 +1910,551 @@
      final_check();
    endtask
  
@@ -981,7 +962,7 @@ index f82745a..6c0fe56 100644
    // random traffic
  
    task test_random(int seed);
-@@ -2004,15 +2550,39 @@
+@@ -2004,15 +2549,39 @@
    task run_test(string name, int seed);
      case (name)
        "workload": test_workload();

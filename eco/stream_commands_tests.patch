@@ -47,10 +47,10 @@ index eaca9e1..ed043fa 100644
      end
      // up to cycle 2 after a reset the top is still held, so nothing there is a transfer
 diff --git a/tb/pcc_tests.svh b/tb/pcc_tests.svh
-index 6c0fe56..50eee93 100644
+index 75301dd..66ded4e 100644
 --- a/tb/pcc_tests.svh
 +++ b/tb/pcc_tests.svh
-@@ -2547,6 +2547,279 @@
+@@ -2546,6 +2546,279 @@
      final_check();
    endtask
  
@@ -330,7 +330,7 @@ index 6c0fe56..50eee93 100644
    task run_test(string name, int seed);
      case (name)
        "workload": test_workload();
-@@ -2568,6 +2841,9 @@
+@@ -2567,6 +2840,9 @@
          test_reset();
          test_store_reset();
          test_stream_credits();
@@ -340,7 +340,7 @@ index 6c0fe56..50eee93 100644
        end
        "registers": test_registers();
        "idle": begin
-@@ -2581,6 +2857,9 @@
+@@ -2580,6 +2856,9 @@
        "blocked_head": test_blocked_head();
        "store_reset": test_store_reset();
        "stream_credits": test_stream_credits();

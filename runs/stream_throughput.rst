@@ -78,8 +78,9 @@ make applies to a copy of ``rtl/`` and ``tb/``.
 The consumer in the workload run held a pair while either command would be a
 third stream of its output in one partition. With the stores it may have two
 more commands of each output in each partition outstanding, as the interface
-now states, and its feed rule follows that limit. The workload's traffic is
-otherwise as before.
+now states, and its feed rule follows that limit
+(``eco/stream_feed_rule.patch``, a patch of its own). The workload's traffic
+is otherwise as before.
 
 Each figure below is the trace of the workload run (seed 1), window of 4,000
 cycles, on the RTL and bench named:

@@ -25,7 +25,9 @@ and its results, `doc/checks.rst` the project's own check scripts, and
 
 Release 1.1 adds command stores to the top's command path, a change after
 the freeze with the stream throughput goal as its reason. The change is the
-patch `eco/stream_commands.patch` on the frozen `rtl/` and `tb/`; the
+patch `eco/stream_commands.patch` on the frozen `rtl/` and `tb/`, with the
+bench's three reset tests and the workload consumer's feed rule in patches
+of their own (`eco/stream_commands_tests.patch`, `eco/stream_feed_rule.patch`); the
 partition is unchanged, and the top is synthesized again from the patched
 copy and built on the release 1.0 floorplan with its own sign-off
 configuration (`signoff/pcc_top_eco.toml`, same limits, a `[frozen]` table
@@ -97,10 +99,14 @@ Open:
   93.2 ps. The cause was not found; the spread was not reproduced here.
 * The requirements place the halo SRAMs in the spine. The column stands at
   the spine's west end beside it (review row U1).
-* Review cases V2 to V5 ran only in the review's own tests, not in the
-  bench, and V10 and V11 were not run.
-* The workload consumer's new feed rule is part of the release 1.1 patch,
-  in the same commit as the RTL change, not in a commit of its own.
+* Review cases V4 and V5 ran only in the review's own tests, not in the
+  bench, and V10 was not run. V2, V3 and V11 are now in the bench's reset
+  run (`ready_after_reset`, `second_reset`, `command_in_reset`), added after
+  the release run; CI runs them (`signoff run --only bench` on the release
+  1.1 top), and the release run's sign-off did not.
+* The workload consumer's new feed rule was first committed inside the
+  release 1.1 patch, with the RTL change. It now stands in a patch of its
+  own, split out in a later commit; the earlier history keeps both together.
 * The causes of two failed route arrangements were not found: a full route
   inside the clock split stage (201 nets unrouted) and threshold swaps
   inside the hold stage (241 violations) (`runs/release_1_1.rst`).
