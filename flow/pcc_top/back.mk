@@ -122,13 +122,8 @@ $(TOP_DIR)/eco/7_fix.spef: $(TOP_DIR)/7_fix_clean.odb ;
 # stream output branches too, whose loads saw 97.5 and 99.6 ps in the
 # release run and 100.5 and 101.6 ps in the development build: without them
 # the stream output registers stay about 50 ps after the port registers' mean
-# A delay buffer of the tree whose registers all arrive more than
-# CLOCK_BYPASS_LATE_PS after the mean at SS is taken out: in the release run
-# two held 675 gated flops of one stream merge buffer at 532.9 to 548.4 ps,
-# the latest of the flat tree, and the flat skew at 93.5 ps; the registers
-# of every other delay buffer came at most 9 ps after the mean
 TOP_CLOCK_SPLIT_ENV := CLOCK_SPLIT_INPUT=7_fix_clean CLOCK_SPLIT_SPEF=eco/7_fix.spef CLOCK_SPLIT_SLEW_PS=95 \
-  CLOCK_SPLIT_CELLS=BUFx12_ASAP7_75t_$(TOP_PRIMARY_TAG) CLOCK_BYPASS_CELLS="delaybuf_*" CLOCK_BYPASS_LATE_PS=20
+  CLOCK_SPLIT_CELLS=BUFx12_ASAP7_75t_$(TOP_PRIMARY_TAG)
 TOP_CLOCK_SPLIT_SETTINGS := $(TOP_FIX_SETTINGS) TOP_ECO_CLEAN_ENV TOP_CLOCK_SPLIT_ENV
 TOP_STAGE_SCRIPTS := flow/common.tcl flow/extract.tcl flow/pcc_top/corners.tcl flow/pcc_top/eco_stage.tcl \
   flow/eco_reports.tcl flow/eco_retry.tcl $(TOP_SDC)
