@@ -737,10 +737,9 @@ then gave 454.8 to 548.4 ps, 93.5 ps of flat skew. The earliest sinks are
 the partitions' SRAM clock pins, the latest 675 gated flops of one stream
 merge buffer, held 27 ps late by two delay buffers of the tree. A flat skew
 at or below about 85 ps, which leaves 15 ps for the spread between runs, is
-not met there. The clock stage now also takes out a delay buffer whose
-registers all arrive more than 20 ps after the mean; on the release run's
-layout that edit puts the latest sinks at 531.8 ps, about 77 ps of flat
-skew, before the repair rounds that follow it. Hold between the levels keeps
+not met there. With those two buffers taken out, a trial build reached
+about 77 ps on its routed and extracted layout, but no layout to sign off
+("Release 1.1", delay buffer trial), so the release keeps the tree above. Hold between the levels keeps
 the 3 ps that the hold stage leaves at each endpoint, which the spread seen
 between machines (1.3 ps of flat hold) does not use up; the release run had
 +4.3 ps (func) and +3.4 ps (shift) of flat hold at FF.

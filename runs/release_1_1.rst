@@ -365,6 +365,9 @@ power at TT                     179.63 mW with the partitions
 cells, wire                     51,260 placed; 930,417 um
 =============================== =========================================
 
+The routed release 1.1 top of that build is in ``runs/pcc_top_eco_route.png``
+(made by ``flow/pcc_top/image.py`` from its final DEF).
+
 Own checks on that build, all PASS:
 
 * Flat timing (both netlists): setup +8.3 ps at SS inside the partitions,
@@ -380,12 +383,58 @@ Own checks on that build, all PASS:
   flops, 0 of 527 bits wrong; reset: 0 of 11 control outputs unknown after
   reset; hand-off read-back 24 of 24 items in both modes.
 
+Delay buffer trial
+------------------
+
+The latest 675 sinks of the release run's flat tree hang on two delay
+buffers that the tree builder added for balance (``delaybuf_12_clk`` and
+``delaybuf_13_clk``, behind five clock gates of
+``u_stream_merge.g_output[0].g_partition[3].u_buffer``). Every register
+under them arrived 24.0 to 26.4 ps after the mean of the top's registers at
+SS on the split stage's timing, and the registers of every other delay
+buffer at most 8.8 ps after it. Commit 1115c79 let the clock stage take out
+each delay buffer whose registers all arrive more than 20 ps after the mean,
+and the release run was continued at that commit in a copy of its build
+folder. The clock stage took out exactly those two buffers. After the
+clean-up route and the third ECO round (routed and extracted, flow's
+timing):
+
+======================================= ============= =============
+figure                                  release run   trial
+======================================= ============= =============
+latest top register at SS               548.4 ps      532.8 ps
+earliest flat sink at SS (estimate)     454.8 ps      455.4 ps
+flat skew (estimate)                    93.5 ps       77.4 ps
+setup at SS after the third round       +8.4 ps       -3.8 ps
+hold at FF after the third round        +3.4 ps       +1.3 ps
+======================================= ============= =============
+
+The trial's flat figures are own estimates: the top's register arrivals on
+its extraction, and the partitions' sinks taken at the release run's flat
+offsets from their clock pins, whose arrivals moved by 0.6 to 2.7 ps. No
+flat run was made on the trial.
+
+The third round's repair had reached +11.2 ps on the stream output paths
+(``read_select`` of the merge buffers to ``stream0_data``), and the re-route
+of every net that follows it took them to -3.8 ps. A stage of threshold
+swaps alone, which changes no wire, brought the trial's database to +11.6 ps
+at SS with hold unchanged (9 cells of one path from RVT to LVT, checked on
+the same extraction). The hold stage then inserted five delay cells for the
+endpoints under 3 ps at FF, and its route kept 7 shorts and end-of-line
+violations between ``_10644_`` and one delay cell's net near (287.3, 139.2)
+through 64 iterations and four more attempts, in each of which the nets in
+the violations were routed again. The run was stopped there, and the bypass was taken out of the
+flow again (b16fb6f), so the release stays that of feea012. The swap stage
+was not committed.
+
 Not done
 --------
 
-* At feea012 the flat skew, 93.5 ps, leaves 6.5 ps of the 100 ps limit,
-  less than the spread seen between machines (9.5 ps); the plan's margin of
-  about 15 ps (a flat skew at or below about 85 ps) is not met there.
+* The flat skew of the release, 93.5 ps, leaves 6.5 ps of the 100 ps
+  limit, less than the spread seen between machines (9.5 ps); the plan's
+  margin of about 15 ps (a flat skew at or below about 85 ps) is not met.
+  The delay buffer trial above reached about 77 ps but no layout to sign
+  off, and the cause of its hold stage's stuck route was not found.
 * The ungated leaf about 44 ps late in release 1.0's tree was not looked at
   again in that tree. In the release 1.1 tree the latest ungated flops hung
   on the 24-leaf branch above, which the clock stage splits.

@@ -34,7 +34,8 @@ configuration (`signoff/pcc_top_eco.toml`, same limits, a `[frozen]` table
 on the frozen top's pins and outline).
 
 Release 1.1 is signed off at commit feea012's stage inputs (record commit
-6c4d0b4). A release run of `make -j3 signoff` from a clean checkout with an
+6c4d0b4). The flow at this commit is that of feea012 again, and the release
+1.1 bench has three more reset tests since the run (see Open). A release run of `make -j3 signoff` from a clean checkout with an
 empty build folder, continued at later commits as fixes landed (finished
 stages kept by their content stamps; last continuation at feea012), gave:
 
@@ -52,11 +53,12 @@ stages kept by their content stamps; last continuation at feea012), gave:
   database.
 
 The figures are in the table below and in `runs/release_1_1.rst`. The flat
-clock skew there is 93.5 ps against the limit of 100 ps. The clock stage now
-also takes out tree delay buffers whose registers all arrive late (commit
-1115c79): two such buffers held the latest 675 sinks. The release run is
-being continued at that commit to bring the flat skew to about 77 ps; its
-figures are not in this README yet.
+clock skew there is 93.5 ps against the limit of 100 ps. Taking out two
+delay buffers of the tree that held the latest 675 sinks late was tried
+after it. On the routed and extracted layout of that trial the flat skew
+came to about 77 ps (own estimate), but setup was -3.8 ps after the
+re-route and the hold stage's route did not clear, so the change was taken
+out of the flow again (`runs/release_1_1.rst`, "Delay buffer trial").
 
 Closed in release 1.1:
 
@@ -90,8 +92,11 @@ Closed in release 1.1:
 Open:
 
 * The plan's skew margin: a flat skew at or below about 85 ps, which would
-  leave room for the spread seen between machines, is not met at feea012
-  (93.5 ps). The continuation at 1115c79 is meant to close it.
+  leave room for the spread seen between machines, is not met (93.5 ps).
+  The delay buffer trial reached about 77 ps but no layout to sign off; a
+  threshold-swap stage that needs no re-route brought that trial's setup to
+  +11.6 ps, and the hold stage's stuck route (7 shorts beside one of its
+  five delay cells) was not solved, and the cause was not found.
 * The top's flow gave different figures on another machine from the same
   stage inputs (release 1.0 record against a clean checkout of ac71691):
   global route setup +6.0 against +9.4 ps, sign-off setup +7.4 against
@@ -219,9 +224,8 @@ patches in `eco/` to a copy of `rtl/` and `tb/` in `build/eco/source`, and
 built. Settings that apply to that top only: far flops of one clock leaf
 share a buffer, and after the clean-up route come a second ECO round with
 endpoint delay cells judged on extracted parasitics, a clock stage (a second
-driver for each branch net whose loads see more than 95 ps of slew, and tree
-delay buffers whose registers all arrive more than 20 ps after the mean taken
-out), a full re-route, a third ECO round and the hold stage. Its hand-off views
+driver for each branch net whose loads see more than 95 ps of slew), a full
+re-route, a third ECO round and the hold stage. Its hand-off views
 are in `build/eco/handoff/`.
 
 `make signoff` runs `signoff` on the partition and on the release 1.1 top
