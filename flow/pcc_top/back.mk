@@ -122,8 +122,13 @@ $(TOP_DIR)/eco/7_fix.spef: $(TOP_DIR)/7_fix_clean.odb ;
 # stream output branches too, whose loads saw 97.5 and 99.6 ps in the
 # release run and 100.5 and 101.6 ps in the development build: without them
 # the stream output registers stay about 50 ps after the port registers' mean
+# A delay buffer of the tree whose registers all arrive more than
+# CLOCK_BYPASS_LATE_PS after the mean at SS is taken out: in the release run
+# two held 675 gated flops of one stream merge buffer at 532.9 to 548.4 ps,
+# the latest of the flat tree, and the flat skew at 93.5 ps; the registers
+# of every other delay buffer came at most 9 ps after the mean
 TOP_CLOCK_SPLIT_ENV := CLOCK_SPLIT_INPUT=7_fix_clean CLOCK_SPLIT_SPEF=eco/7_fix.spef CLOCK_SPLIT_SLEW_PS=95 \
-  CLOCK_SPLIT_CELLS=BUFx12_ASAP7_75t_$(TOP_PRIMARY_TAG)
+  CLOCK_SPLIT_CELLS=BUFx12_ASAP7_75t_$(TOP_PRIMARY_TAG) CLOCK_BYPASS_CELLS="delaybuf_*" CLOCK_BYPASS_LATE_PS=20
 TOP_CLOCK_SPLIT_SETTINGS := $(TOP_FIX_SETTINGS) TOP_ECO_CLEAN_ENV TOP_CLOCK_SPLIT_ENV
 TOP_STAGE_SCRIPTS := flow/common.tcl flow/extract.tcl flow/pcc_top/corners.tcl flow/pcc_top/eco_stage.tcl \
   flow/eco_reports.tcl flow/eco_retry.tcl $(TOP_SDC)
@@ -141,10 +146,17 @@ TOP_SWAP_ENV := ECO_INPUT=7_clock_clean ECO_SPEF=eco/7_clock.spef ECO_NAME=7_swa
 $(eval $(call openroad_stage,$(TOP_DIR),7_swap,flow/eco_route.tcl,$(TOP_DIR)/7_clock_clean.odb,$(TOP_FIX_SETTINGS) TOP_SWAP_ENV,flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl $(TOP_SDC) $(TOP_DIR)/eco/7_clock.spef))
 $(eval $(call openroad_stage,$(TOP_DIR),7_swap_clean,flow/eco_clean.tcl,$(TOP_DIR)/7_swap.odb,$(TOP_FIX_SETTINGS) TOP_SWAP_ENV TOP_ECO_CLEAN_ENV,flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl flow/eco_retry.tcl $(TOP_SDC)))
 $(TOP_DIR)/eco/7_swap.spef: $(TOP_DIR)/7_swap_clean.odb ;
-TOP_HOLD_ENV := HOLD_INPUT=7_swap_clean HOLD_SPEF=eco/7_swap.spef \
+# the last setup and hold repairs swap thresholds only, so that no wire
+# changes: in the delay buffer trial the re-route after the third round took
+# the stream output paths from +11.2 ps to -3.8 ps, and the hold stage's
+# route kept 7 shorts beside the delay cell of stream1_data[48]
+TOP_VT_ENV := SWAP_INPUT=7_swap_clean SWAP_SPEF=eco/7_swap.spef SWAP_SETUP_MARGIN_PS=5 SWAP_HOLD_FLOOR_PS=3 \
+  SWAP_HOLD_MARGIN_PS=3 SWAP_SETUP_ROOM_PS=20 SWAP_MAX_ROUNDS=40 SLOW_TAG=R FAST_TAG=L
+$(eval $(call openroad_stage,$(TOP_DIR),7_vt,flow/pcc_top/vt_swap.tcl,$(TOP_DIR)/7_swap_clean.odb,$(TOP_FIX_SETTINGS) TOP_VT_ENV,flow/common.tcl flow/pcc_top/corners.tcl flow/eco_reports.tcl $(TOP_SDC) $(TOP_DIR)/eco/7_swap.spef))
+TOP_HOLD_ENV := HOLD_INPUT=7_vt HOLD_SPEF=eco/7_swap.spef \
   HOLD_ENDPOINT_CELL=HB1xp67_ASAP7_75t_R HOLD_ENDPOINT_MARGIN_PS=3 HOLD_ENDPOINT_SETUP_ROOM_PS=60
 TOP_HOLD_SETTINGS := $(TOP_FIX_SETTINGS) TOP_ECO_CLEAN_ENV TOP_HOLD_ENV
-$(eval $(call openroad_stage,$(TOP_DIR),7_hold,flow/pcc_top/hold.tcl,$(TOP_DIR)/7_swap_clean.odb,$(TOP_HOLD_SETTINGS),$(TOP_STAGE_SCRIPTS) $(TOP_DIR)/eco/7_swap.spef))
+$(eval $(call openroad_stage,$(TOP_DIR),7_hold,flow/pcc_top/hold.tcl,$(TOP_DIR)/7_vt.odb,$(TOP_HOLD_SETTINGS),$(TOP_STAGE_SCRIPTS) $(TOP_DIR)/eco/7_swap.spef))
 TOP_SPLIT_INPUT := 7_hold
 TOP_SPLIT_SPEF := eco/7_hold.spef
 else

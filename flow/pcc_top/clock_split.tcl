@@ -10,7 +10,8 @@
 # the longer side of their box, and each driver moves to the middle of its
 # half. The clean-up stage (7_clock_clean) routes every net again, and a
 # third ECO round (7_swap, with its own clean-up) repairs setup and hold on
-# that stage's extraction.
+# that stage's extraction. The same stage takes out delay buffers that hold
+# whole groups of registers late (CLOCK_BYPASS_LATE_PS, below).
 set ::clock_tree_built 1
 source flow/common.tcl
 source flow/pcc_top/corners.tcl
@@ -98,6 +99,83 @@ foreach item [branch_nets] {
   lappend split [list $net $driver $loads $worst]
 }
 
+# late delay buffers: a delay buffer that the tree builder added for
+# balance (CLOCK_BYPASS_CELLS by name) is taken out when every register
+# under it arrives more than CLOCK_BYPASS_LATE_PS after the mean of the top's
+# registers at SS. In the release run two of them held the gated entries of
+# one stream merge buffer 27 ps late: those 675 flops were the latest sinks
+# of the flat tree (532.9 to 548.4 ps, against 531.8 ps for the next), and the
+# next delay buffer's registers came at most 9 ps after the mean. The loads
+# move to the buffer's input net.
+proc clock_sinks_under {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output ""
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [[$out getNet] getSigType] eq "CLOCK"} {
+          set output [$out getNet]
+        }
+      }
+      if {$output ne ""} {
+        lappend nets $output
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+proc sink_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/CLK"] arrival_max_rise]
+}
+set bypass {}
+if {[info exists ::env(CLOCK_BYPASS_LATE_PS)]} {
+  set total 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set clk [$inst findITerm CLK]
+    if {$clk eq "NULL" || [$clk getNet] eq "NULL" || [[$clk getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set gate 0
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [[$out getNet] getSigType] eq "CLOCK"} {
+        set gate 1
+      }
+    }
+    if {!$gate} {
+      set total [expr {$total + [sink_arrival $clk]}]
+      incr count
+    }
+  }
+  set mean [expr {$total / $count}]
+  puts [format "clock bypass: mean register arrival %.1f ps at SS over %d registers" $mean $count]
+  foreach inst [$block getInsts] {
+    if {![string match $::env(CLOCK_BYPASS_CELLS) [$inst getName]] ||
+        ![string match $::env(CLOCK_SPLIT_CELLS) [[$inst getMaster] getName]]} {
+      continue
+    }
+    set sinks [clock_sinks_under [[$inst findITerm Y] getNet]]
+    if {![llength $sinks]} {
+      continue
+    }
+    set first [tcl::mathfunc::min {*}[lmap iterm $sinks { sink_arrival $iterm }]]
+    set late [expr {$first - $mean}]
+    puts [format "clock bypass: %s, %d registers, earliest %.1f ps, %+.1f ps from the mean" \
+      [$inst getName] [llength $sinks] $first $late]
+    if {$late > $::env(CLOCK_BYPASS_LATE_PS)} {
+      lappend bypass $inst
+    }
+  }
+}
+
 global_route -start_incremental
 set changed {}
 foreach item $split {
@@ -157,11 +235,34 @@ foreach item $split {
 }
 puts "clock split: [llength $split] nets split"
 
+foreach inst $bypass {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  puts [format "clock bypass: %s taken out, %d loads moved to %s" \
+    [$inst getName] [llength $loads] [$input getName]]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  if {[lsearch -exact $changed $input] < 0} {
+    lappend changed $input
+  }
+}
+puts "clock bypass: [llength $bypass] delay buffers taken out"
+
 # the changed nets lose their wires and get global routes; the clean-up
 # stage routes every net again from the guides, since in the release run a
 # route of the split nets alone left 29 shorts of the split clock nets with
 # their neighbours through 64 iterations and every retry
-if {[llength $split]} {
+if {[llength $split] || [llength $bypass]} {
   legalize_new_cells $existing
   global_connect
   foreach net $changed {
