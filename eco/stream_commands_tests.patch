@@ -1,11 +1,22 @@
 Release 1.1 bench: a command taken in the first ready cycle after a reset,
-two resets close together, and a command offered while rst_n falls and is low.
+two resets close together, a command offered while rst_n falls and is low,
+a consumer that keeps four commands of each store outstanding under random
+output ready, random traffic with the ignored command bits set and resets of
+one to three cycles, and the atoms that a stream of an open halo cell returns.
 
 diff --git a/tb/pcc_tb.sv b/tb/pcc_tb.sv
-index eaca9e1..ed043fa 100644
+index eaca9e1..f7c398b 100644
 --- a/tb/pcc_tb.sv
 +++ b/tb/pcc_tb.sv
-@@ -166,6 +166,11 @@ class pcc_bench;
+@@ -115,6 +115,7 @@ class pcc_bench;
+   localparam int WRITEBACK_BURST_RATE = 75;
+   localparam int REFILL_SETTLE = 400;
+   localparam int CELL_REFILL_SETTLE = 100;
++  localparam int CONSUMER_CYCLES = 8000;
+ 
+   localparam int READY_ALWAYS = 0;
+   localparam int READY_RANDOM = 1;
+@@ -166,6 +167,14 @@ class pcc_bench;
    longint command_ready_fell = -1;
    longint command_ready_rose = -1;
  
@@ -14,10 +25,13 @@ index eaca9e1..ed043fa 100644
 +  bit [31:0] reset_offer_command = 0;
 +  longint reset_offer_met = 0;
 +
++  // ignored command bits
++  bit command_noise = 0;
++
    // writeback port
    writeback_t writeback_queue[$];
    writeback_t writeback_held;
-@@ -792,6 +797,20 @@ class pcc_bench;
+@@ -792,11 +801,38 @@ class pcc_bench;
      last_acceptance = cycle;
    endfunction
  
@@ -35,10 +49,28 @@ index eaca9e1..ed043fa 100644
 +      fail($sformatf("command_ready high with a command offered in cycle %0d of a reset", reset_age));
 +  endfunction
 +
++  // The reserved bits, bit 9 of a tile command and bits [6:4] of a halo
++  // command are random. The model reads the command as it is on the pins.
++  function void add_noise(stream_result result);
++    bit [31:0] noise = random_word();
++    result.command[31:10] = noise[31:10];
++    if (result.halo)
++      result.command[6:4] = noise[6:4];
++    else
++      result.command[9] = noise[9];
++  endfunction
++
    function void drive_command();
      pins.command_valid = 0;
      if (!command_holding && command_queue.size() > 0) begin
-@@ -904,6 +923,7 @@ class pcc_bench;
+       command_held = command_queue.pop_front();
+       command_holding = 1;
++      if (command_noise)
++        add_noise(command_held);
+     end
+     if (!command_holding)
+       return;
+@@ -904,6 +940,7 @@ class pcc_bench;
        pins.stream0_ready = 0;
        pins.stream1_ready = 0;
        pins.network_out_credit = 0;
@@ -47,10 +79,37 @@ index eaca9e1..ed043fa 100644
      end
      // up to cycle 2 after a reset the top is still held, so nothing there is a transfer
 diff --git a/tb/pcc_tests.svh b/tb/pcc_tests.svh
-index 75301dd..66ded4e 100644
+index 75301dd..0321f18 100644
 --- a/tb/pcc_tests.svh
 +++ b/tb/pcc_tests.svh
-@@ -2546,6 +2546,279 @@
+@@ -2458,8 +2458,13 @@
+   // random traffic
+ 
+   task test_random(int seed);
++    random_rounds(10, seed % 2 == 0 ? 3 : -1, 5);
++  endtask
++
++  // rounds of 1,000 cycles of mixed traffic, with a reset at the end of
++  // reset_round in place of its halo releases
++  task random_rounds(int rounds, int reset_round, int reset_length);
+     bit release_pending[HALO_CELLS];
+-    int rounds = 10;
+ 
+     for (int n = 0; n < HALO_CELLS; n++)
+       release_pending[n] = 0;
+@@ -2511,9 +2516,9 @@
+         if (random_below(1000) < 2)
+           send_packet(chance(50) ? 2'd3 : 2'd2, configuration_packet(5 + random_below(2), random_below(256), 0, random_word(), 0, 0));
+       end
+-      if (seed % 2 == 0 && round == 3) begin
++      if (round == reset_round) begin
+         reset_request = 1;
+-        tick(5);
++        tick(reset_length);
+         reset_request = 0;
+         for (int n = 0; n < HALO_CELLS; n++)
+           release_pending[n] = 0;
+@@ -2546,6 +2551,530 @@
      final_check();
    endtask
  
@@ -327,10 +386,267 @@ index 75301dd..66ded4e 100644
 +    final_check();
 +  endtask
 +
++  // consumer rule
++
++  // outstanding commands by store
++  function void store_outstanding(ref int counts[10]);
++    for (int k = 0; k < 10; k++)
++      counts[k] = 0;
++    for (int o = 0; o < 2; o++)
++      foreach (active[o][i])
++        counts[(active[o][i].halo ? 8 : 2 * (active[o][i].cell_index & 3)) + o]++;
++  endfunction
++
++  // records that a stream of a settled cell or halo cell returns
++  function int settled_records(stream_result result);
++    if (!result.halo)
++      return model.population[result.cell_index];
++    return model.halo_state[result.cell_index] == HALO_FREE ? 0 : model.halo_count[result.cell_index];
++  endfunction
++
++  // A consumer keeps up to four commands of each store outstanding and offers
++  // each in the first cycle that its store has fewer, picking the oldest of
++  // eight wanted commands that may go. Half of the wanted commands are for one
++  // store, which changes with the ready rates of both outputs.
++  task test_consumer_rule(int cycles);
++    stream_result results[$];
++    int wanted[$];
++    int counts[10];
++    int late[$];
++    int incomplete[$];
++    longint ended[2];
++    longint refused;
++    longint first_refusal = -1;
++    longint stop;
++    longint next_phase;
++    longint fourth = 0;
++    int hot = 0;
++    int chosen;
++    int k;
++
++    fresh_tile();
++    for (int cell_index = 0; cell_index < CELLS; cell_index++)
++      fill_cell(cell_index, random_below(17));
++    for (int n = 0; n < 12; n++)
++      fill_halo(random_below(25));
++    wait_network();
++    wait_idle();
++
++    for (int i = 0; i < 8; i++)
++      wanted.push_back(random_below(10));
++    refused = command_refused;
++    stop = cycle + cycles;
++    next_phase = cycle;
++    while (cycle < stop) begin
++      tick();
++      if (first_refusal < 0 && command_refused != refused)
++        first_refusal = cycle;
++
++      // ready rates from 10% to 100%
++      if (cycle >= next_phase) begin
++        for (int o = 0; o < 2; o++) begin
++          ready_mode[o] = READY_RANDOM;
++          ready_percent[o] = 10 + random_below(91);
++        end
++        hot = random_below(10);
++        next_phase = cycle + 500 + random_below(1000);
++      end
++
++      // next command to offer
++      if (command_queue.size() > 0 || command_holding)
++        continue;
++      store_outstanding(counts);
++      chosen = -1;
++      foreach (wanted[i])
++        if (chosen < 0 && counts[wanted[i]] < 4)
++          chosen = i;
++      if (chosen < 0)
++        continue;
++      k = wanted[chosen];
++      wanted.delete(chosen);
++      fourth += counts[k] == 3 ? 1 : 0;
++      if (k >= 8)
++        results.push_back(stream_halo(random_below(HALO_CELLS), k % 2));
++      else
++        results.push_back(stream_cell((random_below(32) << 2) | (k / 2), k % 2));
++      wanted.push_back(chance(50) ? hot : random_below(10));
++    end
++    ready_mode[0] = READY_ALWAYS;
++    ready_mode[1] = READY_ALWAYS;
++    wait_streams();
++    $display("consumer rule: %0d commands in %0d cycles, %0d of them the fourth outstanding of their store", results.size(), cycles,
++             fourth);
++    if (fourth < results.size() / 4)
++      fail($sformatf("bench: only %0d of %0d commands were the fourth outstanding of their store", fourth, results.size()));
++    if (command_refused != refused)
++      fail($sformatf("consumer rule: command_ready was low in %0d cycles with a command offered, first in cycle %0d",
++                     command_refused - refused, first_refusal));
++
++    // whole cells in command order
++    ended[0] = -1;
++    ended[1] = -1;
++    foreach (results[i]) begin
++      if (!results[i].done || results[i].records.size() != settled_records(results[i]) ||
++          results[i].ended_empty != (settled_records(results[i]) == 0))
++        incomplete.push_back(i);
++      if (results[i].done && results[i].first <= ended[results[i].output_index])
++        late.push_back(i);
++      ended[results[i].output_index] = results[i].ended;
++    end
++    foreach (incomplete[j]) begin
++      stream_result result = results[incomplete[j]];
++      fail($sformatf("consumer rule: %s %0d on output %0d returned %0d records%s, expected %0d", result.halo ? "halo cell" : "cell",
++                     result.cell_index, result.output_index, result.records.size(), result.done ? "" : " and has not ended",
++                     settled_records(result)));
++    end
++    foreach (late[j])
++      fail($sformatf("consumer rule: command %0d on output %0d started in cycle %0d, before the command ahead of it ended",
++                     late[j], results[late[j]].output_index, results[late[j]].first));
++    wait_idle();
++    final_check();
++  endtask
++
++  // ignored command bits
++
++  // Random traffic as in the random run, with passes, migrations and halo
++  // releases, while every command carries random reserved bits, tile commands
++  // a random bit 9 and halo commands random bits [6:4]. Odd seeds reset the
++  // tile for one to three cycles at the end of the second round.
++  task test_command_fields(int seed);
++    fresh_tile();
++    command_noise = 1;
++    random_rounds(4, seed % 2 == 1 ? 1 : -1, 1 + (seed - 1) % 3);
++    command_noise = 0;
++  endtask
++
++  // open halo cells
++
++  // halo atoms without a marker
++  task send_open_halo(int count, ref record_t atoms[$]);
++    record_t atom;
++    for (int i = 0; i < count; i++) begin
++      atom = new_halo_atom(0);
++      atoms.push_back(atom);
++      send_halo(atom);
++    end
++  endtask
++
++  task check_open_halo(stream_result result, record_t held[$], record_t late[$], string what);
++    int missing[$];
++    int extra[$];
++    foreach (held[i])
++      if (!result.holds(atom_of(held[i])))
++        missing.push_back(atom_of(held[i]));
++    foreach (late[i])
++      if (result.holds(atom_of(late[i])))
++        extra.push_back(atom_of(late[i]));
++    if (!result.done || result.records.size() != held.size() || missing.size() != 0 || extra.size() != 0)
++      fail($sformatf("%s: returned %0d atoms, expected the %0d held when the halo reader took the command (%0d missing, %0d later ones returned)",
++                     what, result.records.size(), held.size(), missing.size(), extra.size()));
++  endtask
++
++  // A stream of an open halo cell returns the atoms that the halo cell holds
++  // when the halo reader takes the command. On each output the command first
++  // waits in the halo store behind two held streams of halo cells of 20 atoms,
++  // which hold both command slots of the halo reader. Ten atoms arrive while
++  // it waits, and five more once its first transfer shows that it has been
++  // taken. A second command, for a halo cell of 12 atoms, finds the halo
++  // reader idle and is taken at once, and four atoms arrive 30 cycles after
++  // its acceptance while its output is held.
++  task test_open_halo_count();
++    stream_result ahead[$];
++    stream_result waiting;
++    stream_result taken;
++    record_t held[$];
++    record_t late[$];
++    longint refused;
++    longint start;
++    int n;
++    string what;
++
++    fresh_tile();
++    for (int o = 0; o < 2; o++) begin
++      n = 4 * o + 2;
++      fill_halo(20);
++      fill_halo(20);
++      held.delete();
++      late.delete();
++      send_open_halo(2, held);
++      wait_network();
++      wait_idle();
++
++      // the command waits in the halo store
++      what = $sformatf("open halo cell %0d on output %0d, waiting in the halo store", n, o);
++      ready_mode[o] = READY_STALL;
++      refused = command_refused;
++      ahead.delete();
++      ahead.push_back(stream_halo(n - 2, o));
++      ahead.push_back(stream_halo(n - 1, o));
++      waiting = stream_halo(n, o);
++      wait_commands();
++      expect_no_refusal(refused, what);
++      tick(20);
++      send_open_halo(10, held);
++      wait_network(1);
++      tick(20);
++      expect_register(7, 8'h40 + n, 12, $sformatf("%s, after ten more atoms", what));
++
++      // No atom arrives from the release of the output to the first
++      // transfer. The command may then be in the halo reader's second
++      // command slot, and whether it counts as taken there is left open.
++      ready_mode[o] = READY_ALWAYS;
++      start = cycle;
++      while (waiting.first < 0 && cycle - start < 2000)
++        tick();
++
++      // atoms after the command was taken
++      ready_mode[o] = READY_STALL;
++      send_open_halo(5, late);
++      send_halo(new_halo_atom(1));
++      wait_network(1);
++      tick(20);
++      ready_mode[o] = READY_ALWAYS;
++      wait_streams();
++      foreach (ahead[i])
++        if (ahead[i].records.size() != 20)
++          fail($sformatf("%s: halo cell %0d ahead of it returned %0d atoms, expected 20", what, n - 2 + i, ahead[i].records.size()));
++      check_open_halo(waiting, held, late, what);
++      wait_idle();
++
++      // the command is taken at once
++      what = $sformatf("open halo cell %0d on output %0d, taken by an idle halo reader", n + 1, o);
++      held.delete();
++      late.delete();
++      send_open_halo(12, held);
++      wait_network(1);
++      tick(20);
++      ready_mode[o] = READY_STALL;
++      taken = stream_halo(n + 1, o);
++      wait_accepted(taken);
++      tick(30);
++      send_open_halo(4, late);
++      send_halo(new_halo_atom(1));
++      wait_network(1);
++      tick(20);
++      expect_register(7, 8'h40 + n + 1, 16, $sformatf("%s, after four more atoms", what));
++      ready_mode[o] = READY_ALWAYS;
++      wait_streams();
++      check_open_halo(taken, held, late, what);
++      wait_idle();
++    end
++    final_check();
++  endtask
++
    task run_test(string name, int seed);
      case (name)
        "workload": test_workload();
-@@ -2567,6 +2840,9 @@
+@@ -2562,26 +3091,40 @@
+       "halo": begin
+         test_halo();
+         test_halo_stores();
++        test_open_halo_count();
+       end
+       "reset": begin
          test_reset();
          test_store_reset();
          test_stream_credits();
@@ -340,7 +656,18 @@ index 75301dd..66ded4e 100644
        end
        "registers": test_registers();
        "idle": begin
-@@ -2580,6 +2856,9 @@
+         test_idle();
+         test_idle_stores();
+       end
+-      "random": test_random(seed);
++      "random": begin
++        test_random(seed);
++        test_consumer_rule(CONSUMER_CYCLES);
++        test_command_fields(seed);
++      end
+       "busy_partition": test_busy_partition();
+       "alternating_outputs": test_alternating_outputs();
+       "full_stores": test_full_stores();
        "blocked_head": test_blocked_head();
        "store_reset": test_store_reset();
        "stream_credits": test_stream_credits();
@@ -349,4 +676,9 @@ index 75301dd..66ded4e 100644
 +      "command_in_reset": test_command_in_reset();
        "halo_stores": test_halo_stores();
        "idle_stores": test_idle_stores();
++      "consumer_rule": test_consumer_rule(CONSUMER_CYCLES);
++      "command_fields": test_command_fields(seed);
++      "open_halo_count": test_open_halo_count();
        default: fail($sformatf("no test named %s", name));
+     endcase
+   endtask

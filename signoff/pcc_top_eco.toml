@@ -259,3 +259,15 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/eco_mutant_halo_slots.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_mutant_halo_credit_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_mutant_tile_release.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_mutant_halo_count_accepted.patch"
+fails = "bench"
