@@ -609,15 +609,22 @@ is covered in the bench by the runs named there, or not at all.
        possible, with random output ready from 10% to 100%, eight seeds of
        20,000 cycles.
      - holds, ``command_ready`` never low with a command offered
-     - The review only. In the bench, the workload run feeds to this limit
-       at full ready, and ``blocked_head`` checks the fifth command.
+     - ``consumer_rule`` in the random runs, seeds 1 to 3, each 8,000 cycles
+       with output ready from 10% to 100%, passed on the patched RTL. It
+       failed on a copy whose halo command slot credits return six cycles
+       late. The workload run feeds to this limit at full ready, and
+       ``blocked_head`` checks the fifth command.
    * - V5
      - Random traffic with passes, migrations, halo releases, the reserved
        bits and bit 9 set on tile commands, halo bits [6:4] set, and a reset
        of one to three cycles on even seeds, 14 seeds.
      - holds
-     - The review only. In the bench, the random runs (seeds 1 to 3, a
-       reset in seed 2) on the patched RTL.
+     - ``command_fields`` in the random runs, seeds 1 to 3, each four
+       rounds of 1,000 cycles with resets of one and three cycles on seeds
+       1 and 3, passed on the patched RTL with the model checking every
+       port. It failed on a copy that sends a tile command with bit 9 set to
+       the halo reader. The random runs' own traffic (a reset of five cycles
+       in seed 2) runs before it.
    * - V6
      - An order queue full with 32 cells waiting, small cells and halo
        cells, output 0 mostly held, six seeds.
@@ -644,8 +651,12 @@ is covered in the bench by the runs named there, or not at all.
      - document
      - "Natoma-PCC interface", section "Halo cells", now says that the
        stream returns the atoms held when the halo reader takes the
-       command. No bench run checks the count of an open halo cell's
-       stream against a waiting command.
+       command. ``open_halo_count`` (halo run) checks it on both outputs,
+       for a command that waits in the halo store and one taken by an idle
+       halo reader, and passed on the patched RTL. It failed on a copy that
+       fixes the count at acceptance. Atoms that arrive while a command may
+       be in the halo reader's second command slot are not judged, since the
+       section does not say whether such a command has been taken.
    * - V10
      - A release of a halo cell while a stream of the same cell waits in the
        other output's store. The interface forbade a release only while

@@ -59,8 +59,8 @@ Command store runs
 ~~~~~~~~~~~~~~~~~~
 
 The bench of release 1.1 is applied with the RTL by ``eco/stream_commands.patch``,
-its last three tests by ``eco/stream_commands_tests.patch``, and the workload
-consumer's feed rule by ``eco/stream_feed_rule.patch``.
+its tests from ``ready_after_reset`` on by ``eco/stream_commands_tests.patch``,
+and the workload consumer's feed rule by ``eco/stream_feed_rule.patch``.
 The sign-off tool allows twelve runs, so each command store test runs after
 the test of an existing run on the same subject. Each starts from a reset and
 can also run alone with ``+test=NAME``.
@@ -85,6 +85,12 @@ blocked_head          order    a fifth command of one store stays in the
 halo_stores           halo     four halo commands of each output with and
                                without release, tile cells passing them, the
                                freed halo cells
+open_halo_count       halo     the atoms that a stream of an open halo cell
+                               returns, on each output: a command waiting in
+                               the halo store returns the atoms that arrived
+                               while it waited, and neither it nor a command
+                               taken by an idle halo reader returns atoms
+                               that arrive after it was taken
 store_reset           reset    ``rst_n`` with commands in every store: no
                                stale stream, the reset rules, full rate and
                                latency after the reset
@@ -107,6 +113,19 @@ command_in_reset      reset    a command offered in the cycle that ``rst_n``
                                the cell start empty
 idle_stores           idle     ``cache_idle`` with 16 commands waiting in the
                                stores
+consumer_rule         random   a consumer that keeps up to four commands of
+                               each store outstanding, each offered in the
+                               first cycle that its store allows, with each
+                               output's ready rate drawn from 10% to 100%.
+                               ``command_ready`` is never low with a command
+                               offered, and each output returns whole cells
+                               in command order
+command_fields        random   random traffic with passes, migrations and
+                               halo releases while every command has random
+                               reserved bits, tile commands a random bit 9
+                               and halo commands random bits [6:4]. Odd seeds
+                               reset the tile in mid-traffic. The model
+                               checks every port
 ===================== ======== ===============================================
 
 The interface does not say what becomes of a command that meets
@@ -120,6 +139,81 @@ then be taken once and return the emptied cell.
 The workload's consumer holds a pair while either command would be a fifth
 outstanding command of its output in one partition, the limit that the
 interface gives for the stores. The traffic is otherwise as before.
+
+The random runs (seeds 1 to 3) run ``consumer_rule`` and ``command_fields``
+after their random traffic, each from a reset. ``consumer_rule`` fills every
+cell with 0 to 16 atoms and 12 halo cells with 0 to 24, and runs its consumer
+for 8,000 cycles. The consumer holds eight wanted commands, half of them for
+one store that changes with the ready rates every 500 to 1,500 cycles, and
+offers the oldest one whose store has fewer than four outstanding. A command
+counts as outstanding from its acceptance to its last transfer. No writeback
+or packet arrives while the consumer runs, so the records of every cell are
+known. In the passing runs 54% to 58% of the commands were the fourth
+outstanding of their store, and the test fails if fewer than a quarter are.
+``command_fields`` runs four rounds of 1,000 cycles of the random traffic.
+Seed 1 resets the tile for one cycle and seed 3 for three cycles at the end of
+the second round, and seed 2 has no reset there. The design review ran the
+consumer rule for eight seeds of 20,000 cycles and the ignored bits for 14
+seeds (rows V4 and V5 of "Natoma-PCC design review"). The bench runs three
+seeds of each, with 8,000 cycles of the consumer and four rounds of traffic.
+
+``open_halo_count`` follows "Natoma-PCC interface", section "Halo cells". A
+stream of a halo cell that is not yet closed returns the atoms it holds when
+the halo reader takes the command, and a command that waits in its store is
+taken later than it is accepted. On each output a command for a halo cell
+that holds two atoms waits in the halo store behind two held streams of
+closed halo cells of 20 atoms. Ten atoms arrive while it waits, and a read of
+``halo_count`` shows 12 before the output is released. The output is held
+again after the command's first transfer, five more atoms arrive, and the
+stream must return exactly the 12. A second command, for a halo cell of 12
+atoms, is taken by the idle halo reader while its output is held, and the
+four atoms that arrive 30 cycles after its acceptance must not be returned.
+The interface does not say whether a command in the halo reader's second
+command slot has been taken. No atom arrives between the release of the
+output and the waiting command's first transfer, so that case is not judged.
+
+Broken copies
+~~~~~~~~~~~~~
+
+Each new test was seen to fail on a deliberately broken copy of the patched
+RTL. Three of the copies are kept as ``tests/cases/eco_mutant_*.patch`` and
+run as faults of the release 1.1 sign-off, and each was caught in a trial run
+of the faults check. The other two were made for the trial only. The last
+column gives the result of the twelve runs of the bench without the three
+tests, on the same copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - broken copy
+     - failing runs
+     - failing test
+     - bench without the tests
+   * - the halo reader's command slot credits reach the stores six cycles
+       late (``eco_mutant_halo_credit_late``)
+     - random, seeds 1 to 3
+     - ``consumer_rule``
+     - passes
+   * - a tile command with bit 9 set goes to the halo reader
+       (``eco_mutant_tile_release``)
+     - random, seeds 1 to 3
+     - ``command_fields``
+     - passes
+   * - a stream of an open halo cell returns the atoms held at acceptance
+       (``eco_mutant_halo_count_accepted``)
+     - halo
+     - ``open_halo_count``
+     - passes
+   * - the partitions' command credits reach the stores six cycles late
+     - random, seeds 1 and 2, and reset
+     - ``consumer_rule``
+     - fails in the reset run
+   * - the halo reader's count grows with each atom written into the halo
+       cell it streams
+     - halo, and random, seeds 1 to 3
+     - ``open_halo_count`` and the model
+     - fails in the random runs
 
 Results
 -------
@@ -162,10 +256,22 @@ mutants caught, control logic           18 of 20   14
 
 Every drawn mutant in the command decoder, the order queue and the stream
 merge is caught. The survivors are the three below, in logic that the change
-did not touch, and one mutant was proved to change no output. Nine mutants
+did not touch, and one mutant was proved to change no output. Twelve mutants
 of the new logic are written by hand (``tests/cases/eco_mutant_*.patch``) and
 run as faults of the release 1.1 sign-off, which the bench must catch. Each
-was caught in a trial run of the faults check.
+was caught in a trial run of the faults check, the last three with the tests
+``consumer_rule``, ``command_fields`` and ``open_halo_count``.
+
+With those three tests, ``signoff run signoff/pcc_top_eco.toml --only
+lock,design,bench,coverage,mutants -j 3`` on the patched sources of commit
+76dffe2 gives the same figures as the table above, with the same three
+survivors. The random runs now take about 32,000 cycles each instead of
+about 15,000, and the halo run 3,000 cycles instead of 2,000. The twelve runs
+took 8.6 s of simulation against 5.4 s for the same checks on commit 834fa52,
+and the whole command took 12 minutes 27 seconds against 10 minutes 55
+seconds (coverage 132 s against 62 s, mutants 745 s against 653 s). Both
+were run with three jobs on a machine that was busy with other work, so the
+times vary by some tens of seconds from run to run.
 
 The partition-level run (``signoff run signoff/pcc_partition.toml --only
 mutants``, the same twelve runs on ``u_partition_nw``) catches 30 of 30 and
