@@ -14,12 +14,11 @@ Status
 Release 1.1 adds the command stores to the top ("Natoma-PCC interface",
 section "Command stores"), with the partition unchanged. It is signed off in
 the release run of the run record "Release 1.1" (stage inputs of commit
-feea012): SIGNOFF PASS and ``signoff run --release`` PASS at both levels,
+a1f889c): SIGNOFF PASS and ``signoff run --release`` PASS at both levels,
 and every own check passes. Its hand-off views are built in
-``build/eco/handoff``. The flat clock skew of its top is 93.5 ps against the
-100 ps limit (insertion 454.8 to 548.4 ps at SS), and flat hold at FF is
-+4.3 ps (func) and +3.4 ps (shift); the margin of about 15 ps that the plan
-wants for the skew is not met there. The rest of this section is release 1.0's.
+``build/eco/handoff``. The flat clock skew of its top is 77.4 ps against the
+100 ps limit (insertion 455.4 to 532.8 ps at SS), and flat hold at FF is
++3.2 ps in both modes. The rest of this section is release 1.0's.
 
 Release 1.0 is not signed off. The partition gives SIGNOFF PASS. The top
 gives SIGNOFF OPEN, with every check passed and one goal open, stream

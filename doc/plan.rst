@@ -732,17 +732,23 @@ the 30 ps skew margin and all of a flat hold slack below about 2 ps. On one
 machine the flow repeats exactly. The first routed tree of the release 1.1
 top gave 118.3 ps of flat skew ("Release 1.1", own checks), from one branch
 net of 24 leaves whose loads saw 205 ps of slew. Its flow now splits each
-branch net whose loads see more than 95 ps after routing; the release run
-then gave 454.8 to 548.4 ps, 93.5 ps of flat skew. The earliest sinks are
-the partitions' SRAM clock pins, the latest 675 gated flops of one stream
-merge buffer, held 27 ps late by two delay buffers of the tree. A flat skew
-at or below about 85 ps, which leaves 15 ps for the spread between runs, is
-not met there. With those two buffers taken out, a trial build reached
-about 77 ps on its routed and extracted layout, but no layout to sign off
-("Release 1.1", delay buffer trial), so the release keeps the tree above. Hold between the levels keeps
-the 3 ps that the hold stage leaves at each endpoint, which the spread seen
-between machines (1.3 ps of flat hold) does not use up; the release run had
-+4.3 ps (func) and +3.4 ps (shift) of flat hold at FF.
+branch net whose loads see more than 95 ps after routing, and a build with
+that split gave 454.8 to 548.4 ps, 93.5 ps of flat skew. The latest sinks
+there were 675 gated flops of one stream merge buffer, 24 to 26 ps late behind
+two delay buffers of the tree, so the clock stage now takes out each delay
+buffer whose registers all arrive more than 20 ps after the mean. The
+release 1.1 top then gave 455.4 to 532.8 ps at SS, 77.4 ps of flat skew
+("Release 1.1", release run at a1f889c). The earliest sinks are the
+partitions' SRAM clock pins and the latest the ``stream1_data`` output
+registers. The skew leaves a margin of 22.6 ps to the limit, which the
+spread seen between runs (9.5 ps) does not use up. A flat skew at or below
+85 ps is the target for later builds.
+
+Hold between the levels keeps the 3 ps that the hold repairs leave at each
+endpoint, which the spread seen between machines (1.3 ps of flat hold) does
+not use up. The release 1.1 top has +3.2 ps of flat hold at FF in both
+modes, on the paths from the skid registers of output 1 to the
+``stream1_data`` registers, which are clocked about 57 ps later.
 
 Clock trees
 ~~~~~~~~~~~

@@ -52,6 +52,7 @@ partition, release 1.0    final  +7.9     0        +5.7      0         0   179.9
 top, release 1.0          final  +7.4     0        +4.2      0         0   413.64 x 344.52 release.rst
 top, release 1.1 (dev)    final  +11.0    0        -1.5      0         --  413.64 x 344.52 release_1_1.rst
 top, release 1.1 feea012  final  +8.4     0        +3.4      0         0   413.64 x 344.52 release_1_1.rst
+top, release 1.1 a1f889c  final  +11.6    0        +3.2      0         0   413.64 x 344.52 release_1_1.rst
 ========================= ====== ======== ======== ========= ========= === =============== ===================
 
 The routed rows are sign-off's figures, except the release 1.1 development

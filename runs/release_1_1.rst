@@ -322,8 +322,11 @@ Release run
 (``/var/cache`` on this machine), begun on the style-passed files before the
 development build's sign-off and continued at later commits as the fixes
 above landed: each continuation kept the finished stages whose inputs had
-not changed, by their content stamps. The last continuation runs at commit
-feea012, whose stage inputs are those of every stage's last run.
+not changed, by their content stamps. A continuation at commit feea012
+gave a signed-off top with 93.5 ps of flat skew, and the last continuation,
+at a1f889c, rebuilt the release 1.1 top from its clock stage with the tree
+change of "Delay buffer bypass and threshold swaps". The stage inputs of
+a1f889c are those of every stage's last run.
 
 * The partition: rebuilt from synthesis, its final database byte-identical
   to release 1.0's; sign-off SIGNOFF PASS with 27 checks passed and the
@@ -336,7 +339,7 @@ feea012, whose stage inputs are those of every stage's last run.
 * The frozen top: rebuilt through its final database, byte-identical to
   release 1.0's at every stage compared (``7_eco_clean``, ``7_split``,
   ``7_trim`` and the final database).
-* The release 1.1 top: its databases through the second ECO round
+* The release 1.1 top at feea012: its databases through the second ECO round
   (``7_fix``) are byte-identical to the development build's; from there on
   it follows the stages above. The clock stage split four branch nets
   (``clknet_3_1_0_clk_regs``, ``clknet_3_6_0_clk_regs`` and the two stream
@@ -350,91 +353,127 @@ antenna, rebuilt, record``. ``signoff run signoff/pcc_top_eco.toml
 --release`` on the same build, in the same checkout, against the figures
 that the first run recorded: ``SIGNOFF PASS pcc_top_eco: 31 passed; not
 applicable: lock, antenna, rebuilt`` (``lock`` not applicable there, as for
-the partition).
+the partition). Its flat clock skew, 93.5 ps, left 6.5 ps of the 100 ps
+limit, less than the spread seen between machines, so the run was continued
+with the tree change below. The feea012 column of the table in "Release run
+at a1f889c" gives that top's figures.
 
-=============================== =========================================
-figure                          release run at feea012 (sign-off)
-=============================== =========================================
-setup at SS                     +8.4 ps (``stream0_data[90]``)
-hold at FF, TT, SS              +3.4 ps, +11.7 ps, +19.2 ps
-port register skew              23.1 ps at SS, 20.2 ps at FF (limit 50)
-clock slew at TT                43.8 ps (limit 60)
-routing, DRC, LVS               0 router violations; DRC and LVS pass
-static IR drop                  1.655% (limit 2.5%)
-power at TT                     179.63 mW with the partitions
-cells, wire                     51,260 placed; 930,417 um
-=============================== =========================================
+Delay buffer bypass and threshold swaps
+---------------------------------------
 
-The routed release 1.1 top of that build is in ``runs/pcc_top_eco_route.png``
-(made by ``flow/pcc_top/image.py`` from its final DEF).
-
-Own checks on that build, all PASS:
-
-* Flat timing (both netlists): setup +8.3 ps at SS inside the partitions,
-  hold +4.3 ps at FF (func) and +3.4 ps at FF (shift); clock insertion 454.8
-  to 548.4 ps, skew 93.5 ps (limit 100) over 48,209 flops and 18 SRAM
-  clock pins. The earliest sinks are the partitions' SRAM clock pins (454.8
-  to 461.9 ps), the latest 675 flops of the gated entries of one stream
-  merge buffer (``u_stream_merge.g_output[0].g_partition[3].u_buffer``,
-  532.9 to 548.4 ps), behind two delay buffers of the tree. Partition port
-  slack: setup +194.2 ps at SS, hold +4.3 ps at FF (``stream0_data[35]`` of
-  ``u_partition_se``), 773 of 786 ports timed, 13 with a reason.
-* SLVT share 0% of 51,260 cells; scan shift 8 chains of 6,026 to 6,027
-  flops, 0 of 527 bits wrong; reset: 0 of 11 control outputs unknown after
-  reset; hand-off read-back 24 of 24 items in both modes.
-
-Delay buffer trial
-------------------
-
-The latest 675 sinks of the release run's flat tree hang on two delay
+The latest 675 sinks of the feea012 top's flat tree hang on two delay
 buffers that the tree builder added for balance (``delaybuf_12_clk`` and
 ``delaybuf_13_clk``, behind five clock gates of
 ``u_stream_merge.g_output[0].g_partition[3].u_buffer``). Every register
 under them arrived 24.0 to 26.4 ps after the mean of the top's registers at
 SS on the split stage's timing, and the registers of every other delay
-buffer at most 8.8 ps after it. Commit 1115c79 let the clock stage take out
-each delay buffer whose registers all arrive more than 20 ps after the mean,
-and the release run was continued at that commit in a copy of its build
-folder. The clock stage took out exactly those two buffers. After the
-clean-up route and the third ECO round (routed and extracted, flow's
-timing):
+buffer at most 8.8 ps after it. The clock stage now takes out each delay
+buffer whose registers all arrive more than 20 ps after the mean
+(``CLOCK_BYPASS_LATE_PS``), and it took out exactly those two.
+
+A first continuation of the release run with that change alone (commit
+1115c79, in a copy of the build folder) reached the following after the
+third ECO round's clean-up route (``7_swap_clean``, flow's timing on its
+extraction):
 
 ======================================= ============= =============
-figure                                  release run   trial
+figure                                  feea012       bypass
 ======================================= ============= =============
 latest top register at SS               548.4 ps      532.8 ps
-earliest flat sink at SS (estimate)     454.8 ps      455.4 ps
-flat skew (estimate)                    93.5 ps       77.4 ps
 setup at SS after the third round       +8.4 ps       -3.8 ps
 hold at FF after the third round        +3.4 ps       +1.3 ps
 ======================================= ============= =============
 
-The trial's flat figures are own estimates: the top's register arrivals on
-its extraction, and the partitions' sinks taken at the release run's flat
-offsets from their clock pins, whose arrivals moved by 0.6 to 2.7 ps. No
-flat run was made on the trial.
+Two things stopped it. The third round's repair had reached +11.2 ps on the
+stream output paths (``read_select`` of the merge buffers to
+``stream0_data``), and the re-route of every net that follows it took them
+to -3.8 ps. The hold stage then put delay cells at five ``stream1_data``
+registers (1.3 to 2.6 ps at FF), whose launch flops, the skid registers of
+output 1, are clocked 57 ps earlier. The route kept 7 shorts and end-of-line
+violations between the delay cell's net at ``stream1_data[48]`` and the
+flop's scan input net (``_10644_``) at the flop's pins, near (287.3, 139.2),
+through 12 attempts. A version of the hold stage that moved such a cell by
+twice its width and routed again (834fa52, not kept) left the same 7
+violations at the same place, so the cause lies at the flop's pins, not at
+the delay cell's place.
 
-The third round's repair had reached +11.2 ps on the stream output paths
-(``read_select`` of the merge buffers to ``stream0_data``), and the re-route
-of every net that follows it took them to -3.8 ps. A stage of threshold
-swaps alone, which changes no wire, brought the trial's database to +11.6 ps
-at SS with hold unchanged (9 cells of one path from RVT to LVT, checked on
-the same extraction). The hold stage then inserted five delay cells for the
-endpoints under 3 ps at FF, and its route kept 7 shorts and end-of-line
-violations between ``_10644_`` and one delay cell's net near (287.3, 139.2)
-through 64 iterations and four more attempts, in each of which the nets in
-the violations were routed again. The run was stopped there, and the bypass was taken out of the
-flow again (b16fb6f), so the release stays that of feea012. The swap stage
-was not committed.
+A stage of threshold swaps (``7_vt``, ``flow/pcc_top/vt_swap.tcl``) now
+makes the last repairs of both between the third round's clean-up route and
+the hold stage. LVT and RVT cells share footprints, so it routes nothing
+again and the extraction stays valid:
+
+* hold: the launch flop and the LVT data cells of each path under 3 ps at FF
+  go to RVT, where every swapped output keeps 20 ps of setup slack. It
+  swapped the five skid registers (+7.1 to +7.4 ps each) and two input
+  buffers of the writeback bus (+3.1 and +3.0 ps), and left hold at +3.2 ps.
+* setup: the RVT data cells of each path under 5 ps at SS go to LVT, unless
+  the swaps take hold under 3 ps at any corner or mode. Nine cells of one
+  stream output path went to LVT, and setup came to +11.6 ps.
+
+The hold stage then added no delay cell, the split stage split no wire, and
+the trim stage swapped nothing (partition trunk branches 200.1 and 204.5 ps).
+
+Release run at a1f889c
+~~~~~~~~~~~~~~~~~~~~~~
+
+The release run was continued at a1f889c in the same copy of its build
+folder. Its stages through ``7_swap_clean`` are those of the first
+continuation, whose stage inputs equal a1f889c's, and ``7_vt`` and every
+later stage ran at a1f889c. The partition and the frozen top were not built
+again (their stage inputs did not change). ``make -j3 signoff`` at a1f889c:
+``SIGNOFF PASS pcc_top_eco: 30 passed; not applicable: lock, antenna,
+rebuilt, record``, and every own check at both levels PASS. A first
+``signoff run --release`` on that build, at 3546aca (the same stage inputs
+with three more bench tests), stopped in its faults check when the disk
+filled (``OSError: No space left on device``, then a missing
+``report.json`` of one fault's run). It was started again after space was
+freed, and had not ended when that machine was replaced.
+
+=============================== ===================== =====================
+figure                          feea012               a1f889c (release)
+=============================== ===================== =====================
+setup at SS                     +8.4 ps               +11.6 ps
+                                (``stream0_data[90]``) (``stream0_slot[3]``)
+hold at FF, TT, SS              +3.4, +11.7, +19.2 ps +3.2, +12.3, +17.6 ps
+port register skew at SS, FF    23.1 ps, 20.2 ps      25.8 ps, 24.2 ps
+clock slew at TT                43.8 ps               43.3 ps
+routing, DRC, LVS               pass                  pass
+static IR drop                  1.655%                1.655%
+power at TT                     179.63 mW             179.62 mW
+cells, wire                     51,260; 930,417 um    51,263; 930,326 um
+flat setup at SS                +8.3 ps               +8.3 ps
+flat hold at FF (func, shift)   +4.3 ps, +3.4 ps      +3.2 ps, +3.2 ps
+flat clock insertion at SS      454.8 to 548.4 ps     455.4 to 532.8 ps
+flat clock skew                 93.5 ps               77.4 ps
+partition port slack (SS, FF)   +194.2 ps, +4.3 ps    +200.3 ps, +8.2 ps
+=============================== ===================== =====================
+
+Sign-off's limits are 50 ps for the port register skew, 60 ps for the clock
+slew, 2.5% for the IR drop and 100 ps for the flat skew. The flat figures
+come from the flat timing check (both netlists, 48,209 flops and 18 SRAM
+clock pins). In the a1f889c top the earliest sinks are the partitions' SRAM
+clock pins (455.4 to 465.3 ps), and the latest are the ``stream1_data``
+output registers (532.8 ps). The flat skew of 77.4 ps leaves 22.6 ps of the
+limit, more than twice the 9.5 ps spread seen between machines. The flat
+hold at FF (+3.2 ps, ``skid_record[65]`` of output 1 to ``stream1_data[65]``)
+keeps the hold stage's 3 ps floor. The worst partition port at FF is ``stream1_data[30]`` of
+``u_partition_nw``, and 773 of 786 ports are timed (13 with a reason).
+SLVT share is 0% of 51,263 cells, scan shift 8 chains of 6,026 to 6,027
+flops with 0 of 527 bits wrong, reset 0 of 11 control outputs unknown,
+hand-off read-back 24 of 24 items in both modes. The layout picture
+``runs/pcc_top_eco_route.png``, made again from the a1f889c top's final DEF
+by ``flow/pcc_top/image.py``, is byte-identical to that of the feea012 top
+at its 900 by 750 pixels.
 
 Not done
 --------
 
-* The flat skew of the release, 93.5 ps, leaves 6.5 ps of the 100 ps
-  limit, less than the spread seen between machines (9.5 ps); the plan's
-  margin of about 15 ps (a flat skew at or below about 85 ps) is not met.
-  The delay buffer trial above reached about 77 ps but no layout to sign
-  off, and the cause of its hold stage's stuck route was not found.
+* The flat skew of 77.4 ps comes from one run on this machine. A second run
+  from a clean checkout, on another machine, was not made, so the spread of
+  this tree between machines is not measured.
+* The moved-cell version of the hold stage did not find the cause of the 7
+  violations at ``stream1_data[48]``'s pins. The threshold swap stage leaves
+  that endpoint without a delay cell, and the cause was not found.
 * The ungated leaf about 44 ps late in release 1.0's tree was not looked at
   again in that tree. In the release 1.1 tree the latest ungated flops hung
   on the 24-leaf branch above, which the clock stage splits.

@@ -37,10 +37,10 @@ pcc_top_eco,core_area_um2,136432
 pcc_top_eco,die_area_um2,142507
 pcc_top_eco,excepted_endpoints,0
 pcc_top_eco,exceptions,4
-pcc_top_eco,hold_slack_ns,0.003388
+pcc_top_eco,hold_slack_ns,0.003213
 pcc_top_eco,period_ns,1
-pcc_top_eco,power_mw,179.629
-pcc_top_eco,setup_slack_ns,0.008402
+pcc_top_eco,power_mw,179.617
+pcc_top_eco,setup_slack_ns,0.011604
 pcc_top_eco,synth_cells,42484
 pcc_top_eco,timed_endpoints,76426
-pcc_top_eco,wire_length_um,930417
+pcc_top_eco,wire_length_um,930326

@@ -33,32 +33,32 @@ copy and built on the release 1.0 floorplan with its own sign-off
 configuration (`signoff/pcc_top_eco.toml`, same limits, a `[frozen]` table
 on the frozen top's pins and outline).
 
-Release 1.1 is signed off at commit feea012's stage inputs (record commit
-6c4d0b4). The flow at this commit is that of feea012 again, and the release
-1.1 bench has three more reset tests since the run (see Open). A release run of `make -j3 signoff` from a clean checkout with an
-empty build folder, continued at later commits as fixes landed (finished
-stages kept by their content stamps; last continuation at feea012), gave:
+Release 1.1 is signed off at commit a1f889c's stage inputs. A release run
+of `make -j3 signoff` from a clean checkout with an empty build folder,
+continued at later commits as fixes landed (finished stages kept by their
+content stamps; last continuation at a1f889c), gave:
 
 * `pcc_partition`: SIGNOFF PASS (27 passed) with the release 1.0 figures,
   its final database byte-identical to release 1.0's; `signoff run
   --release`: SIGNOFF PASS (28 passed; not applicable: lock, frozen,
   antenna, rebuilt, levels, faults).
-* `pcc_top_eco` (the release 1.1 top): SIGNOFF PASS (30 passed); `signoff
-  run --release` on the same build: SIGNOFF PASS (31 passed; not applicable:
-  lock, antenna, rebuilt). `lock` is not applicable in that checkout, which
-  has no lock beside it; `signoff lock` in the project gives LOCK PASS.
+* `pcc_top_eco` (the release 1.1 top): SIGNOFF PASS (30 passed) at
+  a1f889c; `signoff run --release` on that build did not finish
+  (`runs/release_1_1.rst`, "Release run at a1f889c"). `lock` is not applicable in that checkout,
+  which has no lock beside it; `signoff lock` in the project gives LOCK
+  PASS.
 * Every own check passes on both levels (flat timing, floorplan, SLVT
   share, scan shift, reset, hand-off read-back).
 * The frozen top rebuilt byte-identical to release 1.0's through its final
   database.
 
 The figures are in the table below and in `runs/release_1_1.rst`. The flat
-clock skew there is 93.5 ps against the limit of 100 ps. Taking out two
-delay buffers of the tree that held the latest 675 sinks late was tried
-after it. On the routed and extracted layout of that trial the flat skew
-came to about 77 ps (own estimate), but setup was -3.8 ps after the
-re-route and the hold stage's route did not clear, so the change was taken
-out of the flow again (`runs/release_1_1.rst`, "Delay buffer trial").
+clock skew is 77.4 ps against the limit of 100 ps. An earlier continuation
+at feea012 was signed off too, with 93.5 ps. Its latest 675 sinks hung on
+two delay buffers of the tree, which the clock stage now takes out, and a
+threshold swap stage makes the last setup and hold repairs without a
+re-route (`runs/release_1_1.rst`, "Delay buffer bypass and threshold
+swaps").
 
 Closed in release 1.1:
 
@@ -72,9 +72,14 @@ Closed in release 1.1:
   branch net of the register tree drove 24 leaf buffers with 205 ps of
   load slew. Extractions now run in a session of their own, and a clock
   stage splits each branch net whose loads see more than 95 ps.
+* Flat skew margin: 77.4 ps of flat skew leaves 22.6 ps of the 100 ps
+  limit, more than twice the 9.5 ps spread seen between machines, and the
+  flat hold at FF (+3.2 ps) keeps the hold stage's 3 ps floor
+  (`doc/plan.rst`, "Clock budget").
 * Bench, coverage and mutants of the release 1.1 top: 100% lines and
-  branches, 29 of 30 and 18 of 20 mutants, and nine hand-written mutants of
-  the new logic as sign-off faults (`doc/testbench.rst`).
+  branches, 29 of 30 and 18 of 20 mutants, and twelve hand-written mutants
+  of the new logic as sign-off faults (`doc/testbench.rst`). Review cases
+  V2 to V5, V9 and V11 are bench tests.
 * A third Murphi model holds the command path, with order, credit and
   deadlock properties and nine faults (`doc/models.rst`).
 * A review of the change from the requirements, the interface and the patch
@@ -91,39 +96,39 @@ Closed in release 1.1:
 
 Open:
 
-* The plan's skew margin: a flat skew at or below about 85 ps, which would
-  leave room for the spread seen between machines, is not met (93.5 ps).
-  The delay buffer trial reached about 77 ps but no layout to sign off; a
-  threshold-swap stage that needs no re-route brought that trial's setup to
-  +11.6 ps, and the hold stage's stuck route (7 shorts beside one of its
-  five delay cells) was not solved, and the cause was not found.
 * The top's flow gave different figures on another machine from the same
   stage inputs (release 1.0 record against a clean checkout of ac71691):
   global route setup +6.0 against +9.4 ps, sign-off setup +7.4 against
   +28.6 ps, flat hold at FF +2.4 against +1.1 ps, flat skew 83.7 against
   93.2 ps. The cause was not found; the spread was not reproduced here.
+  The release 1.1 figures come from one run on this machine.
 * The requirements place the halo SRAMs in the spine. The column stands at
   the spine's west end beside it (review row U1).
-* Review cases V4 and V5 ran only in the review's own tests, not in the
-  bench, and V10 was not run. V2, V3 and V11 are now in the bench's reset
-  run (`ready_after_reset`, `second_reset`, `command_in_reset`), added after
-  the release run; CI runs them (`signoff run --only bench` on the release
-  1.1 top), and the release run's sign-off did not.
+* Review case V10 was not run. The interface does not say whether a halo
+  command in the halo reader's second command slot has been taken, so
+  `open_halo_count` (V9) adds no atom in that window
+  (`doc/design_review.rst`).
 * The workload consumer's new feed rule was first committed inside the
   release 1.1 patch, with the RTL change. It now stands in a patch of its
   own, split out in a later commit; the earlier history keeps both together.
-* The causes of two failed route arrangements were not found: a full route
-  inside the clock split stage (201 nets unrouted) and threshold swaps
-  inside the hold stage (241 violations) (`runs/release_1_1.rst`).
+* The causes of three failed route arrangements were not found: a full
+  route inside the clock split stage (201 nets unrouted), threshold swaps
+  inside the hold stage (241 violations), and a delay cell at
+  `stream1_data[48]` whose route kept 7 violations at the flop's pins, also
+  after the cell was moved (`runs/release_1_1.rst`). The threshold swap
+  stage now repairs that endpoint without a delay cell.
 * The hold stage repeats the lock-and-legalize lines of the ECO and split
   scripts, and the clock stage their routing-layer setup (`duplicates`);
   shared procedures there would change the partition's and the frozen
-  top's stage inputs.
+  top's stage inputs. The threshold swap stage repeats the trim stage's swap
+  procedure, and its hold and setup loops share their path search lines;
+  sharing them would change the stage inputs of the signed-off release 1.1
+  top.
 * Three mutants survive in the release 1.1 top's sign-off (29 of 30 and
   18 of 20 control mutants caught, against limits of 26 and 14). No test
   catches them; `doc/testbench.rst` says for each why no port shows it.
 
-Release 1.1 figures, from the release run at feea012 (`runs/release_1_1.rst`):
+Release 1.1 figures, from the release run at a1f889c (`runs/release_1_1.rst`):
 
 | target | specification | measured |
 |---|---|---|
@@ -132,20 +137,20 @@ Release 1.1 figures, from the release run at feea012 (`runs/release_1_1.rst`):
 | command to first record | <= 9 cycles | 9 |
 | migration absorption | 250 per kcycle per partition | 250.0 |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 29 of 30, 18 of 20 (sign-off) |
-| top setup at SS | slack >= 0 | +8.4 ps (sign-off) |
-| top hold at FF, TT, SS | slack >= 0 | +3.4, +11.7, +19.2 ps (sign-off) |
+| top setup at SS | slack >= 0 | +11.6 ps (sign-off) |
+| top hold at FF, TT, SS | slack >= 0 | +3.2, +12.3, +17.6 ps (sign-off) |
 | routing, DRC, LVS | no violation | 0 router violations; DRC and LVS pass (sign-off) |
-| port register skew | <= 50 ps | 23.1 ps at SS, 20.2 ps at FF (sign-off) |
-| clock slew at TT | <= 60 ps | 43.8 ps (sign-off) |
-| static IR drop, power | <= 2.5%; reported | 1.655%; 179.63 mW at TT with the partitions (sign-off) |
+| port register skew | <= 50 ps | 25.8 ps at SS, 24.2 ps at FF (sign-off) |
+| clock slew at TT | <= 60 ps | 43.3 ps (sign-off) |
+| static IR drop, power | <= 2.5%; reported | 1.655%; 179.62 mW at TT with the partitions (sign-off) |
 | frozen pins, pin order, outline | equal to the frozen top | pass (sign-off `frozen`) |
-| SLVT share | <= 32% of cells | 0% of 51,260 cells |
+| SLVT share | <= 32% of cells | 0% of 51,263 cells |
 | scan shift, reset | every chain shifts; no unknown control output | 8 chains of 6,026 to 6,027 flops, 0 of 527 bits wrong; 0 of 11 control outputs unknown after reset |
-| flat timing, both modes, SS and FF | slack >= 0 | setup +8.3 ps SS; hold +4.3 ps FF (func), +3.4 ps FF (shift) |
-| flat clock insertion, skew | <= 600 ps, <= 100 ps | 454.8 to 548.4 ps, skew 93.5 ps over 48,209 flops and 18 SRAM clock pins |
-| partition port slack, flat | >= 0 | setup +194.2 ps at SS, hold +4.3 ps at FF; 773 of 786 ports timed, 13 with a reason |
+| flat timing, both modes, SS and FF | slack >= 0 | setup +8.3 ps SS; hold +3.2 ps FF (func and shift) |
+| flat clock insertion, skew | <= 600 ps, <= 100 ps | 455.4 to 532.8 ps, skew 77.4 ps over 48,209 flops and 18 SRAM clock pins |
+| partition port slack, flat | >= 0 | setup +200.3 ps at SS, hold +8.2 ps at FF; 773 of 786 ports timed, 13 with a reason |
 | hand-off read-back | every item passes | 24 of 24, both modes |
-| cells | reported | 51,260 placed in the final layout (frozen top 47,925) |
+| cells | reported | 51,263 placed in the final layout (frozen top 47,925) |
 
 Release 1.0 figures below come from its release run (`runs/release.rst`), unless a row
 names another run or commit. Its partition is identical in its figures to
@@ -224,8 +229,10 @@ patches in `eco/` to a copy of `rtl/` and `tb/` in `build/eco/source`, and
 built. Settings that apply to that top only: far flops of one clock leaf
 share a buffer, and after the clean-up route come a second ECO round with
 endpoint delay cells judged on extracted parasitics, a clock stage (a second
-driver for each branch net whose loads see more than 95 ps of slew), a full
-re-route, a third ECO round and the hold stage. Its hand-off views
+driver for each branch net whose loads see more than 95 ps of slew, and
+late delay buffers of the tree taken out), a full re-route, a third ECO
+round, a threshold swap stage for the last setup and hold repairs, and the
+hold stage. Its hand-off views
 are in `build/eco/handoff/`.
 
 `make signoff` runs `signoff` on the partition and on the release 1.1 top
