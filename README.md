@@ -207,8 +207,8 @@ stream trace and its reset check. The third runs the partition flow through
 global placement with the floorplan and scan check, both tops' synthesis with
 the placed partition's views, the SLVT share of the partition's netlist and
 an early sign-off run on each top's synthesized netlist. It ends with a line
-`N passed, N failed`. On a clean clone of commit e54d1c9 it gave 20 passed,
-0 failed in 12.4 minutes on 15 cores.
+`N passed, N failed`. On a clean clone of commit 3546aca it gave 20 passed,
+0 failed in 12.7 minutes on 15 cores, with an empty home.
 
 ## Building
 
