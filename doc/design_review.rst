@@ -663,7 +663,22 @@ is covered in the bench by the runs named there, or not at all.
        another stream of it runs.
      - document
      - "Natoma-PCC interface", section "Halo cells", now forbids it while
-       another stream of it is outstanding on either output. Not run.
+       another stream of it is outstanding on either output. The bench's
+       halo release check, ``check_halo_release`` with the assertions
+       ``release_accepted_alone``, ``release_ends_alone`` and
+       ``stream_after_free``, judges every halo command that the bench
+       issues in every run. ``release_after_stream`` (halo run) releases a
+       halo cell in the cycle after another stream of it ends, with each
+       output in each role. With both, ``signoff run
+       signoff/pcc_top_eco.toml --only bench`` passed on the patched RTL,
+       15 of 15 items. The check failed on three broken copies of the bench,
+       which release once the stream ahead is accepted, stream the halo cell
+       behind a release that is still outstanding, and stream it in the
+       cycle that the release frees it. It also found the random traffic of
+       seeds 1 and 3 releasing a halo cell with another stream of it
+       outstanding, which the model did not catch, and that traffic now
+       leaves the release bit clear there. The RTL's response to a release
+       that breaks the rule is not judged.
    * - V11
      - A command offered in the cycle that ``rst_n`` falls, while the
        registered ``command_ready`` may still be high.

@@ -91,6 +91,10 @@ open_halo_count       halo     the atoms that a stream of an open halo cell
                                while it waited, and neither it nor a command
                                taken by an idle halo reader returns atoms
                                that arrive after it was taken
+release_after_stream  halo     a release of a halo cell accepted in the
+                               cycle after another stream of it ends, for
+                               each output of the stream and of the
+                               release, and the freed halo cells
 store_reset           reset    ``rst_n`` with commands in every store: no
                                stale stream, the reset rules, full rate and
                                latency after the reset
@@ -172,11 +176,56 @@ The interface does not say whether a command in the halo reader's second
 command slot has been taken. No atom arrives between the release of the
 output and the waiting command's first transfer, so that case is not judged.
 
+Halo release check
+~~~~~~~~~~~~~~~~~~
+
+"Natoma-PCC interface", section "Halo cells", does not allow a release of a
+halo cell while another stream of it is outstanding on either output. The
+bench checks its own commands against this in every run and test with
+``check_halo_release``, which holds three assertions. ``release_accepted_alone``
+fails when a halo command with release is accepted while another command for
+the same halo cell is outstanding. ``release_ends_alone`` fails when the
+release's last transfer, which frees the halo cell, comes while another
+command for it is outstanding, and ``stream_after_free`` fails when a command
+for the halo cell is accepted in the cycle of that transfer. A command counts
+as outstanding from its acceptance through the cycle of its last transfer,
+the stricter reading of the interface, so the check also fails a release
+accepted in the same cycle as the other stream's last transfer.
+
+``release_after_stream`` makes each release in the earliest cycle that the
+rule allows. Four halo cells hold 5, 8, 11
+and 14 atoms. Each is streamed without release on one output, and in the cycle
+after that stream's last transfer a release of it is accepted on the same
+output or the other one, so both outputs run each role. Both streams must
+return every atom, the bench fails the test if the release is not accepted in
+that cycle, and the four halo cells must then read as free and stream empty.
+
+The check found that the random traffic released halo cells that another
+stream still held. The random run of seed 3 accepted a release of halo cell 8
+in cycle 11,180 with two other streams of it outstanding, and ``command_fields``
+in seed 1 accepted a release of halo cell 4 in cycle 32,000 with one. The
+model found no error in either run. The random traffic now issues such a
+command without release, and the draw of the release bit comes before that
+test, so the random numbers are drawn as before. Seeds 1 and 3 each lose one
+release, leaving 31 and 19 in their random traffic, and their runs now take
+33,825 and 32,153 cycles instead of 33,837 and 32,250. The traffic of seed 2
+and of the other runs is unchanged, and the workload run prints the same
+figures and cycle count. The halo run takes 3,476 cycles instead of 3,008
+with the new test.
+
+The check judges only the commands that the bench issues. The interface does
+not say what the cache does with a release that breaks the rule, so no run
+makes one on purpose, and the RTL's response is not checked. A release of a
+halo cell that is still being filled is judged by the model when the release
+ends, as before. Whether a command accepted in the same cycle as another
+stream's last transfer overlaps it is not settled by the interface. The check
+counts it as outstanding, and no run tries that cycle on the RTL.
+
 Broken copies
 ~~~~~~~~~~~~~
 
-Each new test was seen to fail on a deliberately broken copy of the patched
-RTL. Three of the copies are kept as ``tests/cases/eco_mutant_*.patch`` and
+``consumer_rule``, ``command_fields`` and ``open_halo_count`` were each seen
+to fail on a deliberately broken copy of the patched RTL. Three of the copies are kept as ``tests/cases/eco_mutant_*.patch`` and
 run as faults of the release 1.1 sign-off, and each was caught in a trial run
 of the faults check. The other two were made for the trial only. The last
 column gives the result of the twelve runs of the bench without the three
@@ -214,6 +263,38 @@ tests, on the same copy.
      - halo, and random, seeds 1 to 3
      - ``open_halo_count`` and the model
      - fails in the random runs
+
+The halo release check was seen to fail on three broken copies of the bench,
+made in scratch copies of the patched sources and each run with ``signoff run
+signoff/pcc_top_eco.toml --only bench``. The RTL was unchanged, and the model
+found no error in any of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - broken copy
+     - failing runs
+     - first message
+   * - ``release_after_stream`` queues the release once the stream ahead is
+       accepted, and the random traffic sets the release bit as it did
+       before the check
+     - halo, and random, seeds 1 and 3
+     - ``release_accepted_alone`` reports "a release of halo cell 0 was
+       accepted on output 0 with 1 other streams of it outstanding", and the
+       random runs stop at the two releases above
+   * - ``release_after_stream`` queues the stream once the release is
+       accepted
+     - halo
+     - ``release_ends_alone`` reports "the release of halo cell 0 ended on
+       output 0 with 1 other streams of it outstanding", and the same for the
+       other three halo cells
+   * - ``release_after_stream`` offers a stream of the halo cell on the other
+       output once the release has one atom left to return
+     - halo
+     - ``stream_after_free`` reports "a stream of halo cell 0 was accepted on
+       output 1 in the cycle that a release freed it", and the same for the
+       other three halo cells
 
 Results
 -------
@@ -272,6 +353,14 @@ and the whole command took 12 minutes 27 seconds against 10 minutes 55
 seconds (coverage 132 s against 62 s, mutants 745 s against 653 s). Both
 were run with three jobs on a machine that was busy with other work, so the
 times vary by some tens of seconds from run to run.
+
+With the halo release check and ``release_after_stream`` on the patched
+sources of commit 7fd96db, ``signoff run signoff/pcc_top_eco.toml --only
+bench -j 4`` passes all 15 items in 40 s. The twelve runs took 13.4 s of
+simulation, against 12.1 s for the same command without the change, on the
+same busy machine. ``signoff run signoff/pcc_top_eco.toml --only
+coverage,mutants -j 4`` gives the figures of the table above with the same
+three survivors, in 36 s and 580 s.
 
 The partition-level run (``signoff run signoff/pcc_partition.toml --only
 mutants``, the same twelve runs on ``u_partition_nw``) catches 30 of 30 and

@@ -2,10 +2,12 @@ Release 1.1 bench: a command taken in the first ready cycle after a reset,
 two resets close together, a command offered while rst_n falls and is low,
 a consumer that keeps four commands of each store outstanding under random
 output ready, random traffic with the ignored command bits set and resets of
-one to three cycles, and the atoms that a stream of an open halo cell returns.
+one to three cycles, the atoms that a stream of an open halo cell returns, and
+a check that the bench never releases a halo cell while another stream of it
+is outstanding, with a release in the cycle after such a stream ends.
 
 diff --git a/tb/pcc_tb.sv b/tb/pcc_tb.sv
-index eaca9e1..f7c398b 100644
+index eaca9e1..5db7386 100644
 --- a/tb/pcc_tb.sv
 +++ b/tb/pcc_tb.sv
 @@ -115,6 +115,7 @@ class pcc_bench;
@@ -16,7 +18,7 @@ index eaca9e1..f7c398b 100644
  
    localparam int READY_ALWAYS = 0;
    localparam int READY_RANDOM = 1;
-@@ -166,6 +167,14 @@ class pcc_bench;
+@@ -166,6 +167,18 @@ class pcc_bench;
    longint command_ready_fell = -1;
    longint command_ready_rose = -1;
  
@@ -28,10 +30,34 @@ index eaca9e1..f7c398b 100644
 +  // ignored command bits
 +  bit command_noise = 0;
 +
++  // halo release rule
++  longint halo_ended[HALO_CELLS];
++  longint halo_freed[HALO_CELLS];
++
    // writeback port
    writeback_t writeback_queue[$];
    writeback_t writeback_held;
-@@ -792,11 +801,38 @@ class pcc_bench;
+@@ -503,6 +516,10 @@ class pcc_bench;
+     command_queue.delete();
+     command_holding = 0;
+     command_ready_seen = 0;
++    for (int n = 0; n < HALO_CELLS; n++) begin
++      halo_ended[n] = -1;
++      halo_freed[n] = -1;
++    end
+     writeback_queue.delete();
+     writeback_holding = 0;
+     router_started = 0;
+@@ -714,6 +731,8 @@ class pcc_bench;
+     end
+     integrator_take(output_index, result, last, empty, slot, record);
+     if (last) begin
++      if (result.halo)
++        check_halo_release(result, 1);
+       result.ended = cycle;
+       result.ended_empty = empty;
+       result.done = 1;
+@@ -792,11 +811,72 @@ class pcc_bench;
      last_acceptance = cycle;
    endfunction
  
@@ -47,6 +73,40 @@ index eaca9e1..f7c398b 100644
 +      reset_offer_met++;
 +    else if (pins.command_ready)
 +      fail($sformatf("command_ready high with a command offered in cycle %0d of a reset", reset_age));
++  endfunction
++
++  // streams of a halo cell outstanding on either output
++  function int halo_streams(int halo_cell);
++    int count = 0;
++    for (int o = 0; o < 2; o++)
++      foreach (active[o][i])
++        if (active[o][i].halo && active[o][i].cell_index == halo_cell)
++          count++;
++    return count;
++  endfunction
++
++  // No halo cell may be released while another stream of it is outstanding
++  // on either output. The bench's own commands are judged when a release is
++  // accepted and again when its stream ends and frees the halo cell. A stream
++  // counts as outstanding through the cycle of its last transfer.
++  function void check_halo_release(stream_result result, bit ending);
++    int halo_cell = result.cell_index;
++    int others = halo_streams(halo_cell) - (ending ? 1 : 0) + (halo_ended[halo_cell] == cycle ? 1 : 0);
++    if (ending) begin
++      release_ends_alone: assert (!result.release_at_end || others == 0)
++      else fail($sformatf("bench: the release of halo cell %0d ended on output %0d with %0d other streams of it outstanding",
++                          halo_cell, result.output_index, others));
++      halo_ended[halo_cell] = cycle;
++      if (result.release_at_end)
++        halo_freed[halo_cell] = cycle;
++    end else begin
++      release_accepted_alone: assert (!result.release_at_end || others == 0)
++      else fail($sformatf("bench: a release of halo cell %0d was accepted on output %0d with %0d other streams of it outstanding",
++                          halo_cell, result.output_index, others));
++      stream_after_free: assert (halo_freed[halo_cell] != cycle)
++      else fail($sformatf("bench: a stream of halo cell %0d was accepted on output %0d in the cycle that a release freed it",
++                          halo_cell, result.output_index));
++    end
 +  endfunction
 +
 +  // The reserved bits, bit 9 of a tile command and bits [6:4] of a halo
@@ -70,7 +130,16 @@ index eaca9e1..f7c398b 100644
      end
      if (!command_holding)
        return;
-@@ -904,6 +940,7 @@ class pcc_bench;
+@@ -808,6 +888,8 @@ class pcc_bench;
+     end
+     model.note_command(cycle, command_held.command);
+     command_held.accepted = cycle;
++    if (command_held.halo)
++      check_halo_release(command_held, 0);
+     if (command_held.want_pass && !command_held.halo && pass_allowed(command_held.cell_index)) begin
+       pass_count++;
+       command_held.pass = pass_count;
+@@ -904,6 +986,7 @@ class pcc_bench;
        pins.stream0_ready = 0;
        pins.stream1_ready = 0;
        pins.network_out_credit = 0;
@@ -79,7 +148,7 @@ index eaca9e1..f7c398b 100644
      end
      // up to cycle 2 after a reset the top is still held, so nothing there is a transfer
 diff --git a/tb/pcc_tests.svh b/tb/pcc_tests.svh
-index 75301dd..0321f18 100644
+index 75301dd..20e09c2 100644
 --- a/tb/pcc_tests.svh
 +++ b/tb/pcc_tests.svh
 @@ -2458,8 +2458,13 @@
@@ -97,7 +166,19 @@ index 75301dd..0321f18 100644
  
      for (int n = 0; n < HALO_CELLS; n++)
        release_pending[n] = 0;
-@@ -2511,9 +2516,9 @@
+@@ -2488,7 +2493,10 @@
+               void'(stream_cell(random_cell(), o, chance(70)));
+             end else begin
+               int n = random_below(HALO_CELLS);
+-              bit release_at_end = model.halo_state[n] == HALO_CLOSED && !release_pending[n] && chance(60);
++              // A halo cell with a stream outstanding is streamed without
++              // release. The test follows the draw, so the draws stay as
++              // they were.
++              bit release_at_end = model.halo_state[n] == HALO_CLOSED && !release_pending[n] && chance(60) && halo_streams(n) == 0;
+               if (!release_pending[n]) begin
+                 void'(stream_halo(n, o, release_at_end));
+                 release_pending[n] = release_at_end;
+@@ -2511,9 +2519,9 @@
          if (random_below(1000) < 2)
            send_packet(chance(50) ? 2'd3 : 2'd2, configuration_packet(5 + random_below(2), random_below(256), 0, random_word(), 0, 0));
        end
@@ -109,7 +190,7 @@ index 75301dd..0321f18 100644
          reset_request = 0;
          for (int n = 0; n < HALO_CELLS; n++)
            release_pending[n] = 0;
-@@ -2546,6 +2551,530 @@
+@@ -2546,6 +2554,576 @@
      final_check();
    endtask
  
@@ -637,14 +718,61 @@ index 75301dd..0321f18 100644
 +    final_check();
 +  endtask
 +
++  // release after a stream
++
++  // A release of a halo cell is accepted in the first cycle after the last
++  // transfer of another stream of it, the earliest that the release rule
++  // allows. The stream ahead of it runs on each output, and the release
++  // follows on each.
++  task test_release_after_stream();
++    stream_result ahead;
++    stream_result freeing;
++    bit [31:0] value;
++    int n;
++    string what;
++
++    fresh_tile();
++    for (n = 0; n < 4; n++)
++      fill_halo(5 + 3 * n);
++    wait_network();
++    wait_idle();
++
++    for (int o = 0; o < 2; o++)
++      for (int r = 0; r < 2; r++) begin
++        n = 2 * o + r;
++        what = $sformatf("halo cell %0d streamed on output %0d and released on output %0d", n, o, r);
++        ahead = stream_halo(n, o);
++        wait_stream(ahead);
++        freeing = stream_halo(n, r, 1);
++        wait_stream(freeing);
++        if (freeing.accepted != ahead.ended + 1)
++          fail($sformatf("bench: %s, the release was accepted in cycle %0d, not in the cycle after the last transfer in cycle %0d",
++                         what, freeing.accepted, ahead.ended));
++        if (ahead.records.size() != 5 + 3 * n || freeing.records.size() != 5 + 3 * n)
++          fail($sformatf("%s: the streams returned %0d and %0d atoms, expected %0d", what, ahead.records.size(),
++                         freeing.records.size(), 5 + 3 * n));
++      end
++
++    // the freed halo cells
++    wait_idle();
++    config_read(7, 8'h32, value);
++    if (value[19:4] != 0)
++      fail($sformatf("closed halo cells %h after the releases, expected none", value[19:4]));
++    for (n = 0; n < 4; n++)
++      expect_empty(stream_halo(n, n % 2), $sformatf("released halo cell %0d", n));
++    wait_idle();
++    final_check();
++  endtask
++
    task run_test(string name, int seed);
      case (name)
        "workload": test_workload();
-@@ -2562,26 +3091,40 @@
+@@ -2562,26 +3140,42 @@
        "halo": begin
          test_halo();
          test_halo_stores();
 +        test_open_halo_count();
++        test_release_after_stream();
        end
        "reset": begin
          test_reset();
@@ -679,6 +807,7 @@ index 75301dd..0321f18 100644
 +      "consumer_rule": test_consumer_rule(CONSUMER_CYCLES);
 +      "command_fields": test_command_fields(seed);
 +      "open_halo_count": test_open_halo_count();
++      "release_after_stream": test_release_after_stream();
        default: fail($sformatf("no test named %s", name));
      endcase
    endtask

@@ -79,7 +79,7 @@ Closed in release 1.1:
 * Bench, coverage and mutants of the release 1.1 top: 100% lines and
   branches, 29 of 30 and 18 of 20 mutants, and twelve hand-written mutants
   of the new logic as sign-off faults (`doc/testbench.rst`). Review cases
-  V2 to V5, V9 and V11 are bench tests.
+  V2 to V5, V9, V10 and V11 are bench tests.
 * A third Murphi model holds the command path, with order, credit and
   deadlock properties and nine faults (`doc/models.rst`).
 * A review of the change from the requirements, the interface and the patch
@@ -104,10 +104,12 @@ Open:
   The release 1.1 figures come from one run on this machine.
 * The requirements place the halo SRAMs in the spine. The column stands at
   the spine's west end beside it (review row U1).
-* Review case V10 was not run. The interface does not say whether a halo
-  command in the halo reader's second command slot has been taken, so
-  `open_halo_count` (V9) adds no atom in that window
-  (`doc/design_review.rst`).
+* The interface does not say whether a halo command in the halo reader's
+  second command slot has been taken, so `open_halo_count` (V9) adds no atom
+  in that window (`doc/design_review.rst`). Nor does it say whether a
+  command accepted in the cycle of another stream's last transfer overlaps
+  that stream. The bench's halo release check (V10) counts it as outstanding,
+  and no run tries that cycle.
 * The workload consumer's new feed rule was first committed inside the
   release 1.1 patch, with the RTL change. It now stands in a patch of its
   own, split out in a later commit; the earlier history keeps both together.
