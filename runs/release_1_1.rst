@@ -465,12 +465,38 @@ hand-off read-back 24 of 24 items in both modes. The layout picture
 by ``flow/pcc_top/image.py``, is byte-identical to that of the feea012 top
 at its 900 by 750 pixels.
 
+Release run on a second machine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the first machine was replaced, ``make -j3 signoff`` ran again on a
+new machine of the same kind, from a clean checkout of 3546aca (the stage
+inputs of a1f889c, with the bench tests of review cases V4, V5 and V9) with
+an empty build folder.
+
+* The partition: ``SIGNOFF PASS pcc_partition: 27 passed``, every own
+  check PASS, and its sign-off figures equal to release 1.0's (setup
+  +7.9 ps at SS, hold +5.7 ps at FF, 39,484 cells, 441,711 um of wire,
+  37.915 mW). ``signoff run signoff/pcc_partition.toml --release`` on that
+  build took 20 minutes: ``SIGNOFF PASS pcc_partition: 28 passed; not
+  applicable: lock, frozen, antenna, rebuilt, levels, faults``.
+* The frozen top: every stage figure of the flow's own reports equals the
+  release 1.0 record (clock tree stage +18.1 ps, global route +6.0 ps,
+  47,925 cells, +7.4 ps at SS and +4.2 ps at FF after the ECO stage). The
+  machine of "Repeatability" gave +9.4 ps at global route and 47,962 cells
+  from the same stage inputs.
+* The release 1.1 top: the second ECO round's clean-up route gave +1.0 ps
+  at SS, as in the first machine's release run. After the clock stage's
+  clean-up route the flow read -2.8 ps at SS and -4.4 ps of hold at FF,
+  before the third ECO round. The run had reached the third round's
+  clean-up route at this commit, and its sign-off had not started.
+
 Not done
 --------
 
-* The flat skew of 77.4 ps comes from one run on this machine. A second run
-  from a clean checkout, on another machine, was not made, so the spread of
-  this tree between machines is not measured.
+* The flat skew of 77.4 ps comes from the first machine's run. The second
+  machine's run ("Release run on a second machine") had not reached sign-off
+  at this commit, so the spread of this tree between machines is not yet
+  measured.
 * The moved-cell version of the hold stage did not find the cause of the 7
   violations at ``stream1_data[48]``'s pins. The threshold swap stage leaves
   that endpoint without a delay cell, and the cause was not found.

@@ -41,7 +41,8 @@ content stamps; last continuation at a1f889c), gave:
 * `pcc_partition`: SIGNOFF PASS (27 passed) with the release 1.0 figures,
   its final database byte-identical to release 1.0's; `signoff run
   --release`: SIGNOFF PASS (28 passed; not applicable: lock, frozen,
-  antenna, rebuilt, levels, faults).
+  antenna, rebuilt, levels, faults), again on a second machine from a
+  clean checkout of 3546aca with the same figures.
 * `pcc_top_eco` (the release 1.1 top): SIGNOFF PASS (30 passed) at
   a1f889c; `signoff run --release` on that build did not finish
   (`runs/release_1_1.rst`, "Release run at a1f889c"). `lock` is not applicable in that checkout,
@@ -100,8 +101,13 @@ Open:
   stage inputs (release 1.0 record against a clean checkout of ac71691):
   global route setup +6.0 against +9.4 ps, sign-off setup +7.4 against
   +28.6 ps, flat hold at FF +2.4 against +1.1 ps, flat skew 83.7 against
-  93.2 ps. The cause was not found; the spread was not reproduced here.
-  The release 1.1 figures come from one run on this machine.
+  93.2 ps. The cause was not found. A clean checkout of 3546aca on a
+  second machine of the same kind gave the partition's and the frozen top's
+  release 1.0 figures again (global route +6.0 ps, 47,925 cells, +7.4 ps at
+  SS), so two machines agree and only the one of ac71691 differs. The
+  release 1.1 top's figures come from the first machine's run; the second
+  machine's run of that top had not reached sign-off at this commit
+  (`runs/release_1_1.rst`, "Release run on a second machine").
 * The requirements place the halo SRAMs in the spine. The column stands at
   the spine's west end beside it (review row U1).
 * The interface does not say whether a halo command in the halo reader's
