@@ -80,7 +80,9 @@ Closed in release 1.1:
 * Bench, coverage and mutants of the release 1.1 top: 100% lines and
   branches, 29 of 30 and 18 of 20 mutants, and twelve hand-written mutants
   of the new logic as sign-off faults (`doc/testbench.rst`). Review cases
-  V2 to V5, V9, V10 and V11 are bench tests.
+  V2 to V5, V9, V10 and V11 are bench tests. The V10 check came after the
+  release runs' sign-off of the bench (at 3546aca); `signoff run --only
+  bench` on the release 1.1 top and CI ran it.
 * A third Murphi model holds the command path, with order, credit and
   deadlock properties and nine faults (`doc/models.rst`).
 * A review of the change from the requirements, the interface and the patch
