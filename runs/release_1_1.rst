@@ -487,16 +487,22 @@ an empty build folder.
 * The release 1.1 top: the second ECO round's clean-up route gave +1.0 ps
   at SS, as in the first machine's release run. After the clock stage's
   clean-up route the flow read -2.8 ps at SS and -4.4 ps of hold at FF,
-  before the third ECO round. The run had reached the third round's
-  clean-up route at this commit, and its sign-off had not started.
+  before the third ECO round, after its clean-up route -3.8 ps and +1.3 ps
+  (the first machine's figures of "Delay buffer bypass and threshold
+  swaps"), and after the threshold swap stage +11.6 ps and +3.2 ps with
+  51,263 cells, as on the first machine. Every own check gave PASS with the
+  first machine's figures: flat setup +8.3 ps at SS, flat hold +3.2 ps at
+  FF in both modes, insertion up to 532.8 ps and skew 77.4 ps, worst
+  partition port +8.2 ps at FF, and scan shift, reset, SLVT share and
+  hand-off read-back. Its sign-off run had not ended at this commit.
 
 Not done
 --------
 
-* The flat skew of 77.4 ps comes from the first machine's run. The second
-  machine's run ("Release run on a second machine") had not reached sign-off
-  at this commit, so the spread of this tree between machines is not yet
-  measured.
+* The second machine's run of the release 1.1 top repeated the first
+  machine's flow and own-check figures, so no spread of this tree between
+  the two machines was seen. The cause of the earlier spread on the machine
+  of "Repeatability" was not found.
 * The moved-cell version of the hold stage did not find the cause of the 7
   violations at ``stream1_data[48]``'s pins. The threshold swap stage leaves
   that endpoint without a delay cell, and the cause was not found.

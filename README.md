@@ -106,9 +106,10 @@ Open:
   93.2 ps. The cause was not found. A clean checkout of 3546aca on a
   second machine of the same kind gave the partition's and the frozen top's
   release 1.0 figures again (global route +6.0 ps, 47,925 cells, +7.4 ps at
-  SS), so two machines agree and only the one of ac71691 differs. The
-  release 1.1 top's figures come from the first machine's run; the second
-  machine's run of that top had not reached sign-off at this commit
+  SS), so two machines agree and only the one of ac71691 differs. On the
+  second machine the release 1.1 top's flow and own checks gave the first
+  machine's figures too (setup +11.6 ps, flat skew 77.4 ps, flat hold
+  +3.2 ps); its sign-off run had not ended at this commit
   (`runs/release_1_1.rst`, "Release run on a second machine").
 * The requirements place the halo SRAMs in the spine. The column stands at
   the spine's west end beside it (review row U1).
