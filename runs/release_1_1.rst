@@ -494,13 +494,25 @@ an empty build folder.
   first machine's figures: flat setup +8.3 ps at SS, flat hold +3.2 ps at
   FF in both modes, insertion up to 532.8 ps and skew 77.4 ps, worst
   partition port +8.2 ps at FF, and scan shift, reset, SLVT share and
-  hand-off read-back. Its sign-off run had not ended at this commit.
+  hand-off read-back. Sign-off: ``SIGNOFF PASS pcc_top_eco: 30 passed;
+  not applicable: lock, antenna, rebuilt, record``, with the twelve faults
+  caught, and the 15 figures that it wrote to ``runs/signoff.csv`` equal to
+  the first machine's in every digit. The whole ``make -j3 signoff`` took
+  431 minutes, beside CI runs and the partition's ``--release`` run.
+* ``signoff run signoff/pcc_top_eco.toml --release`` was started beside the
+  top's sign-off run and was stopped by the kernel's out-of-memory killer
+  after 8.6 minutes (16 GB resident, with the other run's 13 GB), after 9
+  checks had passed. It was not started again, since the about 45 minutes
+  that it needs were not left in that machine's session. The release 1.1
+  top therefore has no ``--release`` verdict.
 
 Not done
 --------
 
+* ``signoff run --release`` on the release 1.1 top has no verdict on either
+  machine ("Release run at a1f889c", "Release run on a second machine").
 * The second machine's run of the release 1.1 top repeated the first
-  machine's flow and own-check figures, so no spread of this tree between
+  machine's flow, sign-off and own-check figures, so no spread of this tree between
   the two machines was seen. The cause of the earlier spread on the machine
   of "Repeatability" was not found.
 * The moved-cell version of the hold stage did not find the cause of the 7

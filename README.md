@@ -44,8 +44,12 @@ content stamps; last continuation at a1f889c), gave:
   antenna, rebuilt, levels, faults), again on a second machine from a
   clean checkout of 3546aca with the same figures.
 * `pcc_top_eco` (the release 1.1 top): SIGNOFF PASS (30 passed) at
-  a1f889c; `signoff run --release` on that build did not finish
-  (`runs/release_1_1.rst`, "Release run at a1f889c"). `lock` is not applicable in that checkout,
+  a1f889c, and again at 3546aca (same stage inputs) on a second machine
+  from a clean checkout with the same figures. `signoff run --release` has
+  no verdict on this top: on the first machine it stopped when the disk
+  filled and did not finish, on the second the out-of-memory killer stopped
+  it beside the sign-off run, and no time was left to start it again
+  (`runs/release_1_1.rst`). `lock` is not applicable in that checkout,
   which has no lock beside it; `signoff lock` in the project gives LOCK
   PASS.
 * Every own check passes on both levels (flat timing, floorplan, SLVT
@@ -109,8 +113,9 @@ Open:
   SS), so two machines agree and only the one of ac71691 differs. On the
   second machine the release 1.1 top's flow and own checks gave the first
   machine's figures too (setup +11.6 ps, flat skew 77.4 ps, flat hold
-  +3.2 ps); its sign-off run had not ended at this commit
-  (`runs/release_1_1.rst`, "Release run on a second machine").
+  +3.2 ps), SIGNOFF PASS (30 passed) and sign-off figures equal to the
+  first machine's in every digit (`runs/release_1_1.rst`, "Release run on a
+  second machine").
 * The requirements place the halo SRAMs in the spine. The column stands at
   the spine's west end beside it (review row U1).
 * The interface does not say whether a halo command in the halo reader's
