@@ -103,6 +103,9 @@ Closed in release 1.1:
 
 Open:
 
+* `signoff run --release` on the release 1.1 top has no verdict (stopped
+  by a full disk on the first machine and by the out-of-memory killer on
+  the second). Run alone, it needs about 45 minutes and 16 GB.
 * The top's flow gave different figures on another machine from the same
   stage inputs (release 1.0 record against a clean checkout of ac71691):
   global route setup +6.0 against +9.4 ps, sign-off setup +7.4 against
