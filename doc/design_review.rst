@@ -650,13 +650,15 @@ is covered in the bench by the runs named there, or not at all.
        "when the command is accepted".
      - document
      - "Natoma-PCC interface", section "Halo cells", now says that the
-       stream returns the atoms held when the halo reader takes the
-       command. ``open_halo_count`` (halo run) checks it on both outputs,
-       for a command that waits in the halo store and one taken by an idle
-       halo reader, and passed on the patched RTL. It failed on a copy that
-       fixes the count at acceptance. Atoms that arrive while a command may
-       be in the halo reader's second command slot are not judged, since the
-       section does not say whether such a command has been taken.
+       stream returns the atoms held at one point between the command's
+       acceptance and its first transfer, and which point is free. The
+       design plan, section "Halo cells", takes the count when the halo
+       reader starts the stream. ``open_halo_count`` (halo run) checks the
+       plan's point on both outputs, for a command that waits in the halo
+       store and one taken by an idle halo reader, and passed on the
+       patched RTL. It failed on a copy that fixes the count at acceptance.
+       Atoms that arrive while a command may be in the halo reader's second
+       command slot are not judged.
    * - V10
      - A release of a halo cell while a stream of the same cell waits in the
        other output's store. The interface forbade a release only while

@@ -14,8 +14,9 @@ Status
 Release 1.1 adds the command stores to the top ("Natoma-PCC interface",
 section "Command stores"), with the partition unchanged. It is signed off in
 the release run of the run record "Release 1.1" (stage inputs of commit
-a1f889c): SIGNOFF PASS and ``signoff run --release`` PASS at both levels,
-and every own check passes. Its hand-off views are built in
+a1f889c): SIGNOFF PASS at both levels, ``signoff run --release`` PASS on
+the partition, and every own check passes. ``signoff run --release`` on the
+release 1.1 top has no verdict. Its hand-off views are built in
 ``build/eco/handoff``. The flat clock skew of its top is 77.4 ps against the
 100 ps limit (insertion 455.4 to 532.8 ps at SS), and flat hold at FF is
 +3.2 ps in both modes. The rest of this section is release 1.0's.
@@ -335,7 +336,7 @@ cycle    at the tile pins
 0 to 2   No ready or valid output is high and no ``network_in_credit`` pulse
          appears. ``network_out_credit`` pulses are counted from cycle 1, so
          the router sends its buffer depth as credit pulses from cycle 1 on.
-from 3   ``command_ready`` and ``writeback_ready`` can be high.
+from 3   ``command_ready`` and ``writeback_ready`` are high.
          ``network_in_credit`` returns 4 pulses on each class, one a cycle,
          which the router counts from then on.
 ======== ======================================================================
@@ -344,6 +345,10 @@ Records in flight when reset is asserted are lost, and every occupancy, halo
 cell, queue and counter is cleared, as given in "Natoma-PCC interface",
 section "Reset".
 
+The router's buffer toward the tile holds at most 31 entries. The top counts
+network out credits in five bits, so a 32nd credit wraps the count to 0 and
+network out never sends again.
+
 Rules for the host and the integrator
 -------------------------------------
 
@@ -351,12 +356,18 @@ The following rules lie outside the block and are kept by the host, the
 integrator and the network.
 
 * The integrator writes a cell's records back in descending slot order, each
-  with the cell and slot that the stream gave.
+  with the cell and slot that the stream gave. A stream whose records will be
+  written back is commanded only after ``cache_idle`` has been high since the
+  last writeback of the cell's previous written-back stream.
 * For the throughput figures, commands interleave home cells. The k-th
   commands of the two outputs form cell time k, and no partition and bank that
   is named in cell time k is named in cell time k + 1 ("Natoma-PCC design
-  plan", section "Throughput and latency"). A sequence that breaks the rule
-  gives correct streams at a lower rate.
+  plan", section "Throughput and latency"). A partition starts reading a
+  cell as soon as its command arrives, so the figures also need that no
+  partition and bank is named on both outputs by commands that are
+  outstanding at the same time, and that the two cells of each cell time
+  hold the same number of records. A sequence that breaks these rules gives
+  correct streams at a lower rate.
 * ``cache_idle`` is low from the cycle after a writeback or a network packet
   is accepted until every effect of it has reached its bank or left the tile.
   A new step's first stream command waits until ``cache_idle`` is high at
@@ -369,13 +380,12 @@ integrator and the network.
   source, with no halo atom of another source in between (row
   T5). The type 8'hFF is reserved for the halo end marker.
 * The host issues the two commands of each pair of cells one after the other
-  (row T12). One command input serves both outputs. In release 1.1 a command
-  that waits for its partition's stream registers waits in its store, and
-  later commands pass it. A host that keeps at most four commands of one
-  output outstanding in one partition, and four halo commands of one output,
-  never sees ``command_ready`` fall on account of a store ("Natoma-PCC
-  interface", section "Command stores"). In release 1.0 such a command held
-  back every command behind it.
+  (row T12). One command input serves both outputs. A command that waits for
+  its partition's stream registers waits in its store, and later commands
+  pass it. A host that keeps at most four commands of one output outstanding
+  in one partition, and four halo commands of one output, never sees
+  ``command_ready`` fall on account of a store ("Natoma-PCC interface",
+  section "Command stores").
 
 Power
 -----

@@ -41,7 +41,7 @@ cell's 32 slots are 32 consecutive words of one bank.
 A cell's state is its occupancy (0 to 32) and a 32-bit hole mask. Slots
 below the occupancy hold a live record unless their hole bit is set. The slot
 just below the occupancy is never a hole, because trailing holes lower the
-occupancy at once.
+occupancy at once. Hole mask bits at and above the occupancy are 0.
 
 Cell bounds are the boundary registers ``x_bound[0..8]``, ``y_bound[0..4]``
 and ``z_bound[0..4]``. A position lies in cell (ix, iy, iz) when
@@ -90,7 +90,8 @@ stream0_empty              out 1      transfer carries no record (only with last
 stream0_slot               out 5      slot of the record
 stream0_data               out 128    record
 stream1_*                  --  --     same as stream0 for output 1
-cache_idle                 out 1      no accepted work is still in flight
+cache_idle                 out 1      no accepted writeback or network packet still in flight
+                                      (streams are not counted)
 ========================== === ====== ======================================
 
 Class 0 of network in carries atoms and configuration packets, and class 1
@@ -103,10 +104,12 @@ Stream command
 ======= ============================================================
 bits    meaning
 ======= ============================================================
-[6:0]   cell index (with halo set: [3:0] is the halo cell)
+[6:0]   cell index (with halo set: [3:0] is the halo cell and [6:4] is
+        ignored)
 [7]     output, 0 for stream0 and 1 for stream1
 [8]     halo, stream a halo cell instead of a tile cell
-[9]     release, free the halo cell when its stream ends (halo only)
+[9]     release, free the halo cell when its stream ends (halo only, ignored
+        on a tile command)
 [31:10] reserved, written as 0 and ignored
 ======= ============================================================
 
@@ -158,7 +161,9 @@ config_address             in  8     register
 config_data                in  32    write data
 config_read_valid          out 1     read reply, three cycles after the read is on the pins
 config_read_data           out 32    read data
-status_idle                out 1     no writeback, migration, insertion or queued write pending
+status_idle                out 1     no writeback, migration, insertion or queued write pending;
+                                     low from the second cycle after a writeback or import is
+                                     on the pins until its work is done
 ========================== === ===== ========================================
 
 Credits at each boundary:
@@ -219,7 +224,11 @@ progress.
 The two outputs share one command input, and commands are accepted in
 order. For the full rate of both outputs, commands must interleave home cells
 so that no bank is read for two successive cell times by either output.
-Writes to a bank then drain in the gaps.
+Writes to a bank then drain in the gaps. A partition starts reading a cell as
+soon as its command arrives, so the figures also need that no partition and
+bank is named on both outputs by commands that are outstanding at the same
+time, and that the two cells of each cell time hold the same number of
+records.
 
 Command stores
 ~~~~~~~~~~~~~~
@@ -239,19 +248,16 @@ goes to a one-entry skid, and ``command_ready`` is low from the cycle after
 the skid fills until the register moves on. A consumer that keeps at most four commands of one output outstanding
 in one partition, and at most four halo commands of one output, never finds
 ``command_ready`` low on account of a store. A command is outstanding from
-its acceptance to the last transfer of its cell.
-
-Release 1.0 had no stores. A command for a third stream of one output in one
-partition stopped at the command register with every later command behind
-it, so a consumer that took cells in pairs had to hold a pair until both
-commands could start. The stores are a change after the freeze, built on the
-release 1.0 floorplan with the partition unchanged.
+its acceptance through the cycle of the last transfer of its cell.
 
 Writeback, migration and insertion
 ----------------------------------
 
 The integrator writes a cell's records back in descending slot order, with
-the cell and slot that the stream gave. The partition checks each writeback:
+the cell and slot that the stream gave. A stream whose records will be written
+back is commanded only after ``cache_idle`` has been high since the last
+writeback of the cell's previous written-back stream. The partition checks
+each writeback:
 
 ======================================= =====================================
 case                                    outcome
@@ -340,6 +346,9 @@ insertion into a full cell                  dropped and counted
 configuration write during traffic          a record in the filter at that
                                             time is checked against either
                                             value
+network atom behind a write of the top's    class 0 packets act in arrival
+bounds                                      order, so the atom is placed by
+                                            the new value
 full halo buffer                            halo atoms wait in the class 1
                                             buffer, class 0 goes on
 =========================================== ===================================
@@ -359,13 +368,14 @@ highest slot down. With release set, the halo cell is freed when its stream
 ends.
 
 A halo cell that already holds 32 atoms drops further atoms and counts a halo
-error. A stream of a halo cell that is not yet closed returns the atoms it
-holds when the halo reader takes the command. A command that waits in its
-store is taken later than it is accepted. A stream of a free halo cell returns one
+error. A stream of a halo cell that is not yet closed returns the atoms that
+it holds at one point between the command's acceptance and its first
+transfer, and which point is free. A stream of a free halo cell returns one
 transfer with ``last`` and ``empty``. An end marker that arrives with no halo
-cell being filled claims the next index and closes it empty. A release of a
-halo cell that is still being filled, or while another stream of it is
-outstanding on either output, is not allowed.
+cell being filled claims the next index and closes it empty, and waits as an
+atom does until that halo cell is free. A release is allowed only for a
+closed halo cell, and no other stream of that halo cell may be outstanding on
+either output while the release stream is.
 
 Configuration
 -------------
@@ -383,7 +393,8 @@ bits     meaning
 [63:56]  tag
 ======== ===============================================================
 
-Targets 5 and 6, and a read with target 4, are dropped and counted. At
+Other bits of a request are ignored. Targets 5 and 6, and a read with
+target 4, are dropped and counted. At
 most one read may be outstanding at a tile. The top keeps the reply in a
 separate register until network out has a credit for it, so a reply never
 blocks migrating atoms behind it for longer than one transfer. A read is
@@ -401,15 +412,21 @@ address    name             acc   meaning
 0x00-0x08  x_bound[0..8]    rw    x boundaries
 0x09-0x0D  y_bound[0..4]    rw    y boundaries
 0x0E-0x12  z_bound[0..4]    rw    z boundaries
-0x20       control          rw    bit 0 refill enable (reset 1)
-0x30       insert_errors    rc    [15:0] saturating count, [31] sticky flag
-0x31       writeback_errors rc    [15:0] saturating count, [31] sticky flag
+0x20       control          rw    bit 0 refill enable (reset 1), bits [31:1] read 0
+                                  and ignore writes
+0x30       insert_errors    rc    [15:0] saturating count, [31] set by the first
+                                  error after a clear
+0x31       writeback_errors rc    [15:0] saturating count, [31] set by the first
+                                  error after a clear
 0x32       status           r     bit 0 idle
 0x40-0x5F  occupancy[n]     r     occupancy of local cell n
 0x60-0x7F  holes[n]         r     hole mask of local cell n
 ========== ================ ===== ==============================================
 
-A write of any value clears an ``rc`` register. Unused addresses read 0.
+A write of any value clears an ``rc`` register. A read leaves an ``rc``
+register unchanged, and a clear in the same cycle as an error leaves a count
+of 1 with bit 31 set. The top's ``rc`` registers behave the same way. Unused
+addresses read 0.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -420,7 +437,10 @@ address    name           acc   meaning
 0x00-0x12  bounds         rw    the top's copy, for placing network atoms
 0x30       packet_errors  rc    reserved kinds and bad targets
 0x31       halo_errors    rc    atoms dropped from a full halo cell
-0x32       status         r     bit 0 idle, bits [19:4] halo cells closed
+0x32       status         r     bit 0 idle by the rule of ``cache_idle``, apart
+                                from the read that returns it and any transfer
+                                still in the top's input registers; bits [19:4]
+                                halo cells closed
 0x40-0x4F  halo_count[n]  r     atoms in halo cell n
 ========== ============== ===== ==============================================
 

@@ -118,7 +118,7 @@ register starts reading only in the next cycle.
 
 The model leaves out the migration queue, the crossbar and the network,
 which are in the message model, and uses a write queue of 2 entries and
-stream credits of 2 instead of 4 and 8. It allows three stream commands in a
+stream credits of 2 instead of 4 and 9. It allows three stream commands in a
 run.
 
 Decisions
@@ -134,10 +134,11 @@ choice that passes, and the specification should record it.
    (finding 2).
 #. A refill read is not granted in a cycle in which its cell takes a
    writeback or an insertion (finding 3).
-#. The writeback pointer rule holds only when the integrator starts the next
-   home stream of a cell after every writeback of the previous one is
-   accepted. The ``cache_idle`` rule gives this between steps, and within a
-   step a cell is streamed as a home cell once. The models issue a home
+#. The writeback pointer rule holds only when a stream whose records will be
+   written back is commanded after ``cache_idle`` has been high since the
+   last writeback of the cell's previous written-back stream. The
+   ``cache_idle`` rule gives this between steps, and within a step a cell is
+   streamed as a home cell once. The models issue a home
    stream command only when the integrator has no record left to write back.
 #. The filter and the insertion unit hold an in-place or insertion write
    while the bank write queue is full at the start of the cycle. A vacate
@@ -158,10 +159,10 @@ choice that passes, and the specification should record it.
    update when it records the cell's records and sets the writeback pointer.
 #. Only the stream of the home cell is written back. Streams of neighbor
    cells and of halo cells are read only.
-#. A halo end marker that arrives while no halo cell is being filled closes
-   the current halo cell empty. A release is sent only for a closed halo
-   cell. The effect of a release on a halo cell that is still filling is
-   not specified and not modeled.
+#. A halo end marker that arrives while no halo cell is being filled claims
+   the next index and closes it empty, and waits as an atom does until that
+   halo cell is free. A release is sent only for a closed halo cell, the
+   only release that the interface allows.
 
 Findings
 --------

@@ -318,8 +318,8 @@ filling or closed) and its count, and one fill index. The first halo atom
 after an end marker claims the halo cell at the fill index if it is free, and
 otherwise waits at the head of the class 1 buffer until it is. The end marker
 closes the halo cell and advances the fill index. A stream command with the
-halo bit set reads the halo cell from the slot below its count at the time the
-command is accepted. When the stream ends with release set, the halo cell
+halo bit set reads the halo cell from the slot below its count when the halo
+reader starts the stream. When the stream ends with release set, the halo cell
 returns to free and its count to 0. Reset frees every halo cell and sets the
 fill index to 0.
 
@@ -337,15 +337,15 @@ registers of both levels are given in "Natoma-PCC interface", sections
 handles one packet at a time. A write with target 4 is applied to every
 partition and to the top in the same cycle, so the five copies of the bounds
 stay equal. A read is sent on the target's configuration bus, and
-``config_read_valid`` with the data returns exactly two cycles after
-``config_valid`` is presented at the partition's pins. The decoder builds the
+``config_read_valid`` with the data returns three cycles after the read is
+on the partition's pins. The decoder builds the
 reply in its reply register and sends it on network out with kind 1 when a
 credit is available.
 
 Four counters record what the design drops: ``insert_errors`` and
 ``writeback_errors`` in each partition, ``packet_errors`` and ``halo_errors``
-at the top. Each saturates at 16 bits, keeps a sticky flag in bit 31 and is
-cleared by a write.
+at the top. Each saturates at 16 bits, sets bit 31 at the first error after
+a clear and is cleared by a write.
 
 Idle
 ----
@@ -380,8 +380,8 @@ cycle state
 1     The top is out of reset. The partitions and the top's copy are in reset.
 2     The partitions are out of reset and the top's copy is released. The top
       and the partitions start to return their buffer depths as credit pulses.
-3     ``command_ready`` and ``writeback_ready`` can first be high at the pins,
-      and the first ``network_in_credit`` pulses can appear.
+3     ``command_ready`` and ``writeback_ready`` are high at the pins from this
+      cycle, and the first ``network_in_credit`` pulses can appear.
 ===== ==========================================================================
 
 A reset of a single cycle is enough. The partition output registers still
@@ -415,7 +415,11 @@ named in cell time k + 1. For example output 0 alternates between two home
 cells in different banks, and each neighbor on output 1 avoids both banks of
 the cell time before. Every bank then has at least one cell time without
 stream reads in every two, and its queued writes drain there. The throughput
-figures hold for command sequences that follow this rule. A sequence that
+figures hold for command sequences that follow this rule. A partition starts
+reading a cell as soon as its command arrives, so the figures also need that
+no partition and bank is named on both outputs by commands that are
+outstanding at the same time, and that the two cells of each cell time hold
+the same number of records. A sequence that
 breaks it still returns correct streams. The planned workload run of the
 testbench measures both figures with the pair-pipeline pattern under this
 rule.
@@ -1060,15 +1064,17 @@ of n credits sustains n transfers in each loop of L cycles.
 Stream buffer. A stream credit is spent at stream set-up (the bank address
 register is loaded), and the record then passes the SRAM, the read register and
 the partition's output register into the top's buffer. The entry is freed in
-that cycle at the earliest. The credit register and the partition's input
-register carry the pulse back, and the credit is spent again in the seventh
-cycle. Seven entries would just sustain one record a cycle. Each (partition,
-output) buffer has 8, which gives one spare and a power of two.
+that cycle at the earliest. A pop returns its credit in the next cycle: the
+credit register and the partition's input register carry the pulse back, and
+the credit is spent again in the seventh cycle. Seven entries would just
+sustain one record a cycle. Each (partition, output) buffer has nine entries
+and nine credits, and the two spare entries cover a refill that holds the bank
+just as the credits come back.
 
 =========== ======= ============= =========================== ===========================
 link        credits loop (cycles) sustained                   needed
 =========== ======= ============= =========================== ===========================
-stream      8       7             1 record a cycle            1 record a cycle
+stream      9       7             1 record a cycle            1 record a cycle
 export      2       about 5       0.4 a cycle                 0.25 a cycle
 writeback   4       about 5       0.8 a cycle                 0.25 a cycle
 import      4       about 5       0.8 a cycle                 0.25 a cycle

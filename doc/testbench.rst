@@ -161,10 +161,13 @@ consumer rule for eight seeds of 20,000 cycles and the ignored bits for 14
 seeds (rows V4 and V5 of "Natoma-PCC design review"). The bench runs three
 seeds of each, with 8,000 cycles of the consumer and four rounds of traffic.
 
-``open_halo_count`` follows "Natoma-PCC interface", section "Halo cells". A
-stream of a halo cell that is not yet closed returns the atoms it holds when
-the halo reader takes the command, and a command that waits in its store is
-taken later than it is accepted. On each output a command for a halo cell
+``open_halo_count`` follows "Natoma-PCC design plan", section "Halo cells".
+"Natoma-PCC interface", section "Halo cells", lets a stream of a halo cell
+that is not yet closed return the atoms that it holds at any one point
+between the command's acceptance and its first transfer. The plan takes the
+count when the halo reader starts the stream, so a command that waits in its
+store counts the atoms that arrive while it waits. The test checks the plan's
+point, which is stricter than the interface. On each output a command for a halo cell
 that holds two atoms waits in the halo store behind two held streams of
 closed halo cells of 20 atoms. Ten atoms arrive while it waits, and a read of
 ``halo_count`` shows 12 before the output is released. The output is held
@@ -172,15 +175,16 @@ again after the command's first transfer, five more atoms arrive, and the
 stream must return exactly the 12. A second command, for a halo cell of 12
 atoms, is taken by the idle halo reader while its output is held, and the
 four atoms that arrive 30 cycles after its acceptance must not be returned.
-The interface does not say whether a command in the halo reader's second
-command slot has been taken. No atom arrives between the release of the
-output and the waiting command's first transfer, so that case is not judged.
+No atom arrives between the release of the output and the waiting command's
+first transfer, while the command may stand in the halo reader's second
+command slot, so that window is not judged.
 
 Halo release check
 ~~~~~~~~~~~~~~~~~~
 
-"Natoma-PCC interface", section "Halo cells", does not allow a release of a
-halo cell while another stream of it is outstanding on either output. The
+"Natoma-PCC interface", section "Halo cells", allows a release only for a
+closed halo cell, and only while no other stream of it is outstanding on
+either output. The
 bench checks its own commands against this in every run and test with
 ``check_halo_release``, which holds three assertions. ``release_accepted_alone``
 fails when a halo command with release is accepted while another command for
@@ -189,8 +193,9 @@ release's last transfer, which frees the halo cell, comes while another
 command for it is outstanding, and ``stream_after_free`` fails when a command
 for the halo cell is accepted in the cycle of that transfer. A command counts
 as outstanding from its acceptance through the cycle of its last transfer,
-the stricter reading of the interface, so the check also fails a release
-accepted in the same cycle as the other stream's last transfer.
+as "Natoma-PCC interface", section "Command stores", defines it, so the check
+also fails a release accepted in the same cycle as the other stream's last
+transfer.
 
 ``release_after_stream`` makes each release in the earliest cycle that the
 rule allows. Four halo cells hold 5, 8, 11
@@ -217,9 +222,10 @@ The check judges only the commands that the bench issues. The interface does
 not say what the cache does with a release that breaks the rule, so no run
 makes one on purpose, and the RTL's response is not checked. A release of a
 halo cell that is still being filled is judged by the model when the release
-ends, as before. Whether a command accepted in the same cycle as another
-stream's last transfer overlaps it is not settled by the interface. The check
-counts it as outstanding, and no run tries that cycle on the RTL.
+ends, as before. A release of a free halo cell is not judged: the model frees
+it without a failure. No run accepts a command in the same cycle as another
+stream's last transfer of the same halo cell, so the RTL is not tried in that
+cycle.
 
 Broken copies
 ~~~~~~~~~~~~~

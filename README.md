@@ -87,6 +87,16 @@ Closed in release 1.1:
   V2 to V5, V9, V10 and V11 are bench tests. The V10 check came after the
   release runs' sign-off of the bench (at 3546aca); `signoff run --only
   bench` on the release 1.1 top and CI ran it.
+* Documents: the interface now states the throughput figure's further
+  conditions (no partition and bank named on both outputs by outstanding
+  commands, and cells of equal size in each cell time), that a written-back
+  stream of a cell waits for `cache_idle` after the last writeback of the
+  cell's previous written-back stream, that only a closed halo cell may be
+  released, how an end marker waits, when a command stops being
+  outstanding, and the register and port details that were missing. The
+  plan's read latency and stream credits, the `cache_idle` port row and the
+  release 1.1 sign-off claims were corrected, in every document that stated
+  them.
 * A third Murphi model holds the command path, with order, credit and
   deadlock properties and nine faults (`doc/models.rst`).
 * A review of the change from the requirements, the interface and the patch
@@ -121,12 +131,12 @@ Open:
   second machine").
 * The requirements place the halo SRAMs in the spine. The column stands at
   the spine's west end beside it (review row U1).
-* The interface does not say whether a halo command in the halo reader's
-  second command slot has been taken, so `open_halo_count` (V9) adds no atom
-  in that window (`doc/design_review.rst`). Nor does it say whether a
-  command accepted in the cycle of another stream's last transfer overlaps
-  that stream. The bench's halo release check (V10) counts it as outstanding,
-  and no run tries that cycle.
+* `open_halo_count` (V9) adds no atom while a halo command may stand in the
+  halo reader's second command slot, so that window is not judged
+  (`doc/design_review.rst`). No run accepts a halo command in the cycle of
+  another stream's last transfer of the same halo cell (V10), and no run
+  judges the cache's response to a release that breaks the interface's rule
+  or to a release of a free halo cell.
 * The workload consumer's new feed rule was first committed inside the
   release 1.1 patch, with the RTL change. It now stands in a patch of its
   own, split out in a later commit; the earlier history keeps both together.
@@ -151,7 +161,7 @@ Release 1.1 figures, from the release run at a1f889c (`runs/release_1_1.rst`):
 
 | target | specification | measured |
 |---|---|---|
-| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS, release 1.1 top SIGNOFF PASS; `--release` PASS on both |
+| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS, release 1.1 top SIGNOFF PASS; `--release` PASS on the partition, no verdict on the release 1.1 top |
 | stream throughput | 2,000 records per kcycle | 2,000.0, no lost cycle (bench, workload run) |
 | command to first record | <= 9 cycles | 9 |
 | migration absorption | 250 per kcycle per partition | 250.0 |
