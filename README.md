@@ -236,8 +236,9 @@ stream trace and its reset check. The third runs the partition flow through
 global placement with the floorplan and scan check, both tops' synthesis with
 the placed partition's views, the SLVT share of the partition's netlist and
 an early sign-off run on each top's synthesized netlist. It ends with a line
-`N passed, N failed`. On a clean clone of commit 8fbd85f it gave 20 passed,
-0 failed in 11.7 minutes on 15 cores, with an empty home.
+`N passed, N failed`. On a clean clone of commit 7c2769c it gave 20 passed,
+0 failed in 14 minutes on 15 cores, with an empty home, beside a partition
+flow run.
 
 ## Building
 
