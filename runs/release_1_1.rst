@@ -429,24 +429,24 @@ filled (``OSError: No space left on device``, then a missing
 ``report.json`` of one fault's run). It was started again after space was
 freed, and had not ended when that machine was replaced.
 
-=============================== ===================== =====================
-figure                          feea012               a1f889c (release)
-=============================== ===================== =====================
-setup at SS                     +8.4 ps               +11.6 ps
-                                (``stream0_data[90]``) (``stream0_slot[3]``)
-hold at FF, TT, SS              +3.4, +11.7, +19.2 ps +3.2, +12.3, +17.6 ps
-port register skew at SS, FF    23.1 ps, 20.2 ps      25.8 ps, 24.2 ps
-clock slew at TT                43.8 ps               43.3 ps
-routing, DRC, LVS               pass                  pass
-static IR drop                  1.655%                1.655%
-power at TT                     179.63 mW             179.62 mW
-cells, wire                     51,260; 930,417 um    51,263; 930,326 um
-flat setup at SS                +8.3 ps               +8.3 ps
-flat hold at FF (func, shift)   +4.3 ps, +3.4 ps      +3.2 ps, +3.2 ps
-flat clock insertion at SS      454.8 to 548.4 ps     455.4 to 532.8 ps
-flat clock skew                 93.5 ps               77.4 ps
-partition port slack (SS, FF)   +194.2 ps, +4.3 ps    +200.3 ps, +8.2 ps
-=============================== ===================== =====================
+=============================== ====================== =====================
+figure                          feea012                a1f889c (release)
+=============================== ====================== =====================
+setup at SS                     +8.4 ps                +11.6 ps
+                                (``stream0_data[90]``)  (``stream0_slot[3]``)
+hold at FF, TT, SS              +3.4, +11.7, +19.2 ps  +3.2, +12.3, +17.6 ps
+port register skew at SS, FF    23.1 ps, 20.2 ps       25.8 ps, 24.2 ps
+clock slew at TT                43.8 ps                43.3 ps
+routing, DRC, LVS               pass                   pass
+static IR drop                  1.655%                 1.655%
+power at TT                     179.63 mW              179.62 mW
+cells, wire                     51,260; 930,417 um     51,263; 930,326 um
+flat setup at SS                +8.3 ps                +8.3 ps
+flat hold at FF (func, shift)   +4.3 ps, +3.4 ps       +3.2 ps, +3.2 ps
+flat clock insertion at SS      454.8 to 548.4 ps      455.4 to 532.8 ps
+flat clock skew                 93.5 ps                77.4 ps
+partition port slack (SS, FF)   +194.2 ps, +4.3 ps     +200.3 ps, +8.2 ps
+=============================== ====================== =====================
 
 Sign-off's limits are 50 ps for the port register skew, 60 ps for the clock
 slew, 2.5% for the IR drop and 100 ps for the flat skew. The flat figures
@@ -506,11 +506,37 @@ an empty build folder.
   that it needs were not left in that machine's session. The release 1.1
   top therefore has no ``--release`` verdict.
 
+Build on a third machine
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second machine was replaced too. On a third machine of the same kind,
+``make -j3 eco-top build/pcc_top/final/pcc_top.odb`` was started from the
+checkout of 2331564 (the stage inputs of a1f889c) with an empty build
+folder, to build only what ``signoff run signoff/pcc_top_eco.toml
+--release`` reads and then to run it alone. Later commits of that session
+changed documents only.
+
+* The partition's flow took from 17:07 to 20:02 (about 2 hours 55 minutes).
+  Every stage figure equals the record of "Scan chain reorder": routed
+  before the ECO -30.2 ps setup, -10.4 ps hold at FF and 55 slew
+  violations; first ECO round +2.5 ps and +6.1 ps at FF; second ECO round
+  +8.3 ps and +6.1 ps at FF with 39,484 cells.
+* The frozen top: clock tree stage +18.1 ps and global route +6.0 ps, the
+  release 1.0 record's figures, and before its ECO round +12.4 ps at SS and
+  +4.2 ps of hold at FF.
+* The release 1.1 top reached its detailed route at 22:04 (clock tree stage
+  +7.1 ps, global route +12.5 ps, 51,172 cells). Its ECO, clock and
+  threshold swap stages were still running when the session's time for
+  runs ran out, so ``--release`` was not started. The release 1.1 top still
+  has no ``--release`` verdict.
+
 Not done
 --------
 
-* ``signoff run --release`` on the release 1.1 top has no verdict on either
-  machine ("Release run at a1f889c", "Release run on a second machine").
+* ``signoff run --release`` on the release 1.1 top has no verdict on any of
+  the three machines ("Release run at a1f889c", "Release run on a second
+  machine", "Build on a third machine"). Its inputs take about 5 hours to
+  build here, and the run itself about 45 minutes with 16 GB.
 * The second machine's run of the release 1.1 top repeated the first
   machine's flow, sign-off and own-check figures, so no spread of this tree between
   the two machines was seen. The cause of the earlier spread on the machine

@@ -77,29 +77,29 @@ threads), with the second ECO round on the routed partition
 (``flow/pcc_partition/back.mk``), then ``signoff run
 signoff/pcc_partition.toml -j 4 --record`` on that layout.
 
-================================== ===================== =====================
-figure                             revised budgets       with the reorder
+================================== ====================== =====================
+figure                             revised budgets        with the reorder
                                    (partition_rebudget)
-================================== ===================== =====================
-scan links sharing a clock leaf    965 of 7,546          6,488 of 7,546
-scan inputs short of hold after    3,846 (-56.3 ps)      818 (-45.1 ps)
+================================== ====================== =====================
+scan links sharing a clock leaf    965 of 7,546           6,488 of 7,546
+scan inputs short of hold after    3,846 (-56.3 ps)       818 (-45.1 ps)
 the tree
-tree at SS, after the tree stage   281.5 to 326.1 ps     281.5 to 326.1 ps
-routed, before the ECO             -12.7 ps setup,       -30.2 ps setup,
-                                   -7.1 ps hold at FF,   -10.4 ps hold at FF,
-                                   16 slew               55 slew
-first ECO round                    -2.9 ps, -8.1 ps FF   +2.5 ps, +6.1 ps FF
-second ECO round                   (none)                +8.3 ps, +6.1 ps FF;
-                                                         threshold swaps, 16
-                                                         nets rerouted, no
-                                                         delay cell
+tree at SS, after the tree stage   281.5 to 326.1 ps      281.5 to 326.1 ps
+routed, before the ECO             -12.7 ps setup,        -30.2 ps setup,
+                                   -7.1 ps hold at FF,    -10.4 ps hold at FF,
+                                   16 slew                55 slew
+first ECO round                    -2.9 ps, -8.1 ps FF    +2.5 ps, +6.1 ps FF
+second ECO round                   (none)                 +8.3 ps, +6.1 ps FF;
+                                                          threshold swaps, 16
+                                                          nets rerouted, no
+                                                          delay cell
 delay cells in the final layout    5,320 (543 um2), 3,743 1,576 (161 um2), 20
-                                   on scan inputs        on scan inputs
-cells (without fill and taps)      43,165                39,484
-utilization in the fixed outline   56.0%                 54.3%
-setup at SS (sign-off)             -2.9 ps               +7.9 ps
-hold at FF (sign-off)              -6.0 ps               +5.7 ps
-================================== ===================== =====================
+                                   on scan inputs         on scan inputs
+cells (without fill and taps)      43,165                 39,484
+utilization in the fixed outline   56.0%                  54.3%
+setup at SS (sign-off)             -2.9 ps                +7.9 ps
+hold at FF (sign-off)              -6.0 ps                +5.7 ps
+================================== ====================== =====================
 
 The flow figures are from the stage reports of that build; the sign-off
 figures are from the ``--record`` run. Sign-off passes every check of the

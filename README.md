@@ -115,7 +115,9 @@ Open:
 
 * `signoff run --release` on the release 1.1 top has no verdict (stopped
   by a full disk on the first machine and by the out-of-memory killer on
-  the second). Run alone, it needs about 45 minutes and 16 GB.
+  the second; on a third its inputs were still building when the session
+  ended its runs). Run alone, it needs about 45 minutes and 16 GB, after
+  about 5 hours of building its inputs.
 * The top's flow gave different figures on another machine from the same
   stage inputs (release 1.0 record against a clean checkout of ac71691):
   global route setup +6.0 against +9.4 ps, sign-off setup +7.4 against
@@ -128,7 +130,9 @@ Open:
   machine's figures too (setup +11.6 ps, flat skew 77.4 ps, flat hold
   +3.2 ps), SIGNOFF PASS (30 passed) and sign-off figures equal to the
   first machine's in every digit (`runs/release_1_1.rst`, "Release run on a
-  second machine").
+  second machine"). A third machine gave the partition's stage figures and
+  the frozen top's through global route again ("Build on a third
+  machine").
 * The requirements place the halo SRAMs in the spine. The column stands at
   the spine's west end beside it (review row U1).
 * `open_halo_count` (V9) adds no atom while a halo command may stand in the
